@@ -38,6 +38,7 @@
       "rtl/glen_replica.sv",
       "rtl/glen_reset_sync.sv",
       "rtl/glen_return_merge.sv",
+      "rtl/glen_spine_stage.sv",
       "rtl/glen_spm.sv",
       "rtl/glen_sync.sv",
       "rtl/glen_tlb.sv",

@@ -6,9 +6,10 @@ only the requirements and the plan. They read it once for each kind of failure:
 ordinary operation (R1), limits, errors and mode changes (R2), and budgets (R3). The
 plan was fixed, and the changed plan was reviewed again in the same way (DR2). After
 those fixes the plan and the interface were reviewed once more (DR3), this time also
-against the layer directions, wire widths and macro views of the installed kit. Each
-row gives a failing case that the reviewers showed, the fix now in the plan, and the
-test or run that covers it.
+against the layer directions, wire widths and macro views of the installed kit. The
+change that followed the top's run C, the port queues and the spine stage, was reviewed
+the same way (DR4). Each row gives a failing case that the reviewers showed, the fix now
+in the plan, and the test or run that covers it.
 
 The RTL work found one more hole, in the reset handshake of the register crossing. It
 is recorded as R2-1a, under the finding that it refines.
@@ -19,6 +20,9 @@ column gives the outcome of the testbench and flow runs named in each row on the
 this revision. Bench results come from ``signoff run --only bench`` with all twelve runs,
 and flow figures from the trial runs recorded in ``runs/``, which rest on global-route
 parasitics or earlier and on an estimated group view at the top, so they are estimates.
+On the RTL with the port queues and the spine stage the bench passes all twelve runs,
+with 136.46 GB/s at the ports, 17.06 GB/s each way for DMA and a read latency of 5
+cycles. No flow run has been made on that RTL beyond synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +195,8 @@ parasitics or earlier and on an estimated group view at the top, so they are est
        300 um. SLVT may be used there. The fallback is a hub issue register with a
        two-deep skid (latency 5).
      - Placed timing of the loop at SS with OCV and uncertainty.
-     - fail: -89.1 ps over 691 um in the top's run C; the issue register fallback is next
+     - fail: -89.1 ps over 691 um in the top's run C; replaced by the port queues
+       (DR4-6), not yet placed
    * - R3-5
      - moderate
      - The group logic (about 13,000 placed cells, 1,900 um2) in a 243 x 73 um outline is
@@ -347,10 +352,10 @@ parasitics or earlier and on an estimated group view at the top, so they are est
      - The spare stages allowed on the spine and the return are not counted. They need
        about 5,232 flops, and the scan chains then exceed 1,000 flops.
      - They are counted in the top's size, the strips and the scan plan if they are
-       used. None is used now, because the spine has 3 ps of slack at the trial
-       placement.
-     - Top placement record in ``runs/``.
-     - no spare stage used
+       used. The spine stage is now taken, with 1,465 flops in each column's copy, and
+       no return stage.
+     - Top placement record in ``runs/``. Cell and flop counts at synthesis.
+     - spine stage counted in size and scan (DR4-9)
    * - DR3-8
      - minor
      - The plan called the typical view's macro figures (218 ps clock to output, 50 ps
@@ -370,3 +375,92 @@ parasitics or earlier and on an estimated group view at the top, so they are est
      - ``test=deadlock`` (eight descriptors missing on eight pages with the MMU holding
        every answer, then descriptors that hit).
      - not adopted
+   * - DR4-1
+     - serious
+     - ``u_spine_east`` sits in the south strip under G3, so all 1,464 of its inputs
+       cross in that strip. At 36 um it gives 1,048 tracks of M4 and M6 at 80% use.
+     - The south strip grows to 64 um and the strip under the notch to 36 um, and the
+       crossing count is redone. The whole crossing is at 58%, but the south strip also
+       carries the east return bundle from G3's pins, about 2,040 nets after what can
+       change rows between the columns, which is 88% of its M4 and M6 tracks.
+     - Top global route with both stages placed: demand in the south strip at the gap
+       between the columns, and under G0.
+     - open
+   * - DR4-2
+     - moderate
+     - The two spine stages have equal inputs, and synthesis with ``synth -flatten``
+       merges them into one, so every bit climbs from one place again.
+     - The top is synthesized with its hierarchy kept, so both copies stay separate.
+     - Flop count of each copy in the synthesized netlist.
+     - pass: 1,465 flops in each copy
+   * - DR4-3
+     - moderate
+     - The head pointer beside the replica drives the 80-bit slot select of each port
+       by the pins. From port 0 to the far end of ``u_spine_east`` that path is about
+       740 um, more than the about 720 um that one cycle covers.
+     - None yet. If placed timing misses, each port's slots get their own copy of the
+       head pointer, or the select moves beside the replica.
+     - Placed timing from the hub to ``u_spine_east``.
+     - open
+   * - DR4-4
+     - moderate
+     - The stage registers sit right under the pins of G0 and G3, and the group's
+       minimum input delay is 0.0 ns, so hold into those groups rests on a few um of
+       wire.
+     - Hold buffers on those paths are allowed for in the south strip.
+     - Flat hold at FF across both levels.
+     - open
+   * - DR4-5
+     - moderate
+     - The return keeps no stage over 620 to 670 um, and the plan gave no slack for it.
+     - The plan states the return's slack from run C (190 ps over 637 um) and keeps one
+       return stage allowed on every path alike, which would make the latency 6.
+     - Placed timing of the return on the widened floorplan.
+     - open: +190 ps in run C, before the change
+   * - DR4-6
+     - moderate
+     - ``acc_req_ready``, ``dmaw_ready``, ``dmar_ready`` and the read retire into the
+       valid shift register also end the replica loop. The plan did not name them, so
+       they could be placed by the pins.
+     - The plan lists every flop that depends on the grant. The flow holds the port
+       queue control and the DMA lanes beside the replica during global placement, and
+       leaves the first stage of the valid shift registers and the DMA retire counter
+       to the placer.
+     - Endpoints of the placed replica loop report.
+     - open
+   * - DR4-7
+     - minor
+     - If the queue pointers did not reset with the slot valid flags, a reset after scan
+       shift could leave the write and head pointers apart, and requests would leave out
+       of order.
+     - Both pointers reset in the same register block as the slot valid flags, in
+       ``glen_port_regs`` and in each half of ``glen_dma_issue`` (with the lane's shared
+       write pointer and skid flag).
+     - Reading of the RTL. Scan shift simulation with a reset after shift.
+     - RTL checked; shift simulation open
+   * - DR4-8
+     - minor
+     - A core reset in mid-traffic loses one more cycle of granted writes, those held in
+       the spine stage when it and the group lanes clear.
+     - The interface gives the boundary. A write that leaves its queue on a grant at
+       edge 3 or earlier is written, and one from edge 4 is lost.
+     - ``test=core_reset``.
+     - bench pass; the new boundary has no case of its own
+   * - DR4-9
+     - minor
+     - About 12,200 top flops and the group chains fill 36 chains to about 950 flops on
+       average, near their capacity.
+     - 37 chains (``scan_in`` and ``scan_out`` 37 bits). With 14,515 top flops at
+       synthesis and 21,760 in the groups, that is about 980 a chain, at most 1,000.
+     - Chain report of the stitched netlist. Scan shift simulation.
+     - 37 chain ports in the RTL; stitching open
+   * - DR4-10
+     - moderate
+     - Over G0 the climb is back at the 80% limit. A trunk per bit needs about 11.6
+       tracks per um where M7 has 11.2 free, about 460 nets must go into the west strip,
+       and nothing in the flow keeps each bit as one trunk.
+     - The west strip grows to 32 um and the east edge to 20 um, and each stage register
+       is placed at its pin's x. The plan's count, with the group's actual pin row, is
+       13.8 trunks per um against 11.3. Trunk buffering by script is not done.
+     - Count per gcell row over G0 in the top's global route.
+     - open

@@ -3,8 +3,10 @@ Glen-SPM integration notes
 
 Glen-SPM (``glen_spm``) is the shared scratchpad of one accelerator cluster, and the SoC
 places it once in each of its four clusters. It is a hardened block in ASAP7 with an
-L-shaped outline of about 490 x 580 um. The cluster's NoC router sits in the notch at
-the north-east quarter. The ports, registers and their behaviour are specified in
+L-shaped outline of 519.5 x 612.6 um. The cluster's NoC router sits in the notch of
+247.7 x 267.4 um at the north-east quarter. An accelerator read returns five cycles after
+the request is accepted when there is no contention (``RETURN_LATENCY`` 5), within the
+seven allowed. The ports, registers and their behaviour are specified in
 ``interface.rst``, and the design with its floorplan and budgets in ``plan.rst``.
 
 Views
@@ -145,10 +147,10 @@ level and 0.75% in a group). The SoC's grid above the bumps is not counted in it
 Test
 ----
 
-The block has 36 scan chains of at most 1,000 flops (``scan_in`` and ``scan_out``),
-with ``scan_en`` and ``test_mode``. Every flop is an ``SDFH`` scan flop, so each chain
-inverts. Shift runs at 100 MHz on both clocks. In ``test_mode`` the core reset follows
-the ``rst_core_n`` pin.
+The block has 37 scan chains of at most 1,000 flops, about 980 on average
+(``scan_in`` and ``scan_out``), with ``scan_en`` and ``test_mode``. Every flop is an
+``SDFH`` scan flop, so each chain inverts. Shift runs at 100 MHz on both clocks. In
+``test_mode`` the core reset follows the ``rst_core_n`` pin.
 
 Software rules
 --------------

@@ -103,41 +103,40 @@ order in which they were accepted, so the responses of a port come back in the o
 its reads and a read sees every earlier write of the same port.
 
 The read latency is the parameter ``RETURN_LATENCY`` of package ``glen_pkg``, which is
-4 now. Without contention, the output register loads the word of a read accepted at edge
+5 now. Without contention, the output register loads the word of a read accepted at edge
 n at edge n + ``RETURN_LATENCY``, so a receiver that samples at rising edges sees
 ``acc_rsp_valid`` high one edge later. A read that waits for its bank is loaded
-``RETURN_LATENCY - 1`` edges after the edge at which it leaves the input register. If
-placed timing needs a spare stage on the spine or on the return, the parameter grows to 5
-or 6, and it never exceeds 7. The figure ``read_latency_cycles`` counts the edges from
-acceptance to the edge that loads the response, which is the difference of the two
-sampling edges less one.
+``RETURN_LATENCY - 1`` edges after the edge at which it leaves its queue. If placed
+timing needs a spare stage on the return, the parameter grows to 6, and it never exceeds
+7. The figure ``read_latency_cycles`` counts the edges from acceptance to the edge that
+loads the response, which is the difference of the two sampling edges less one.
 
 Flow control
 ~~~~~~~~~~~~
 
-Each port has an input register and a skid register behind its pins. The flow control is
-exact, and a model can follow it cycle by cycle:
+Each port has a queue of two slots behind its pins. The flow control is exact, and a
+model can follow it cycle by cycle:
 
-* An accepted request enters the input register if it is empty, or if the request in it
-  leaves at the same edge. Otherwise it enters the skid register.
-* The request in the input register leaves at the edge that ends the cycle in which its
-  bank grants it, or at once if it is denied (see `Ownership and denial`_). The request
-  in the skid register then moves into the input register.
-* ``acc_req_ready`` is high exactly when the skid register is empty and the core is
-  ready (``core_ready``, see `Resets`_). It falls at the edge at which the skid register
-  fills and rises at the edge at which it empties.
+* An accepted request is written into the free slot that a write pointer names, and the
+  pointer moves to the other slot. The head of the queue is the oldest request in it.
+* The request at the head leaves at the edge that ends the cycle in which its bank
+  grants it, or at once if it is denied (see `Ownership and denial`_). The other slot
+  then becomes the head.
+* ``acc_req_ready`` is high exactly when the queue holds at most one request and the
+  core is ready (``core_ready``, see `Resets`_). It falls at the edge at which the second
+  slot fills and rises at the edge at which a slot frees.
 
-So a port holds at most two requests that have not reached a bank, and after its input
-register first fails to move on, at most one more request is accepted. A request that
-arrives at an empty input register is arbitrated in the next cycle, so without
-contention every request spends one cycle in the input register and ``acc_req_ready``
-stays high.
+So a port holds at most two requests that its bank has not yet granted, and after its
+head first fails to leave, at most one more request is accepted. A request that arrives
+at an empty queue is arbitrated in the next cycle, so without contention every request
+spends one cycle at the head and ``acc_req_ready`` stays high. This is the same behaviour
+as an input register with a skid register behind it.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 In every cycle each bank grants at most one requester. The requesters of a bank are the
-ports whose input register holds an owned request for it (positions 0 to 15) and one DMA
+ports whose queue head is an owned request for it (positions 0 to 15) and one DMA
 requester (position 16), which is a half of the DMA write lane or of the DMA read lane
 that addresses the bank. The bank keeps a round-robin pointer, zero after reset. It
 grants the first requester at or after the pointer, counting upwards modulo 17, and then
@@ -158,10 +157,10 @@ looked up when the request is accepted and travels with it, so a request is serv
 denied by the table as it stood at its acceptance, however long it waits.
 
 A request whose bit is zero is denied. It takes no part in arbitration and moves no
-pointer. It leaves the input register at the next edge, a denied write is dropped, and a
+pointer. It leaves the queue at the next edge, a denied write is dropped, and a
 denied read returns zero data in its place among the port's responses, with the timing
 of a read that is granted at once. The denial sets bit p of ``DENIED`` at the edge at
-which the request leaves the input register, and the bit stays set until software
+which the request leaves the queue, and the bit stays set until software
 clears it. An AHB read of ``DENIED`` sees the bit if it starts after the response of the
 denied read, or for a denied write, after the edge at which a read in its place would
 have been answered.
@@ -633,11 +632,11 @@ Test ports
      - Test mode. Low in functional operation.
    * - ``scan_in``
      - in
-     - 36
-     - Chain inputs. Bits 35:32 reach no flop until the flow stitches the chains.
+     - 37
+     - Chain inputs. Bits 36:32 reach no flop until the flow stitches the chains.
    * - ``scan_out``
      - out
-     - 36
+     - 37
      - Chain outputs, tied low in the RTL until the flow stitches the chains.
 
 Shift runs with both clocks at 10 ns. Shifting leaves the arbiters of the hub and of the
@@ -661,9 +660,12 @@ Before those edges the outputs may still change. Both hold until ``core_ready`` 
 
 The reset clears all core state: requests in flight, the ownership table (no port owns
 any bank), ``DENIED``, the TLB and pending pages, the descriptor queue, the movers and
-their slots, completions not yet taken, and flush busy. A read accepted before the reset
-may or may not get its response, and no descriptor accepted before it completes. The
-NoC side of the AXI and MMU interfaces is reset with ``rst_core_n``, so neither side
+their slots, completions not yet taken, and flush busy. The bank contents are kept. A
+port write or DMA write half that leaves its queue on a grant at edge 3 or earlier is
+written, and one that would leave at edge 4 or later is lost. Without contention a port
+write accepted at edge 2 or earlier is therefore written. A read accepted before the
+reset may or may not get its response, and no descriptor accepted before it completes.
+The NoC side of the AXI and MMU interfaces is reset with ``rst_core_n``, so neither side
 finishes a transfer begun before the reset, and the MMU sends no response to a request
 made before it.
 

@@ -16,11 +16,12 @@ Reference model
 * ``Hub`` steps one ``clk_core`` edge at a time. It holds the 32 banks of 512 x 64 bits,
   the ownership table, the sticky denial bits, the input and skid register of every
   port with its registered ready, 32 bank arbiters, and the two DMA issue lanes with
-  their two beat registers and separately retiring halves. The inputs given to
-  ``step()`` are those driven in the cycle before the edge, and the returned ``Cycle``
-  holds the outputs seen after it. A read accepted at edge n is in the output register
-  after edge n + 4 without contention, which is the ``read_latency_cycles`` count of the
-  interface specification.
+  their two beat registers and separately retiring halves. The RTL has a two-slot queue
+  in place of each pair of registers, which behaves the same at the ports. The inputs
+  given to ``step()`` are those driven in the cycle before the edge, and the returned
+  ``Cycle`` holds the outputs seen after it. A read accepted at edge n is in the output
+  register after edge n + ``RETURN_LATENCY`` (5) without contention, which is the
+  ``read_latency_cycles`` count of the interface specification.
 * ``Descriptor``, ``pieces()`` and ``reference_transfer()`` give the descriptor format,
   the cut of each row at 4 KB pages, the SPM beat of every row and beat (modulo 8192),
   and the data that a descriptor moves, with its error flag. The transfer also counts
@@ -35,7 +36,7 @@ the lowest free mover, and the MMU request of the lowest pending entry goes firs
 testbench must compare these only where the specification fixes the order.
 
 The examples in ``model/test_model.py`` were worked by hand first. They include the
-grant order of ports 2, 5 and 9 on one bank (responses at edges 4, 5 and 6), the DMA
+grant order of ports 2, 5 and 9 on one bank (responses at edges 5, 6 and 7), the DMA
 alternation from pointer 10 (write lane, port 2, port 9, read lane), the ready pattern
 of two ports writing one bank every cycle, a row of six beats at ``0x3FE0`` cut into 2
 and 4 beats, the SPM beats 8190, 8191, 0, 98, 99, 100 of a two-row descriptor, and the
@@ -102,14 +103,31 @@ Left out
 
 * Addresses within a bank. Each bank is one word, so every two requests to a bank
   collide.
-* The return path after the macro (E3 and E4) and the delay line of denied reads. They
-  are fixed delays of equal length, so we check data and order where a read leaves the
-  macro or is denied. The Python model and the testbench cover the return timing.
-  With both stages the model ran past five minutes.
+* The return path after the macro (the group return register and the top output
+  register) and the delay line of denied reads. They are fixed delays of equal length,
+  so we check data and order where a read leaves the macro or is denied. The Python
+  model and the testbench cover the return timing. With both stages the model ran past
+  five minutes.
 * Reads of the second port, and writes of the first port to bank 1. With every
   combination the model ran past five minutes.
 * The AHB crossing. An ownership change is a single event between two edges.
 * Scan, and a reset of one level without the other. Both arbiter copies reset together.
+
+The model was written for the pipeline of the first plan and has not been changed since.
+The RTL now has a two-slot queue with a write pointer and a head pointer for each port
+and each DMA half, and a spine stage in front of the groups, so the groups arbitrate two
+edges after the replica and a read returns after five edges in place of four. The model
+therefore also leaves out:
+
+* The queue pointers. The model's input and skid registers give the same acceptance,
+  ready, order and grant cycles at the ports, but it cannot show a pointer that goes
+  wrong, nor pointers that reset apart from the slot valid flags after scan shift.
+* The spine stage. A stage of equal length on every path changes no grant and no order,
+  because the groups see the same requests as the replica, only later. The model still
+  compares each group grant with the replica grant one cycle before, and a request held
+  in the stage at a core reset, which is lost, is not in it.
+* The skid register in front of the two halves of a DMA lane, and the shared write
+  pointer that lets a beat enter both halves together.
 
 Descriptor model
 ----------------

@@ -46,7 +46,7 @@ current burst ends.
 Request pipeline
 ----------------
 
-A request is accepted at edge E0 and its read data leaves at E4, four cycles later. The
+A request is accepted at edge E0 and its read data leaves at E5, five cycles later. The
 requirement allows seven.
 
 .. list-table::
@@ -57,55 +57,80 @@ requirement allows seven.
      - Register
      - Work before the edge
    * - E0
-     - Top input register, in the hub
+     - Port queue slot, in the hub
      - Pins to register. The ownership bit ``mask[bank][port]`` is looked up and stored
        with the request.
    * - E1
-     - Group lane register
-     - The 1,280-bit spine (16 lanes of valid, write, bank, address and data) is
-       broadcast to all eight groups, and each group decodes the bank of every lane in
-       front of its lane registers. In the same cycle the replica arbiter in the hub
-       decides which input registers hold.
+     - Spine stage (``u_spine_west``, ``u_spine_east``)
+     - The head of each port queue and the DMA issue lanes drive the 1,464 group inputs
+       (16 lanes of valid, write, bank, address and data, and both DMA lanes) to the
+       stage of each column. In the same cycle the replica arbiter in the hub decides
+       which heads retire.
    * - E2
+     - Group lane register
+     - Each stage bit climbs its column as one trunk to the same pin of every group, and
+       each group decodes the bank of every lane in front of its lane registers.
+   * - E3
      - Macro
      - Each bank arbitrates round-robin among its lanes and the DMA requester, and the
        17-way select drives the macro pins.
-   * - E3
+   * - E4
      - Group return register
      - Macro read, macro select (word address bit 8), and the return select that puts
        each bank's word on the lane of the port that read it.
-   * - E4
+   * - E5
      - Top output register, in the hub
      - The return lanes of the groups are ORed by column on the way to the hub (see
        `Return merge`_), and the hub ORs the bundles that reach it.
 
-The latency from E0 to E4 is the parameter ``RETURN_LATENCY`` in ``rtl/glen_pkg.sv``. The
-groups, the ``acc_rsp_valid`` shift register, the DMA read return and the testbench all
-use it. A stage added on the spine or the return is added on every path alike and the
-parameter follows, because a stage on some paths only would let two reads of one port
-reach the output OR in the same cycle.
+The latency from E0 to E5 is the parameter ``RETURN_LATENCY`` in ``rtl/glen_pkg.sv``,
+now 5. The ``acc_rsp_valid`` shift register, the DMA read return, the W buffer of the
+translation unit, the reference model and the testbench all use it. A stage on the spine
+or the return is added on every path alike and the parameter follows, because a stage on
+some paths only would let two reads of one port reach the output OR in the same cycle.
+The groups are unchanged by the spine stage.
 
 Flow control
 ~~~~~~~~~~~~
 
 Flow control is exact and needs no replay. The hub runs a replica of all 32 bank
-arbiters (the same ``spm_bank_arbiter`` module) on the input registers, one cycle ahead
-of the groups and with the same inputs. The groups keep no state that the replica lacks,
-and both start from one reset, so their grants are equal. A request that loses stays in
-its input register and is sent again in the next cycle. A losing request in a group is
-simply dropped.
+arbiters (the same ``spm_bank_arbiter`` module) on the heads of the port queues, two
+cycles ahead of the groups and with the same inputs. The groups keep no state that the
+replica lacks, and both start from one reset, so their grants are equal. A request that
+loses stays at the head of its queue and is sent again in the next cycle. A losing
+request in a group is simply dropped.
 
-Ready is registered, so in the cycle in which an input register first holds, the port
-can still deliver one more request. A skid register catches it, and ready stays low
-while the skid register is full. A port therefore never has more than two requests
-waiting in the hub.
+Each port has a queue of two slots with a write pointer and a head pointer
+(``glen_port_regs``). An accepted request is written into the slot that the write
+pointer names, and a slot's data flops load on that acceptance only. The head slot is
+the request that the replica arbitrates and the spine carries. A grant or a denial
+retires the head and moves the head pointer on. Ready is registered and falls when both
+slots will be full after the edge, so in the cycle in which the head first loses, the
+port can still deliver one more request. A port therefore never has more than two
+requests waiting in the hub. At the pins this behaves exactly like the input and skid
+registers planned first, apart from the latency.
 
-The replica loop runs from the input registers through the arbiters and back to the
-input registers' hold enables in one cycle. To keep it short, the port pins sit within
-about 150 um of the south-west corner and the hub sits at that corner, so the loop spans
-at most about 300 um. SLVT cells may be used on it. If placement still misses it, the
-fallback is an issue register in the hub with a two-deep skid, which raises the latency
-to 5.
+The replica loop runs from the valid, owned and bank fields of the heads through the
+arbiters and back in one cycle. Only these flops depend on the grant:
+
+* the slot valid flags, the head pointer and ``acc_req_ready`` of each port
+* the first stage of the ``acc_rsp_valid`` shift register, which takes the read retire
+* the slot valid flags, the head pointers and the ready of both DMA issue lanes, the
+  first stage of the DMA read return and the retire counter of the DMA write lane
+
+They are placed beside the replica together with the owned and bank fields of the
+slots. The 80 data flops of each slot stay by the port pins, and no grant reaches their
+clock gates. The DMA issue lanes are built the same way (``glen_dma_issue``). Each half
+is a two-slot queue with its own head pointer, a beat enters both halves together, and
+a skid register in front of them holds a beat offered while a half is full. SLVT cells
+may be used on the loop.
+
+We first planned input registers whose hold enables closed the loop. In the top's run C
+the loop then ran 691 um, from a port's bank flop through the replica to the clock gate
+of that port's data flops by the pins, and missed by 89 ps. The fallback then planned, an
+issue register with a two-deep skid at latency 5, was not built. The queue keeps the
+latency, and the one added cycle comes from the spine stage (see `Spine and return
+lengths`_).
 
 Each arbiter keeps a round-robin pointer over 17 requesters (16 ports and one DMA
 requester) and a one-bit flag that alternates the two DMA lanes when both address the
@@ -115,7 +140,7 @@ Ownership and denial
 ~~~~~~~~~~~~~~~~~~~~
 
 Ownership is a 16-bit port mask for each of the 32 banks. The mask bit is sampled when
-a request is accepted and is stored with it in the input and skid registers. A request
+a request is accepted and is stored with it in its queue slot. A request
 that is not owned retires at once without arbitration. Its write is dropped, its read
 returns zero in order, and the sticky denial bit of its port is set. It is never sent to
 a group with valid high, so the groups need no mask.
@@ -137,7 +162,7 @@ address bit 8 picks the macro. Each bank performs one access per cycle.
 The group decodes the bank of each lane in front of its lane register, which then holds
 one request bit for each bank of the group in place of the valid and bank bits (78 bits
 a lane, 1,248 flops). The arbiters start straight from these flops, which keeps the bank
-compare out of the E2 cycle, where the arbitration, the 17-way select and the macro
+compare out of the E3 cycle, where the arbitration, the 17-way select and the macro
 setup already sit. ``rst_core_n`` and ``group_id`` are registered at the pins like every
 other input.
 
@@ -199,7 +224,7 @@ Data lanes
 ~~~~~~~~~~
 
 The DMA write lane (memory to bank) and the DMA read lane (bank to memory) both sit in
-the hub beside the port input registers, because the replica must see DMA requests in
+the hub beside the port queues, because the replica must see DMA requests in
 the same cycle as the groups do. Each lane has its two halves, its own skid and a
 registered ready toward the movers. Each half retires on its own grant, only the losing
 half is held, and one half runs at most one beat ahead of the other. Holding a beat
@@ -212,8 +237,8 @@ beat on it is still in flight when the registered ready falls, so each lane's sk
 by one beat for each stage.
 
 Read data for AXI writes comes back from the banks through the hub into a W buffer of
-8 beats (``RETURN_LATENCY`` + 4) shared by all movers. The round trip from issue to
-buffer is about six cycles at ``RETURN_LATENCY`` 4, so the buffer keeps a beat per cycle
+9 beats (``RETURN_LATENCY`` + 4) shared by all movers. The round trip from issue to
+buffer is about seven cycles at ``RETURN_LATENCY`` 5, so the buffer keeps a beat per cycle
 with two beats to spare for bank conflicts. W carries no ID, so its beats must leave in
 AW order. The bank reads for W are therefore issued in AW order too, and buffer space is
 reserved for each burst in that order. Otherwise two movers whose AWs are taken in one
@@ -230,6 +255,13 @@ A descriptor completes when all its bursts have ended. A memory-to-bank burst en
 both halves of its last beat have been granted at the banks, which can be well after the
 beat has left AXI. A bank-to-memory burst ends at its write response. Completions may
 leave out of order.
+
+The hub reports each memory-to-bank beat to the translation unit with a retire pulse
+(``dmaw_retire_valid``) that rises at the edge that ends the cycle in which its second
+half is granted. The spine stage does not move this pulse, so the banks now write the
+beat two edges after it rises, where it was one before. A port read accepted once the
+completion is seen passes the same spine stage, so it still reaches its macro well
+after the write.
 
 A write to ``FLUSH`` clears the TLB in one cycle. A pending entry whose request was sent
 before the flush is marked stale, its response is discarded, and it then requests its
@@ -308,8 +340,10 @@ the groups and the top logic. Every functional flop has a synchronous reset or n
 because ASAP7 has no scan flop with an asynchronous reset. A clock gate's enable
 includes the reset, so gated registers are cleared too.
 
-Each group registers its reset once more at its pins, so the top logic takes one more
-stage as well, and the hub and the groups enter and leave reset on the same edge.
+Each group registers its reset once more at its pins, and so does each spine stage. The
+top logic takes one more stage as well, so the hub, the spine stages and the groups
+enter and leave reset on the same edge. A port or DMA write that is in the spine stage
+at that edge is lost, one cycle of grants more than without the stage.
 ``core_ready`` rises one edge after the reset has left every group, and it gates the
 accelerator, descriptor and AXI readies and all DMA issue. The edge counts are in
 ``interface.rst``.
@@ -338,10 +372,9 @@ groups' insertion delay, so the skew over both levels stays within 100 ps.
 
 The net into a group's clock pin drives no register or clock gate directly, so by the
 first rule under `Manufacturability rules`_ it is a trunk net of the top and must stay
-on M6 and M7. A pin on M3 or M5 would break the rule at all eight groups. Which way this
-is resolved is decided by the flow. Either the group clock pin goes on M6, on an
-unreserved track, and the top reaches it by M7 and V6, or the rule report treats a
-hardened block's clock pin as a leaf and gives that reason in the report.
+on M6 and M7. A pin on M3 or M5 would break the rule at all eight groups, so the group
+clock pin is on M6, on the first unreserved track from the south edge, and the top
+reaches it from M7 by V6.
 
 ``hclk`` (2.5 ns, asynchronous) enters beside the AHB-Lite pins on the north edge and
 clocks only the ``hclk`` side of the register block.
@@ -356,9 +389,17 @@ Scan
 ----
 
 Every flop is an ``SDFH`` scan flop, so chains invert. Each group has four chains of
-about 690 flops (about 2,750 flops in all). The top stitches the 32 group chains with its
-own flops (about 9,000, an estimate before synthesis) into 36 chains of at most 1,000
-flops, about 860 on average. A shift load at 100 MHz then takes at most 10 us.
+680 flops. The top has 14,515 flops at synthesis, the 2,930 of the two spine stages
+included. We stitch them into 37 chains (``scan_in`` and ``scan_out`` are 37 bits):
+
+* chains 0 to 31 each start with one group chain and continue with top flops
+* chains 32 to 36 hold top flops only
+
+Every chain gets the same share, group flops counted, and the ``hclk`` flops close the
+northernmost chain behind a lockup latch.
+
+That is 21,760 group flops and 14,515 top flops, about 980 a chain on average and at
+most 1,000. A shift load at 100 MHz then takes at most 10 us.
 
 No chain crosses between ``clk_core`` and ``hclk`` without a lockup latch, and none ends
 on the first stage of a synchronizer. In ``test_mode`` the output of
@@ -405,10 +446,11 @@ Floorplan
 The figures in this section are planned. The flow records the measured ones in
 ``runs/``.
 
-The top is an L, about 490 x 580 um, with the cluster's NoC router in a notch of about
-245 x 268 um at the north-east quarter. It holds nine rows of equal size. Eight are the
-bank groups and one, just north of the south arm and touching the notch, is the top's
-logic row.
+The top is an L of 519.5 x 612.6 um, with the cluster's NoC router in a notch of
+247.7 x 267.4 um at the north-east quarter (its inner corner at x 271.9, y 345.2 um).
+It holds nine rows of equal size. Eight are the bank groups and one, just north of the
+south arm and touching the notch, is the top's logic row. The outline is computed from
+the group's LEF by ``flow/glen_spm/outline.tcl``.
 
 .. code-block:: text
 
@@ -428,14 +470,46 @@ logic row.
      hub at the south-west corner, ports 0-7 on the west edge and ports 8-15
      on the south edge, each within about 150 um of the corner
 
-The hub holds the port input, skid and output registers, the replica arbiter, the DMA
-issue lanes, the ownership table and the core side of the register block. The top logic
+The hub holds the port queues and output registers, the replica arbiter, the DMA issue
+lanes, the ownership table and the core side of the register block. The two spine
+stages sit in the top rows of the south strip, ``u_spine_west`` under G0's pins and
+``u_spine_east`` under G3's, each register at the x of the pin it drives. The top logic
 row holds the translation unit, the movers and the AXI4, MMU and descriptor interfaces
 beside their pins, which are on the notch's west edge. All groups share one
 orientation, with their pins on the south edge. Channels between rows are at most
-12 um. The west strip (about 20 um), the south strip and the strip under the notch are
-edge strips that hold registers and the column merges of the returns, and carry the
-crossing into the east column.
+12 um. The edge strips hold registers and the column merges of the returns, and carry
+the crossing into the east column and the nets that do not fit over the groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Strip
+     - Width (um)
+     - In run C (um)
+   * - West strip
+     - 32
+     - 20
+   * - South strip
+     - 64
+     - 36
+   * - Strip under the notch
+     - 36
+     - 30
+   * - East edge
+     - 20
+     - 8
+   * - North strip
+     - 22
+     - 22
+   * - Channels between rows and columns
+     - 12
+     - 12
+
+The top's global route of run C showed why. Every group has the 2,616 nets of its pins
+passing over the group below it, more than the free M7 tracks there carry, and the
+crossing into the east column was 95% full. The counts below are redone with these
+widths and with the spine stage.
 
 Bank group
 ~~~~~~~~~~
@@ -443,7 +517,7 @@ Bank group
 The group logic is about 13,000 placed cells (1,900 um2), and its eight macros take
 8 x 16.72 x 42.0 = 5,618 um2. At 46% utilization the core needs
 (1,900 + 5,618) / 0.46 = 16,340 um2, which at 74 um of height is 221 um wide. With its
-margin the outline is about 225 x 74 um.
+margin the outline is about 225 x 74 um, and the group's views give 227.7 x 73.7 um.
 
 The macros stand along the north edge as two blocks of two facing pairs, one block at
 each end. In each pair the left macro is mirrored (MY) and the right one is not (R0), so
@@ -452,7 +526,8 @@ address and data nets straight across it. A block is 2 x (16.72 + 7 + 16.72) = 8
 wide, so the two blocks leave about 63 um of full height in the middle. The lane
 registers, arbiters, selects and return select fill that middle and the 32 um band under
 the macros, so only each bank's 75 inputs and 128 outputs pass under its macros. The
-2,631 pins are on the south edge, on M3 and M5.
+2,631 pins are on the south edge, on M3 at a pitch of two tracks (72 nm), over the
+middle 189 um of the edge. The clock keeps its place in that row but is drawn on M6.
 
 Return merge
 ~~~~~~~~~~~~
@@ -470,28 +545,25 @@ row, in the strips and channels:
 
 The hub ORs the bundles that reach it into the output register. The OR stages are part
 of the return's one cycle (see `Timing budgets`_). If the north bundle passed G0 on its
-own, the climb over G0 would carry 1,152 nets more than the count below, about 111% of
-the tracks.
+own, the climb over G0 would carry 1,152 nets more than the count below.
 
 Crossing into the east column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spine, the east return bundle and the DMA lanes must reach the east column through
-the horizontal paths of the south arm, which are the south strip, the two channels
-between rows and the strip under the notch. The AXI4 pins sit on the notch's west edge
-beside the top logic row, not on its south edge, so their nets stay out of the strip
-under the notch. The crossing then carries:
+The east column is reached through the horizontal paths of the south arm, which are the
+south strip, the two channels between rows and the strip under the notch. The AXI4 pins
+sit on the notch's west edge beside the top logic row, not on its south edge, so their
+nets stay out of the strip under the notch. The crossing carries:
 
-* 1,280 spine nets (16 lanes of 80 bits)
+* 1,464 inputs of ``u_spine_east`` (1,280 port lane bits and 184 DMA lane bits)
 * 1,152 nets of the return bundle of ``u_merge_east``
-* 184 DMA lane inputs (156 for the write lane and 28 for the read lane)
 
-That is 2,616 nets. Without the column merge it would be 4,920, which needs 169 um of
-strip and channel height. Only M4 (pitch 48 nm, 20.8 tracks per um) and M6 (pitch 64
-nm, 15.6 tracks per um) are counted, because M2 serves the cells in the strips. At 80%
-use the nets need 2,616 / 0.8 = 3,270 tracks, and 3,270 / (20.8 + 15.6) = 90 um of
-strip and channel height. The two 12 um channels give 24 um, so the strips must give
-66 um:
+That is 2,616 nets, the same count as before the spine stage, since each spine bit
+crossed once then too. Without the column merge it would be 4,920. Only M4 (pitch 48 nm,
+20.8 tracks per um) and M6 (pitch 64 nm, 15.6 tracks per um) are counted, because M2
+serves the cells in the strips. At 80% use the nets need 2,616 / 0.8 / 36.4 = 90 um of
+strip and channel height. The two 12 um channels give 24 um, and the strips give the
+rest:
 
 .. list-table::
    :header-rows: 1
@@ -501,49 +573,85 @@ strip and channel height. The two 12 um channels give 24 um, so the strips must 
      - Height (um)
      - Sum (um)
    * - South strip
-     - 36
-     - 36
+     - 64
+     - 64
    * - G0, channel, G1, channel, G2
-     - 3 x 74 + 2 x 12
-     - 282
+     - 3 x 73.7 + 2 x 12
+     - 309
    * - Strip under the notch
-     - 30
-     - 312
+     - 36
+     - 345
 
-The south arm is then about 312 um high. Above it the west column holds the top logic
-row, G6 and G7 with two channels (246 um) and the north strip (about 22 um), so the die
-is about 580 um high. Its width is the west strip (20 um), two groups (225 um each), the
-channel between the columns (12 um) and an 8 um edge, about 490 um.
+The crossing then has 124 um, or 4,514 tracks, and the nets use 58% of them. Above the
+south arm the west column holds the top logic row, G6 and G7 with two channels (245 um)
+and the north strip (22 um), so the die is 612.6 um high. Its width is the west strip
+(32 um), two groups (227.7 um each), the channel between the columns (12 um) and the
+east edge (20 um), 519.5 um.
 
-Over G0 and the west strip the nets climb the west column on M7:
+The paths of the crossing are not interchangeable, though. ``u_spine_east`` sits in the
+south strip, so its 1,464 inputs end there, and G3's return pins, where the east bundle
+is completed, open onto the same strip. The south strip alone has 64 x 36.4 = 2,330
+tracks on M4 and M6, so the stage inputs alone take 63% of it. A net can change rows on
+its way only in the 12 um gap between the columns, which has about 720 vertical tracks
+on M3, M5 and M7, or 575 at 80%. At least about 2,040 nets therefore cross in the south
+strip, which is 88% of its M4 and M6 tracks, or 50% if M2 at the cut is free of cells
+too. We made the south strip 64 um for this reason (it was 44 um in the first count of
+this plan, which gave 127%). It is still above 80% on M4 and M6 alone, and the top's
+global route with both stages placed is the check (DR4-1 in ``design_review.rst``).
 
-* 1,464 spine and DMA lane inputs
+Climb over the groups
+~~~~~~~~~~~~~~~~~~~~~
+
+A bit's pin has the same x in every group, so each stage bit climbs its column as one
+trunk at that x, and each merged return bit comes down the same way. Every group
+therefore has the 2,616 nets of its pins over the group below it. Over G0 the west
+column carries:
+
+* 1,464 outputs of ``u_spine_west`` on their way to G1, G2, G6 and G7
 * 1,152 nets of the single return bundle
 * about 320 nets of the lanes between the movers and the hub
 * about 50 nets of the AHB crossing
 
-That is about 2,990 nets. Over G0 there are 245 x 15.6 = 3,822 M7 tracks. One in four is
-reserved, and the top's M7 supply straps take two in every 68 at the 4.352 um pitch of
-the top grid, which leaves about 2,750. The west strip adds about 970 on M3 and M5, so
-the nets use about 80% of 3,720 tracks. That is at the limit, and the top's global
-route over G0 is the check.
+That is about 2,990 nets. G0 is 227.7 um wide, which gives 3,557 M7 tracks. One in four
+is reserved, and the top's M7 supply straps take two in every 68 at the 4.352 um pitch of
+the top grid. That leaves 49 tracks in 68, 11.3 per um or 2,563 over G0. The west strip
+adds 363 M7 tracks and 1,568 on M3 and M5, so all the nets use 66% of 4,494 tracks.
+
+The trunks are denser than that average. The group's pins lie over the middle 189 um of
+its edge, so the 2,616 trunks come to 13.8 per um where M7 has 11.3 free. Straight
+trunks at their pins' x would fill M7 over that span to 123%, so about 480 of them must
+step aside, to the M7 tracks over the last 19 um at either end of G0 or into the west
+strip. To keep M7 over G0 at 80%, about 570 trunks and the 370 other nets climb in the
+west strip, which they fill to about 49%. Over G3 the 20 um east edge adds 225 M7 tracks
+and 972 on M3 and M5, and the 2,616 trunks use 70% of 3,760 tracks with the same
+crowding over the pin span. The flow places each stage register at its pin's x, but
+nothing yet makes repair keep a bit as one trunk or decides where a trunk steps aside,
+so the climb over G0 stays near its limit until the top's global route shows the count
+per gcell row (DR4-10).
 
 Spine and return lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A spine path runs from a port register in the hub, through the crossing or up the west
-column, to the lane registers behind the pins of a group. With the taller die, the
-longest of them, to G7 at the top of the west column and to G5 for a bit that crosses in
-the south strip, are about 620 to 670 um long, and the return paths match them. That is
-over the 600 um that one cycle of spine covers (see `Timing budgets`_). We therefore
-allow one spare register stage on the spine and one on the return, on every path alike,
-if placed timing needs them. The read latency is then 5 or 6, still within 7.
+The spine takes two cycles. In the first, a request runs from the head of its port queue
+or DMA lane to the stage of each column in the south strip. The longest such path, from
+a port's slots near the corner to the far end of ``u_spine_east``, is about 600 um, and
+about 740 um counted from the head pointer beside the replica, which selects the slot
+(DR4-3). In the second, each stage bit climbs to its groups, about 455 um from
+``u_spine_west`` to G7 and about 175 um from ``u_spine_east`` to G5. In the top's run C,
+with no stage, spine paths were 540 to 640 um long.
 
-None is used now, because the spine has 3 ps of slack at the trial placement. A stage
-helps only partway along the route, so it needs a register for each net on each column
-branch, 2 x 1,464 inputs and 2 x 1,152 returns, or 5,232 flops. If stages are added,
-those flops are counted in the top's size, in the strips' area and in the scan chains,
-which then need 37 chains or a limit of 1,010 flops.
+Each stage (``glen_spine_stage``) has 1,464 registers and its own reset flop, 1,465 in
+all, and 2,930 for both. The data registers of each port lane and each DMA half load only
+with that lane's valid, behind one clock gate each, and the valid flops are reset. The
+two copies have equal inputs and must stay separate instances through synthesis. Their
+registers sit right under the pins of G0 and G3, whose minimum input delay is 0.0 ns, so
+hold on those short paths is checked flat at FF and may need buffers (DR4-4).
+
+The return has no stage. Its longest path, from G7 through ``u_merge_north`` and
+``u_merge_west`` to the output register at the corner, is about 620 to 700 um on the
+taller die. In run C the return met timing with 190 ps to spare over 637 um. A return
+stage, if placed timing needs one, goes on every path alike and raises
+``RETURN_LATENCY`` to 6, still within 7 (DR4-5).
 
 Power grid and IR drop
 ----------------------
@@ -606,9 +714,9 @@ keeps little of the cycle:
 * which leaves 938 - 700 - 28 = 210 ps inside the group, for pin to lane register with
   setup, and for return register to pin with clock to output
 
-The top's spine, from input register to group pin, then has 700 ps less the difference
-in insertion delay between the top's leaves and the group's, over at most 600 um. The
-return from group pin to output register has the same.
+The top's spine, from a spine stage register to the group pin, then has 700 ps less the
+difference in insertion delay between the top's leaves and the group's. The return from
+group pin to output register has the same.
 
 .. list-table::
    :header-rows: 1
@@ -616,10 +724,12 @@ return from group pin to output register has the same.
 
    * - Path
      - Budget
-   * - Replica loop (input register, arbitration, hold enable)
-     - One cycle over at most 300 um. SLVT may be used.
-   * - Input register to lane register
-     - One cycle over at most 600 um, with one spare stage allowed on every path alike.
+   * - Replica loop (queue head, arbitration, slot valid flags, head pointer and ready)
+     - One cycle, with the loop's flops beside the replica. SLVT may be used.
+   * - Queue head or DMA lane to spine stage
+     - One cycle over about 600 um, or 740 um from the head pointer.
+   * - Spine stage to lane register
+     - One cycle over at most about 455 um.
    * - Lane register, arbitration and 17-way select to macro pins
      - One cycle, less 55 ps of macro setup at SS (the typical view's 50 ps with the 10%
        derate of a typical-only view).
@@ -627,8 +737,8 @@ return from group pin to output register has the same.
      - About 240 ps of macro clock to output at SS (the typical view's 218 ps with the
        10% derate), then the macro and return selects.
    * - Return register to output register
-     - One cycle over at most 600 um, the OR stages of the column merges included, with
-       one spare stage allowed on every path alike.
+     - One cycle over about 620 to 700 um, the OR stages of the column merges included,
+       with one spare stage allowed on every path alike.
 
 SLVT cells are limited to 25% of the cells. LVT is the main flavour and RVT is not used.
 
@@ -646,12 +756,17 @@ Sizes
        22,000, and the sign-off ceiling is twice that. Trial synthesis corrects the
        estimate.
    * - Top
-     - About 20,000 cells at synthesis, plus about 15,000 spine and return repeaters
-       once placed.
+     - 57,732 cells and 14,515 flops at synthesis of this RTL: ``u_xlat`` 25,517,
+       ``u_hub`` 21,045, ``u_spine_west`` and ``u_spine_east`` 3,028 each, ``u_regs``
+       1,609, the three column merges 1,152 each, and 49 in the reset tree. The sign-off
+       bar is 1.5 times the configured 40,000, or 60,000. We first planned 20,000, which
+       left out the buffers and flops of the translation unit and the hub
+       (``runs/glen_spm_trial.rst``). Repair adds the spine and return repeaters once
+       placed.
    * - Macros
      - 64, eight in each group.
    * - Die
-     - About 490 x 580 um less the 245 x 268 um notch, 0.219 mm2.
+     - 519.5 x 612.6 um less the 247.7 x 267.4 um notch, 0.252 mm2.
 
 Verification
 ------------
@@ -660,8 +775,10 @@ The specification and a Python reference model (``model/``) come before the RTL.
 Murphi models check the two protocols at the smallest size at which requests collide.
 One follows the request pipeline cycle by cycle, with two ports of one task, two banks
 in two groups and both DMA lanes, including the skid registers, the replica and the group
-arbiters. The other follows descriptors, slots, page pieces, TLB misses, MMU responses,
-faults and flushes. Their results, and what they leave out, are in ``models.rst``.
+arbiters. It still has the input and skid registers and the latency of the first plan,
+not the port queues and the spine stage. The other follows descriptors, slots, page
+pieces, TLB misses, MMU responses, faults and flushes. Their results, and what they leave
+out, are in ``models.rst``.
 
 The self-checking testbench is written from ``interface.rst``. Its workload run measures
 the port and DMA throughput with both DMA directions running together, and the read

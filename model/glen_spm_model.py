@@ -9,7 +9,7 @@ REQUESTERS = PORTS + 1          # round-robin positions, the DMA requester is la
 DMA_POSITION = PORTS
 DMA_WRITE = 16                  # winner codes of the two DMA lanes
 DMA_READ = 17
-RETURN_LATENCY = 4
+RETURN_LATENCY = 5
 
 SPM_BEATS = 8192
 BEAT_BYTES = 16

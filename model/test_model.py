@@ -5,7 +5,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from glen_spm_model import (  # noqa: E402
-    DECERR, DMA_READ, DMA_WRITE, BankArbiter, Descriptor, Hub, Piece, Tlb,
+    DECERR, DMA_READ, DMA_WRITE, RETURN_LATENCY, BankArbiter, Descriptor, Hub, Piece, Tlb,
     Translator, beat_location, pieces, reference_transfer)
 
 
@@ -30,11 +30,12 @@ def test_three_ports_one_bank():
     hub.spm.write_word(3, 7, 0x77)
     reads = {2: (0, 3, 7, 0), 5: (0, 3, 7, 0), 9: (0, 3, 7, 0)}
     seen = []
-    for step in range(8):
+    for step in range(RETURN_LATENCY + 4):
         cycle = hub.step(reads if step == 0 else None)
         seen.append([p for p in range(16) if cycle.rsp_valid[p]])
     # pointer 0 grants port 2, then 5 (pointer 3), then 9 (pointer 6)
-    assert seen == [[], [], [], [], [2], [5], [9], []], seen
+    expected = [[]] * RETURN_LATENCY + [[2], [5], [9], []]
+    assert seen == expected, seen
     assert hub.arbiters[3].pointer == 10
 
 
@@ -54,17 +55,17 @@ def test_single_dma_lane_keeps_flag():
 
 # PORTS
 
-def test_read_latency_four():
+def test_read_latency():
     hub = ready_hub((0, 1))
     hub.step({0: (1, 0, 5, 0xAB)})
     first = None
-    for step in range(1, 8):
+    for step in range(1, RETURN_LATENCY + 4):
         cycle = hub.step({0: (0, 0, 5, 0)} if step == 1 else None)
         if cycle.rsp_valid[0] and first is None:
             first = step
             assert cycle.rsp_rdata[0] == 0xAB
-    # accepted at step 1, so the output register holds it after step 5
-    assert first == 5, first
+    # accepted at step 1, so the output register holds it RETURN_LATENCY steps later
+    assert first == 1 + RETURN_LATENCY, first
 
 
 def test_registered_ready_under_conflict():
@@ -163,11 +164,11 @@ def test_dma_read_return():
     hub.spm.write_beat(600, 0xBEEF << 64 | 0xCAFE)
     hub.step(dma_read=600)
     seen = []
-    for step in range(5):
+    for step in range(RETURN_LATENCY + 1):
         cycle = hub.step()
         if any(cycle.dmar_rvalid):
             seen.append((step, cycle.dmar_rdata))
-    assert seen == [(3, [0xCAFE, 0xBEEF])], seen
+    assert seen == [(RETURN_LATENCY - 1, [0xCAFE, 0xBEEF])], seen
 
 
 # DESCRIPTORS

@@ -23,6 +23,6 @@ package glen_pkg;
   localparam int DMA_TAG_WIDTH = 3;
 
   // PIPELINE
-  localparam int RETURN_LATENCY = 4;
+  localparam int RETURN_LATENCY = 5;
 
 endpackage

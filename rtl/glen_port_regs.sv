@@ -1,4 +1,4 @@
-// Input and skid registers of one accelerator port.
+// Two-entry request queue of one accelerator port.
 module glen_port_regs
   import glen_pkg::*;
 (
@@ -26,88 +26,106 @@ module glen_port_regs
 
   logic                  accept;
   logic                  owned;
-  logic                  in_deny;        // not owned, retires this cycle
-  logic                  in_free;
-  logic                  skid_valid;
-  logic                  skid_owned;
-  logic                  skid_write;
-  logic [BANK_WIDTH-1:0] skid_bank;
-  logic [ADDR_WIDTH-1:0] skid_addr;
-  logic [DATA_WIDTH-1:0] skid_wdata;
-  logic                  skid_valid_next;
-  logic                  input_clk;
-  logic                  skid_clk;
+  logic [1:0]            slot_valid;
+  logic [1:0]            slot_valid_next;
+  logic                  write_pointer;
+  logic                  head_pointer;
+  logic                  head_valid;
+  logic                  head_owned;
+  logic                  head_deny;      // not owned, retires this cycle
+  logic                  head_retire;
+  logic [1:0]            slot_owned;
+  logic [1:0]            slot_write;
+  logic [BANK_WIDTH-1:0] slot_bank [2];
+  logic [ADDR_WIDTH-1:0] slot_addr [2];
+  logic [DATA_WIDTH-1:0] slot_wdata [2];
 
   // ACCEPTANCE
   // Ownership is looked up once, from the pins, and travels with the request.
   assign accept = acc_req_valid & acc_req_ready;
   assign owned = owner_row[acc_req_bank];
 
-  // HOLD DECISION
-  assign in_free = ~lane_valid | granted;
-  assign skid_valid_next = ~in_free & (skid_valid | accept);
+  // HEAD OF THE QUEUE
+  assign head_valid = slot_valid[head_pointer];
+  assign head_owned = slot_owned[head_pointer];
+  assign head_deny = head_valid & ~head_owned;
+  assign lane_valid = head_valid & head_owned;
+  assign lane_write = slot_write[head_pointer];
+  assign lane_bank = slot_bank[head_pointer];
+  assign lane_addr = slot_addr[head_pointer];
+  assign lane_wdata = slot_wdata[head_pointer];
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      in_deny <= 1'b0;
-      skid_valid <= 1'b0;
-      acc_req_ready <= 1'b0;
-    end else begin
-      if (in_free) begin
-        lane_valid <= skid_valid ? skid_owned : accept & owned;
-        in_deny <= skid_valid ? ~skid_owned : accept & ~owned;
-      end
-      skid_valid <= skid_valid_next;
-      acc_req_ready <= enable & ~skid_valid_next;
+  assign head_retire = head_deny | (lane_valid & granted);
+
+  // QUEUE CONTROL
+  // The grant reaches only the valid flags, the head pointer and ready.
+  // These belong beside the replica, and the slot data can stay by the pins.
+  always_comb begin
+    slot_valid_next = slot_valid;
+    if (head_retire) begin
+      slot_valid_next[head_pointer] = 1'b0;
+    end
+    if (accept) begin
+      slot_valid_next[write_pointer] = 1'b1;
     end
   end
 
-  // INPUT REGISTER
-  // The hold decision gates the clock of the 80 data flops instead of
-  // driving 80 hold multiplexers, which keeps the replica loop short.
-  glen_clock_gate u_input_gate (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .enable    (in_free),
-    .scan_en   (scan_en),
-    .gated_clk (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    lane_write <= skid_valid ? skid_write : acc_req_write;
-    lane_bank <= skid_valid ? skid_bank : acc_req_bank;
-    lane_addr <= skid_valid ? skid_addr : acc_req_addr;
-    lane_wdata <= skid_valid ? skid_wdata : acc_req_wdata;
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      write_pointer <= 1'b0;
+      head_pointer <= 1'b0;
+      acc_req_ready <= 1'b0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      write_pointer <= write_pointer ^ accept;
+      head_pointer <= head_pointer ^ head_retire;
+      acc_req_ready <= enable & ~&slot_valid_next;
+    end
   end
 
-  // SKID REGISTER
-  // Ready is high only while the skid is empty, so the skid can load on
-  // every acceptance and is read only when it was full.
-  glen_clock_gate u_skid_gate (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
+  // SLOTS
+  // A slot loads on the acceptance that names it and on nothing else, so no
+  // grant reaches these clock gates.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic                  slot_clk;
+    logic                  owned_q;
+    logic                  write_q;
+    logic [BANK_WIDTH-1:0] bank_q;
+    logic [ADDR_WIDTH-1:0] addr_q;
+    logic [DATA_WIDTH-1:0] wdata_q;
 
-  always_ff @(posedge skid_clk) begin
-    skid_owned <= owned;
-    skid_write <= acc_req_write;
-    skid_bank <= acc_req_bank;
-    skid_addr <= acc_req_addr;
-    skid_wdata <= acc_req_wdata;
+    glen_clock_gate u_slot_gate (
+      .clk       (clk_core),
+      .rst_n     (rst_n),
+      .enable    (accept & (write_pointer == 1'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      owned_q <= owned;
+      write_q <= acc_req_write;
+      bank_q <= acc_req_bank;
+      addr_q <= acc_req_addr;
+      wdata_q <= acc_req_wdata;
+    end
+
+    assign slot_owned[s] = owned_q;
+    assign slot_write[s] = write_q;
+    assign slot_bank[s] = bank_q;
+    assign slot_addr[s] = addr_q;
+    assign slot_wdata[s] = wdata_q;
   end
 
   // RETIREMENT
-  assign read_retire = ((lane_valid & granted) | in_deny) & ~lane_write;
+  assign read_retire = head_retire & ~lane_write;
 
   // DENIAL BIT
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       denied <= 1'b0;
-    end else if (in_deny) begin
+    end else if (head_deny) begin
       denied <= 1'b1;
     end else if (denied_clear) begin
       denied <= 1'b0;

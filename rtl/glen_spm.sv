@@ -83,29 +83,57 @@ module glen_spm
   input  logic          scan_en,
   input  logic          test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]   scan_in,
+  input  logic [36:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]   scan_out
+  output logic [36:0]   scan_out
 );
 
   logic                                rst_sync_n;
   logic                                rst_top_stage_n;
   logic                                rst_top_n;
   logic [GROUPS-1:0]                   rst_group_n;
+  logic [1:0]                          rst_spine_n;     // west, east
   logic                                core_ready;
 
-  logic [PORTS-1:0]                    req_valid;
-  logic [PORTS-1:0]                    req_write;
-  logic [PORTS*BANK_WIDTH-1:0]         req_bank;
-  logic [PORTS*ADDR_WIDTH-1:0]         req_addr;
-  logic [PORTS*DATA_WIDTH-1:0]         req_wdata;
-  logic [1:0]                          dma_wr_valid;
-  logic [2*PAIR_WIDTH-1:0]             dma_wr_pair;
-  logic [2*ADDR_WIDTH-1:0]             dma_wr_addr;
-  logic [2*DATA_WIDTH-1:0]             dma_wr_data;
-  logic [1:0]                          dma_rd_valid;
-  logic [2*PAIR_WIDTH-1:0]             dma_rd_pair;
-  logic [2*ADDR_WIDTH-1:0]             dma_rd_addr;
+  logic [PORTS-1:0]                    hub_req_valid;
+  logic [PORTS-1:0]                    hub_req_write;
+  logic [PORTS*BANK_WIDTH-1:0]         hub_req_bank;
+  logic [PORTS*ADDR_WIDTH-1:0]         hub_req_addr;
+  logic [PORTS*DATA_WIDTH-1:0]         hub_req_wdata;
+  logic [1:0]                          hub_dma_wr_valid;
+  logic [2*PAIR_WIDTH-1:0]             hub_dma_wr_pair;
+  logic [2*ADDR_WIDTH-1:0]             hub_dma_wr_addr;
+  logic [2*DATA_WIDTH-1:0]             hub_dma_wr_data;
+  logic [1:0]                          hub_dma_rd_valid;
+  logic [2*PAIR_WIDTH-1:0]             hub_dma_rd_pair;
+  logic [2*ADDR_WIDTH-1:0]             hub_dma_rd_addr;
+
+  logic [PORTS-1:0]                    west_req_valid;
+  logic [PORTS-1:0]                    west_req_write;
+  logic [PORTS*BANK_WIDTH-1:0]         west_req_bank;
+  logic [PORTS*ADDR_WIDTH-1:0]         west_req_addr;
+  logic [PORTS*DATA_WIDTH-1:0]         west_req_wdata;
+  logic [1:0]                          west_dma_wr_valid;
+  logic [2*PAIR_WIDTH-1:0]             west_dma_wr_pair;
+  logic [2*ADDR_WIDTH-1:0]             west_dma_wr_addr;
+  logic [2*DATA_WIDTH-1:0]             west_dma_wr_data;
+  logic [1:0]                          west_dma_rd_valid;
+  logic [2*PAIR_WIDTH-1:0]             west_dma_rd_pair;
+  logic [2*ADDR_WIDTH-1:0]             west_dma_rd_addr;
+
+  logic [PORTS-1:0]                    east_req_valid;
+  logic [PORTS-1:0]                    east_req_write;
+  logic [PORTS*BANK_WIDTH-1:0]         east_req_bank;
+  logic [PORTS*ADDR_WIDTH-1:0]         east_req_addr;
+  logic [PORTS*DATA_WIDTH-1:0]         east_req_wdata;
+  logic [1:0]                          east_dma_wr_valid;
+  logic [2*PAIR_WIDTH-1:0]             east_dma_wr_pair;
+  logic [2*ADDR_WIDTH-1:0]             east_dma_wr_addr;
+  logic [2*DATA_WIDTH-1:0]             east_dma_wr_data;
+  logic [1:0]                          east_dma_rd_valid;
+  logic [2*PAIR_WIDTH-1:0]             east_dma_rd_pair;
+  logic [2*ADDR_WIDTH-1:0]             east_dma_rd_addr;
+
   logic [GROUPS*PORTS*DATA_WIDTH-1:0]  group_rsp_rdata;
   logic [GROUPS*2*DATA_WIDTH-1:0]      group_dma_rdata;
   logic [COLUMNS*PORTS*DATA_WIDTH-1:0] column_rsp_rdata;
@@ -147,11 +175,12 @@ module glen_spm
   );
 
   // RESET TREE
-  // Every group registers its reset once more inside, so the top logic
-  // takes one extra stage here and leaves reset on the same edge as the
-  // groups.
+  // Every group and spine stage registers its reset once more inside, so
+  // the top logic takes one extra stage here and leaves reset on the same
+  // edge as they do.
   always_ff @(posedge clk_core) begin
     rst_group_n <= {GROUPS{rst_sync_n}};
+    rst_spine_n <= {2{rst_sync_n}};
     rst_top_stage_n <= rst_sync_n;
     rst_top_n <= rst_top_stage_n;
   end
@@ -197,18 +226,18 @@ module glen_spm
     .dmar_beat         (dmar_beat),
     .dmar_rvalid       (dmar_rvalid),
     .dmar_rdata        (dmar_rdata),
-    .req_valid         (req_valid),
-    .req_write         (req_write),
-    .req_bank          (req_bank),
-    .req_addr          (req_addr),
-    .req_wdata         (req_wdata),
-    .dma_wr_valid      (dma_wr_valid),
-    .dma_wr_pair       (dma_wr_pair),
-    .dma_wr_addr       (dma_wr_addr),
-    .dma_wr_data       (dma_wr_data),
-    .dma_rd_valid      (dma_rd_valid),
-    .dma_rd_pair       (dma_rd_pair),
-    .dma_rd_addr       (dma_rd_addr),
+    .req_valid         (hub_req_valid),
+    .req_write         (hub_req_write),
+    .req_bank          (hub_req_bank),
+    .req_addr          (hub_req_addr),
+    .req_wdata         (hub_req_wdata),
+    .dma_wr_valid      (hub_dma_wr_valid),
+    .dma_wr_pair       (hub_dma_wr_pair),
+    .dma_wr_addr       (hub_dma_wr_addr),
+    .dma_wr_data       (hub_dma_wr_data),
+    .dma_rd_valid      (hub_dma_rd_valid),
+    .dma_rd_pair       (hub_dma_rd_pair),
+    .dma_rd_addr       (hub_dma_rd_addr),
     .column_rsp_rdata  (column_rsp_rdata),
     .column_dma_rdata  (column_dma_rdata)
   );
@@ -306,23 +335,86 @@ module glen_spm
     .core_ready     (core_ready)
   );
 
+  // SPINE STAGES
+  // One copy per column, so a spine net past its stage serves the groups of
+  // one column only. Both copies have equal inputs and must not be merged.
+  glen_spine_stage u_spine_west (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_spine_n[0]),
+    .scan_en         (scan_en),
+    .in_req_valid    (hub_req_valid),
+    .in_req_write    (hub_req_write),
+    .in_req_bank     (hub_req_bank),
+    .in_req_addr     (hub_req_addr),
+    .in_req_wdata    (hub_req_wdata),
+    .in_dma_wr_valid (hub_dma_wr_valid),
+    .in_dma_wr_pair  (hub_dma_wr_pair),
+    .in_dma_wr_addr  (hub_dma_wr_addr),
+    .in_dma_wr_data  (hub_dma_wr_data),
+    .in_dma_rd_valid (hub_dma_rd_valid),
+    .in_dma_rd_pair  (hub_dma_rd_pair),
+    .in_dma_rd_addr  (hub_dma_rd_addr),
+    .req_valid       (west_req_valid),
+    .req_write       (west_req_write),
+    .req_bank        (west_req_bank),
+    .req_addr        (west_req_addr),
+    .req_wdata       (west_req_wdata),
+    .dma_wr_valid    (west_dma_wr_valid),
+    .dma_wr_pair     (west_dma_wr_pair),
+    .dma_wr_addr     (west_dma_wr_addr),
+    .dma_wr_data     (west_dma_wr_data),
+    .dma_rd_valid    (west_dma_rd_valid),
+    .dma_rd_pair     (west_dma_rd_pair),
+    .dma_rd_addr     (west_dma_rd_addr)
+  );
+
+  glen_spine_stage u_spine_east (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_spine_n[1]),
+    .scan_en         (scan_en),
+    .in_req_valid    (hub_req_valid),
+    .in_req_write    (hub_req_write),
+    .in_req_bank     (hub_req_bank),
+    .in_req_addr     (hub_req_addr),
+    .in_req_wdata    (hub_req_wdata),
+    .in_dma_wr_valid (hub_dma_wr_valid),
+    .in_dma_wr_pair  (hub_dma_wr_pair),
+    .in_dma_wr_addr  (hub_dma_wr_addr),
+    .in_dma_wr_data  (hub_dma_wr_data),
+    .in_dma_rd_valid (hub_dma_rd_valid),
+    .in_dma_rd_pair  (hub_dma_rd_pair),
+    .in_dma_rd_addr  (hub_dma_rd_addr),
+    .req_valid       (east_req_valid),
+    .req_write       (east_req_write),
+    .req_bank        (east_req_bank),
+    .req_addr        (east_req_addr),
+    .req_wdata       (east_req_wdata),
+    .dma_wr_valid    (east_dma_wr_valid),
+    .dma_wr_pair     (east_dma_wr_pair),
+    .dma_wr_addr     (east_dma_wr_addr),
+    .dma_wr_data     (east_dma_wr_data),
+    .dma_rd_valid    (east_dma_rd_valid),
+    .dma_rd_pair     (east_dma_rd_pair),
+    .dma_rd_addr     (east_dma_rd_addr)
+  );
+
   // BANK GROUPS
   spm_group u_group0 (
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[0]),
     .group_id     (3'd0),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (west_req_valid),
+    .req_write    (west_req_write),
+    .req_bank     (west_req_bank),
+    .req_addr     (west_req_addr),
+    .req_wdata    (west_req_wdata),
+    .dma_wr_valid (west_dma_wr_valid),
+    .dma_wr_pair  (west_dma_wr_pair),
+    .dma_wr_addr  (west_dma_wr_addr),
+    .dma_wr_data  (west_dma_wr_data),
+    .dma_rd_valid (west_dma_rd_valid),
+    .dma_rd_pair  (west_dma_rd_pair),
+    .dma_rd_addr  (west_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[0*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[0*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),
@@ -335,18 +427,18 @@ module glen_spm
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[1]),
     .group_id     (3'd1),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (west_req_valid),
+    .req_write    (west_req_write),
+    .req_bank     (west_req_bank),
+    .req_addr     (west_req_addr),
+    .req_wdata    (west_req_wdata),
+    .dma_wr_valid (west_dma_wr_valid),
+    .dma_wr_pair  (west_dma_wr_pair),
+    .dma_wr_addr  (west_dma_wr_addr),
+    .dma_wr_data  (west_dma_wr_data),
+    .dma_rd_valid (west_dma_rd_valid),
+    .dma_rd_pair  (west_dma_rd_pair),
+    .dma_rd_addr  (west_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[1*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[1*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),
@@ -359,18 +451,18 @@ module glen_spm
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[2]),
     .group_id     (3'd2),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (west_req_valid),
+    .req_write    (west_req_write),
+    .req_bank     (west_req_bank),
+    .req_addr     (west_req_addr),
+    .req_wdata    (west_req_wdata),
+    .dma_wr_valid (west_dma_wr_valid),
+    .dma_wr_pair  (west_dma_wr_pair),
+    .dma_wr_addr  (west_dma_wr_addr),
+    .dma_wr_data  (west_dma_wr_data),
+    .dma_rd_valid (west_dma_rd_valid),
+    .dma_rd_pair  (west_dma_rd_pair),
+    .dma_rd_addr  (west_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[2*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[2*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),
@@ -383,18 +475,18 @@ module glen_spm
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[3]),
     .group_id     (3'd3),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (east_req_valid),
+    .req_write    (east_req_write),
+    .req_bank     (east_req_bank),
+    .req_addr     (east_req_addr),
+    .req_wdata    (east_req_wdata),
+    .dma_wr_valid (east_dma_wr_valid),
+    .dma_wr_pair  (east_dma_wr_pair),
+    .dma_wr_addr  (east_dma_wr_addr),
+    .dma_wr_data  (east_dma_wr_data),
+    .dma_rd_valid (east_dma_rd_valid),
+    .dma_rd_pair  (east_dma_rd_pair),
+    .dma_rd_addr  (east_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[3*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[3*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),
@@ -407,18 +499,18 @@ module glen_spm
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[4]),
     .group_id     (3'd4),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (east_req_valid),
+    .req_write    (east_req_write),
+    .req_bank     (east_req_bank),
+    .req_addr     (east_req_addr),
+    .req_wdata    (east_req_wdata),
+    .dma_wr_valid (east_dma_wr_valid),
+    .dma_wr_pair  (east_dma_wr_pair),
+    .dma_wr_addr  (east_dma_wr_addr),
+    .dma_wr_data  (east_dma_wr_data),
+    .dma_rd_valid (east_dma_rd_valid),
+    .dma_rd_pair  (east_dma_rd_pair),
+    .dma_rd_addr  (east_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[4*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[4*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),
@@ -431,18 +523,18 @@ module glen_spm
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[5]),
     .group_id     (3'd5),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (east_req_valid),
+    .req_write    (east_req_write),
+    .req_bank     (east_req_bank),
+    .req_addr     (east_req_addr),
+    .req_wdata    (east_req_wdata),
+    .dma_wr_valid (east_dma_wr_valid),
+    .dma_wr_pair  (east_dma_wr_pair),
+    .dma_wr_addr  (east_dma_wr_addr),
+    .dma_wr_data  (east_dma_wr_data),
+    .dma_rd_valid (east_dma_rd_valid),
+    .dma_rd_pair  (east_dma_rd_pair),
+    .dma_rd_addr  (east_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[5*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[5*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),
@@ -455,18 +547,18 @@ module glen_spm
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[6]),
     .group_id     (3'd6),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (west_req_valid),
+    .req_write    (west_req_write),
+    .req_bank     (west_req_bank),
+    .req_addr     (west_req_addr),
+    .req_wdata    (west_req_wdata),
+    .dma_wr_valid (west_dma_wr_valid),
+    .dma_wr_pair  (west_dma_wr_pair),
+    .dma_wr_addr  (west_dma_wr_addr),
+    .dma_wr_data  (west_dma_wr_data),
+    .dma_rd_valid (west_dma_rd_valid),
+    .dma_rd_pair  (west_dma_rd_pair),
+    .dma_rd_addr  (west_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[6*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[6*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),
@@ -479,18 +571,18 @@ module glen_spm
     .clk_core     (clk_core),
     .rst_core_n   (rst_group_n[7]),
     .group_id     (3'd7),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_bank     (req_bank),
-    .req_addr     (req_addr),
-    .req_wdata    (req_wdata),
-    .dma_wr_valid (dma_wr_valid),
-    .dma_wr_pair  (dma_wr_pair),
-    .dma_wr_addr  (dma_wr_addr),
-    .dma_wr_data  (dma_wr_data),
-    .dma_rd_valid (dma_rd_valid),
-    .dma_rd_pair  (dma_rd_pair),
-    .dma_rd_addr  (dma_rd_addr),
+    .req_valid    (west_req_valid),
+    .req_write    (west_req_write),
+    .req_bank     (west_req_bank),
+    .req_addr     (west_req_addr),
+    .req_wdata    (west_req_wdata),
+    .dma_wr_valid (west_dma_wr_valid),
+    .dma_wr_pair  (west_dma_wr_pair),
+    .dma_wr_addr  (west_dma_wr_addr),
+    .dma_wr_data  (west_dma_wr_data),
+    .dma_rd_valid (west_dma_rd_valid),
+    .dma_rd_pair  (west_dma_rd_pair),
+    .dma_rd_addr  (west_dma_rd_addr),
     .rsp_rdata    (group_rsp_rdata[7*PORTS*DATA_WIDTH +: PORTS*DATA_WIDTH]),
     .dma_rdata    (group_dma_rdata[7*2*DATA_WIDTH +: 2*DATA_WIDTH]),
     .scan_en      (scan_en),

@@ -93,8 +93,8 @@ module glen_spm_tb;
   // TEST
   logic          scan_en = 1'b0;
   logic          test_mode = 1'b0;
-  logic [35:0]   scan_in = '0;
-  logic [35:0]   scan_out;
+  logic [36:0]   scan_in = '0;
+  logic [36:0]   scan_out;
 
   glen_spm dut (.*);
 
