@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/spm_group.mk
 include flow/glen_spm.mk
+include flow/checks.mk
 
 .PHONY: help test ci bench mutants coverage model model-test early early-group early-top check function-checks layout-checks signoff views
 
@@ -19,8 +20,8 @@ bench:
 	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/spm_group.bench
 
 mutants:
-	signoff run signoff/glen_spm.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/glen_spm.mutants
-	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/spm_group.mutants
+	signoff run signoff/glen_spm.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/glen_spm.mutants
+	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/spm_group.mutants
 
 model-test:
 	python3 model/test_model.py
