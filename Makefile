@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 include flow/spm_group.mk
 include flow/glen_spm.mk
 include flow/checks.mk
+include flow/layout_checks.mk
 
 .PHONY: help test ci bench mutants coverage model model-test early early-group early-top check function-checks layout-checks signoff views
 
