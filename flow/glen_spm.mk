@@ -1,6 +1,6 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK ?= $(TOP_ROOT)/build/glen_spm
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 
 # DFFHQx4 has no scan twin, so synthesis must not pick it. The platform sets this list with '=', hence the command line.
@@ -11,11 +11,12 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	GROUP_GDS=$(TOP_GROUP_GDS) \
 	$(TOP_FLOW_ARGS)
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/glen_spm/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-images top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-images top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -23,16 +24,79 @@ top-synth:
 top-floorplan:
 	$(TOP_FLOW) floorplan
 
-top-place:
+# The group's views carry no scan chains, so their lengths are read from the group's own database.
+TOP_GROUP_DB ?= $(TOP_ROOT)/build/spm_group/results/asap7/spm_group/base/6_final.odb
+TOP_GROUP_GDS ?= $(TOP_ROOT)/build/spm_group/results/asap7/spm_group/base/6_final.gds
+
+$(TOP_WORK)/group_chains.txt: $(TOP_GROUP_DB) $(TOP_ROOT)/flow/glen_spm/group_chains.tcl
+	mkdir -p $(TOP_WORK)
+	GROUP_DB=$(TOP_GROUP_DB) GROUP_CHAIN_FILE=$@ openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/glen_spm/group_chains.tcl
+
+top-place: $(TOP_WORK)/group_chains.txt
 	$(TOP_FLOW) place
 
 top-cts:
 	$(TOP_FLOW) cts
 
-# A route that overflows stops the stage but leaves its database, which the reports and the map then read.
-top-grt:
-	$(TOP_FLOW) grt || test -f $(TOP_RESULTS)/5_1_grt-failed.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/report_route.tcl RUN_LOG_NAME_STEM=5_1_grt_reports
+# A route that overflows stops the stage and fails the target, but leaves its database, which the reports and the
+# map then read. A route without overflow is repaired and reported in the stage itself.
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# The flow decides itself whether global route is up to date.
+$(TOP_RESULTS)/5_1_grt.odb: FORCE
+	$(TOP_FLOW) grt || { $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/report_route.tcl \
+		RUN_LOG_NAME_STEM=5_1_grt_reports; exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+# DETAILED ROUTE AND FINAL
+# These stages run again when the content of their own inputs changes, since a fresh checkout gives every file a
+# new date. Global route stays on the flow's own rules above, which stop it on overflow.
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk route.tcl layers.tcl padding.tcl)
+TOP_FINAL_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk final.tcl final_report.tcl balance.tcl) $(TOP_GROUP_GDS)
+TOP_ECO_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk eco.tcl padding.tcl layers.tcl) \
+	$(TOP_ROOT)/constraints/glen_spm/glen_spm.sdc
+
+.PHONY: top-stamps
+$(TOP_STAMPS)/route.sha: top-stamps
+	@$(TOP_ROOT)/scripts/stamp $@ $(TOP_ROUTE_INPUTS)
+
+$(TOP_STAMPS)/final.sha: top-stamps
+	@$(TOP_ROOT)/scripts/stamp $@ $(TOP_FINAL_INPUTS)
+
+$(TOP_STAMPS)/eco.sha: top-stamps
+	@$(TOP_ROOT)/scripts/stamp $@ $(TOP_ECO_INPUTS)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
+	$(TOP_FLOW) do-finish do-gds
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# ECO
+# Repairs on the routed database run in a flow variant of their own and end in its final stage, so the base
+# run keeps the database that detailed route left.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/glen_spm/eco
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sha
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $@
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final_base.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final_base.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # Both pictures are generated for the run record.
 top-images:

@@ -39,3 +39,142 @@ proc release_dma_lanes {} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# SPINE STAGES
+# Every spine register is held in the south strip straight under the pin of the group it feeds (G0 for the west
+# copy, G3 for the east), so that its net climbs on to the other groups of the column as one straight trunk.
+# The registers fill the strip's rows from the group's edge down, each at its pin's x or as near as it fits.
+proc spine_flops {stage} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $stage/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# The group pin that a register drives, through at most two buffers or inverters, as its x in dbu.
+proc driven_pin_x {inst group} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {$load eq $group} {
+                    lassign [$iterm getAvgXY] found x y
+                    return $x
+                }
+                if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                    lappend next [[$load findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
+proc anchor_spine_stage {stage group_name} {
+    set block [ord::get_db_block]
+    set group [$block findInst $group_name]
+    set flops [spine_flops $stage]
+    if {$group eq "NULL" || ![llength $flops]} {
+        puts "No spine stage $stage to anchor"
+        return
+    }
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set top [expr {[[$group getBBox] yMin] - 2 * $row_height}]
+    set bottom [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
+    set rows [expr {($top - $bottom) / $row_height}]
+
+    set placed {}
+    foreach inst $flops {
+        set x [driven_pin_x $inst $group]
+        if {$x ne ""} {
+            lappend placed [list $inst $x]
+        }
+    }
+    set ends [lrepeat $rows 0]
+    foreach entry [lsort -integer -index 1 $placed] {
+        lassign $entry inst x
+        set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+        set x [expr {$x - $width / 2}]
+        set row -1
+        for {set r 0} {$r < $rows} {incr r} {
+            if {[lindex $ends $r] <= $x} {
+                set row $r
+                break
+            }
+        }
+        if {$row < 0} {
+            set row [lsearch -exact $ends [tcl::mathfunc::min {*}$ends]]
+            set x [lindex $ends $row]
+        }
+        lset ends $row [expr {$x + $width}]
+        set x [expr {$x / $site_width * $site_width}]
+        place_inst -name [$inst getName] -origin [list [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns [expr {$top - ($row + 1) * $row_height}]]] -status FIRM
+    }
+    puts "Anchored [llength $placed] of [llength $flops] $stage registers under $group_name's pins"
+}
+
+proc release_spine_stages {} {
+    foreach stage {u_spine_west u_spine_east} {
+        foreach inst [spine_flops $stage] {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# PORT QUEUE CONTROL
+# Each port's slot valid flags, pointers, ready, denial bit and the owned and bank fields of its slots are in the
+# replica loop, so they are held in a block beside the DMA issue lanes, where the replica settles, while the
+# slot data stays by the pins.
+proc queue_control_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^u_hub/g_port\\?\[\d+\\?\]\.u_port/(slot_valid|head_pointer|write_pointer|acc_req_ready|denied|g_slot\\?\[\d\\?\]\.(owned_q|bank_q))} $name] &&
+            [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc anchor_queue_control {x_low x_high y_low y_high} {
+    set flops [queue_control_flops]
+    if {![llength $flops]} {
+        puts "No port queue control registers to anchor"
+        return
+    }
+    set column_step 3.24
+    set row_step 1.08
+    set rows [expr {int(($y_high - $y_low) / $row_step)}]
+    set columns [expr {int(($x_high - $x_low) / $column_step)}]
+    if {[llength $flops] > $columns * $rows} {
+        error "[llength $flops] queue control registers do not fit $columns x $rows anchor sites"
+    }
+    set block [ord::get_db_block]
+    set index 0
+    foreach name [lsort -dictionary [lmap inst $flops {$inst getName}]] {
+        set inst [$block findInst $name]
+        set x [expr {$x_high - $column_step - ($index / $rows) * $column_step}]
+        set y [expr {$y_low + ($index % $rows) * $row_step}]
+        place_inst -name [$inst getName] -origin [list $x $y] -status FIRM
+        incr index
+    }
+    puts "Anchored [llength $flops] port queue control registers in ($x_low $y_low) ($x_high $y_high)"
+}
+
+proc release_queue_control {} {
+    foreach inst [queue_control_flops] {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -10,8 +10,8 @@ export DESIGN_NICKNAME = glen_spm
 # BANK GROUP ABSTRACT
 GROUP_VIEWS ?= $(GLEN_ROOT)/build/spm_group/views
 export GROUP_LEF ?= $(GROUP_VIEWS)/spm_group.lef
-GROUP_LIB_SLOW ?= $(GROUP_VIEWS)/spm_group_slow.lib
-GROUP_LIB_FAST ?= $(GROUP_VIEWS)/spm_group_fast.lib
+export GROUP_LIB_SLOW ?= $(GROUP_VIEWS)/spm_group_slow.lib
+export GROUP_LIB_FAST ?= $(GROUP_VIEWS)/spm_group_fast.lib
 export ADDITIONAL_LEFS = $(GROUP_LEF)
 export ADDITIONAL_LIBS = $(GROUP_LIB_SLOW)
 
@@ -57,24 +57,38 @@ export POST_GLOBAL_PLACE_TCL = $(GLEN_FLOW)/post_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(GLEN_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(GLEN_FLOW)/report_place.tcl
 
+# SCAN CHAINS
+# Chains are stitched after global placement, with the group chains' lengths counted from the group's database.
+export SCAN_CHAIN_LIMIT = 1000
+export GROUP_CHAIN_FILE ?= $(WORK_HOME)/group_chains.txt
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(GLEN_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GLEN_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# ROUTING
+# GLOBAL ROUTE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(GLEN_FLOW)/layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/route.tcl
-# The spine overflows over the groups until it has its trunks, so global route stops after three rounds
-# (route.tcl keeps the result), and repair waits for a route without overflow.
+# The route stops after three congestion rounds and fails while any overflow is left. Only a route without
+# overflow reaches post_grt.tcl, which rereads the port budgets and repairs on the routed estimates, so the
+# flow's own repair here stays off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/report_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/post_grt.tcl
 export SKIP_REPORT_METRICS = 1
+
+# DETAILED ROUTE AND FINAL
+# The kit ships no layout of the SRAM macro, so its cell stays empty in the group's GDS as in the group's own merge.
+GROUP_GDS ?= $(GLEN_ROOT)/build/spm_group/results/asap7/spm_group/base/6_final.gds
+export ADDITIONAL_GDS = $(GROUP_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(GLEN_FLOW)/final.tcl
+export POST_FINAL_REPORT_TCL = $(GLEN_FLOW)/final_report.tcl
 
 # STAGE INPUTS
 GLEN_RESULTS = $(WORK_HOME)/results/asap7/glen_spm/base
@@ -83,7 +97,7 @@ $(GLEN_RESULTS)/2_1_floorplan.odb: $(GLEN_FLOW)/outline.tcl $(GLEN_FLOW)/swap.tc
 $(GLEN_RESULTS)/2_2_floorplan_macro.odb: $(GLEN_FLOW)/outline.tcl
 $(GLEN_RESULTS)/2_4_floorplan_pdn.odb: $(GLEN_FLOW)/group_vias.tcl $(GLEN_COMMON)/rules.tcl
 $(GLEN_RESULTS)/3_3_place_gp.odb: $(GLEN_FLOW)/padding.tcl $(GLEN_FLOW)/pre_place.tcl $(GLEN_FLOW)/anchors.tcl \
-	$(GLEN_FLOW)/post_place.tcl $(GLEN_FLOW)/chains.tcl
+	$(GLEN_FLOW)/post_place.tcl $(GLEN_FLOW)/chains.tcl $(GROUP_CHAIN_FILE)
 $(GLEN_RESULTS)/3_5_place_dp.odb: $(GLEN_FLOW)/report_place.tcl $(GLEN_FLOW)/loops.tcl
-$(GLEN_RESULTS)/4_1_cts.odb: $(GLEN_FLOW)/cts.tcl $(GLEN_FLOW)/post_cts.tcl
-$(GLEN_RESULTS)/5_1_grt.odb: $(GLEN_FLOW)/route.tcl $(GLEN_FLOW)/layers.tcl
+$(GLEN_RESULTS)/4_1_cts.odb: $(GLEN_FLOW)/cts.tcl $(GLEN_FLOW)/post_cts.tcl $(GLEN_FLOW)/balance.tcl
+$(GLEN_RESULTS)/5_1_grt.odb: $(GLEN_FLOW)/route.tcl $(GLEN_FLOW)/layers.tcl $(GLEN_FLOW)/post_grt.tcl

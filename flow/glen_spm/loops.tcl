@@ -23,7 +23,11 @@ proc path_length {path_end} {
 
 # Worst path of one planned budget, with its slack and wire
 proc report_budget {file name args} {
-    set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+    # A netlist without some of the named cells, such as one before the spine stages, has no such path.
+    set ends {}
+    if {[lsearch -exact [lmap {option objects} $args {llength $objects}] 0] < 0} {
+        set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+    }
     if {![llength $ends]} {
         puts $file [format "%-12s no path" $name]
         return
@@ -41,13 +45,17 @@ proc report_budgets {stage} {
     set port_registers [get_cells -quiet u_hub/g_port*]
     set replica [get_cells -quiet u_hub/u_replica/*]
     set dma_registers [get_cells -quiet {u_hub/u_dma_write/* u_hub/u_dma_read/*}]
+    set spine_stages [get_cells -quiet {u_spine_west/* u_spine_east/*}]
 
-    # replica loop and DMA hold loop (input register, arbitration, hold enable)
+    # replica loop and DMA hold loop (queue control, arbitration, head pointer and ready)
     report_budget $file replica -through $replica -to $port_registers
     report_budget $file dma_hold -through $replica -to $dma_registers
-    # spine: input register to group pins
-    report_budget $file spine -from $port_registers -to [get_pins -quiet u_group*/req_*]
-    report_budget $file dma_spine -from $dma_registers -to [get_pins -quiet u_group*/dma_*]
+    # spine: hub queues to the column stages, then the stages to the group pins
+    report_budget $file spine_hub -from $port_registers -to $spine_stages
+    report_budget $file dma_hub -from $dma_registers -to $spine_stages
+    report_budget $file spine_west -from [get_cells -quiet u_spine_west/*] -to [get_pins -quiet u_group*/req_*]
+    report_budget $file spine_east -from [get_cells -quiet u_spine_east/*] -to [get_pins -quiet u_group*/req_*]
+    report_budget $file dma_spine -from $spine_stages -to [get_pins -quiet u_group*/dma_*]
     # return: group pins to output register
     report_budget $file return -from [get_pins -quiet u_group*/rsp_rdata*]
     report_budget $file dma_return -from [get_pins -quiet u_group*/dma_rdata*]
@@ -55,7 +63,9 @@ proc report_budgets {stage} {
 
     report_checks -path_delay max -through $replica -to $port_registers -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_replica.rpt
-    report_checks -path_delay max -from $port_registers -to [get_pins -quiet u_group*/req_*] \
+    report_checks -path_delay max -from $port_registers -to $spine_stages \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_spine_hub.rpt
+    report_checks -path_delay max -from $spine_stages -to [get_pins -quiet u_group*/req_*] \
         -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_spine.rpt
     report_checks -path_delay max -from [get_pins -quiet u_group*/rsp_rdata*] -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_return.rpt

@@ -14,16 +14,25 @@ proc snap {value step} {
     return [format %.3f [expr {round($value / $step) * $step}]]
 }
 
+# Rows snap down, so that no channel comes out wider than planned.
+proc snap_down {value step} {
+    return [format %.3f [expr {floor($value / $step + 1e-6) * $step}]]
+}
+
 proc outline_plan {lef} {
     lassign [group_size $lef] group_width group_height
 
     # STRIPS AND CHANNELS
-    set west_strip 20.0
-    set south_strip 36.0
-    set notch_strip 30.0
+    # Every group's 2,616 pin nets pass over the group below it, beyond what its unreserved M7 tracks carry,
+    # so the west and east strips take the rest beside each column. The south strip and the strip under the
+    # notch carry the crossing into the east column. The east spine stage and the east return bundle both start
+    # in the south strip, so it takes most of the crossing.
+    set west_strip 32.0
+    set south_strip 64.0
+    set notch_strip 36.0
     set channel 12.0
     set north_strip 22.0
-    set east_strip 8.0
+    set east_strip 20.0
 
     # COLUMNS
     set west_x [snap $west_strip 0.576]
@@ -34,7 +43,7 @@ proc outline_plan {lef} {
     set rows {}
     set y $south_strip
     foreach gap [list $channel $channel $notch_strip $channel $channel $north_strip] {
-        set y [snap $y 0.192]
+        set y [snap_down $y 0.192]
         lappend rows $y
         set y [expr {$y + $group_height + $gap}]
     }

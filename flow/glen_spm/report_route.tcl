@@ -7,11 +7,22 @@ load_design $database 4_cts.sdc
 source $::env(GLEN_COMMON)/reports.tcl
 source $::env(GLEN_FLOW)/loops.tcl
 source $::env(GLEN_FLOW)/congestion.tcl
+source $::env(GLEN_FLOW)/balance.tcl
 
 # The database keeps the routing guides and the gcell usage but not the router's parasitics, so timing here
-# uses placement estimates.
+# uses placement estimates, with clock nets on M6.
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
+# PORT BUDGETS
+# write_sdc keeps no reference pin, so the port delays are read again against the tree.
+set ::clock_tree_built 1
+read_sdc $::env(GLEN_FLOW_SDC)
+estimate_parasitics -placement
+
+set ::group_slow_insertion [group_insertion $::env(GROUP_LIB_SLOW)]
+set ::group_insertion [dict create slow $::group_slow_insertion fast [group_insertion $::env(GROUP_LIB_FAST)]]
+report_clock 5_1_grt
 report_stage 5_1_grt 20
 report_budgets 5_1_grt
 report_congestion 5_1_grt

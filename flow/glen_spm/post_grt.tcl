@@ -1,0 +1,39 @@
+source $::env(GLEN_COMMON)/reports.tcl
+source $::env(GLEN_FLOW)/loops.tcl
+source $::env(GLEN_FLOW)/congestion.tcl
+source $::env(GLEN_FLOW)/balance.tcl
+
+# This runs only once global route has no overflow, because the route stops on overflow before its hooks.
+
+# PORT BUDGETS ON ROUTED ESTIMATES
+# write_sdc keeps no reference pin, so the stage's constraints count port delays from the clock's source until
+# the SDC is read again on the built tree.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(GLEN_FLOW_SDC)
+estimate_parasitics -global_routing
+
+# DESIGN REPAIR
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# TIMING REPAIR
+# Setup repair stops after 1,000 moves, as at placement and after the tree.
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations 1000
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# REPORTS
+set ::group_slow_insertion [group_insertion $::env(GROUP_LIB_SLOW)]
+set ::group_insertion [dict create slow $::group_slow_insertion fast [group_insertion $::env(GROUP_LIB_FAST)]]
+report_clock 5_1_grt
+report_stage 5_1_grt 20
+report_budgets 5_1_grt
+report_congestion 5_1_grt
