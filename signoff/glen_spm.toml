@@ -32,3 +32,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains are stitched by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "a lockup latch stands where a scan chain passes from clk_core registers to the hclk registers"

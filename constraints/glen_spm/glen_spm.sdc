@@ -103,6 +103,12 @@ if {$::sdc_mode eq "shift"} {
         # functional. Shift mode times them, and the flow repairs them.
         set_false_path -from $test_in
     }
+    if {$::sdc_mode eq "flow"} {
+        # Scan enable and test mode switch only while both clocks run at the 10 ns shift period, which shift mode
+        # times. At 938 ps their 36,000-pin trees would fail setup and the hclk crossing bound, and repair would
+        # chase them, so the flow keeps only their hold and slew.
+        set_false_path -setup -from $test_controls
+    }
 }
 
 # CORE RESET

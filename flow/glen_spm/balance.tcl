@@ -35,11 +35,11 @@ proc registers_below {net} {
     return $pins
 }
 
-# Late latency of the clock's rising edge at a pin, in ps, at the slow corner. Arrival properties can't serve,
+# Late latency of the clock's rising edge at a pin, in ps, at one corner. Arrival properties can't serve,
 # because behind a clock gate they can report the falling edge's path.
-proc late_latency {pin} {
+proc late_latency {pin {corner slow}} {
     set found [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise max]
-    return [expr {[dict get $found [list clk_core slow rise]] * 1e12}]
+    return [expr {[dict get $found [list clk_core $corner rise]] * 1e12}]
 }
 
 proc clock_groups {} {
@@ -52,43 +52,57 @@ proc clock_groups {} {
     return $groups
 }
 
+# Whether a pin hangs on a gate tap, through any delay chain ahead of it.
+proc on_gate_tap {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [[$other getInst] getName]
+                set net [[[$other getInst] findITerm A] getNet]
+            }
+        }
+        if {![string match clock_delay_* $driver]} {
+            return [regexp {^clock_tap_gate\d+$} $driver]
+        }
+    }
+    return 0
+}
+
 # BALANCING UNITS
-# A unit is what the trunk feeds and the balancing can delay as one: a register or clock gate tap with any
-# clones made of it, or a group's tap. Each is {name input_pins registers}, and a group's registers are its
-# clock pin.
+# A unit is what the trunk feeds and the balancing can delay as one: a register tap or a clone made of it, a
+# clock gate on a gate tap, or a group's tap. Each is {name input_pins registers}, and a group's registers are
+# its clock pin. A clone gets a delay chain of its own, since it may lie far from its tap.
 proc clock_units {} {
     set block [ord::get_db_block]
     set units {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set master [[$inst getMaster] getName]
         if {[regexp {^clock_tap_(u_group\d+)$} $name -> group]} {
             lappend units [list $name [list [$inst findITerm A]] [list $group/clk_core]]
-        } elseif {[regexp {^clock_tap_(register|gate)\d+$} $name]} {
-            set inputs {}
-            set pins {}
-            foreach load [[[$inst findITerm A] getNet] getITerms] {
-                set other [$load getInst]
-                if {[$other getName] eq $name || [string match clone_*_$name [$other getName]]} {
-                    lappend inputs $load
-                    lappend pins {*}[registers_below [[$other findITerm Y] getNet]]
-                }
+        } elseif {[regexp {^(clone_\d+_)?clock_tap_register\d+$} $name]} {
+            lappend units [list $name [list [$inst findITerm A]] [registers_below [[$inst findITerm Y] getNet]]]
+        } elseif {[string match ICG* [[$inst getMaster] getName]] && [on_gate_tap [$inst findITerm CLK]]} {
+            set output [[$inst findITerm GCLK] getNet]
+            if {$output ne "NULL"} {
+                lappend units [list $name [list [$inst findITerm CLK]] [registers_below $output]]
             }
-            lappend units [list $name $inputs $pins]
         }
     }
     return $units
 }
 
-# Late latency of a unit: the mean over its registers, or a group's clock pin plus the group's own insertion.
-proc unit_arrival {unit} {
+# Late latency of a unit at one corner: the mean over its registers, or a group's clock pin plus the group's own
+# insertion.
+proc unit_arrival {unit {corner slow}} {
     lassign $unit name inputs pins
     if {[regexp {^clock_tap_u_group} $name]} {
-        return [expr {[late_latency [lindex $pins 0]] + $::group_slow_insertion}]
+        return [expr {[late_latency [lindex $pins 0] $corner] + [dict get $::group_insertion $corner]}]
     }
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [late_latency $pin]}]
+        set sum [expr {$sum + [late_latency $pin $corner]}]
     }
     return [expr {$sum / [llength $pins]}]
 }
@@ -121,50 +135,82 @@ proc delay_unit {unit master_name count} {
     }
 }
 
+proc measure_units {} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach unit [clock_units] {
+        lappend arrivals [list $unit [unit_arrival $unit slow] [unit_arrival $unit fast]]
+    }
+    return $arrivals
+}
+
+# Register-weighted arrival below which the given share of the top's registers lies.
+proc arrival_quantile {arrivals index share} {
+    set ranked [lsort -real -index $index [lmap entry $arrivals {
+        list [llength [lindex $entry 0 2]] [lindex $entry 1] [lindex $entry 2]
+    }]]
+    set total [tcl::mathop::+ {*}[lmap entry $ranked {lindex $entry 0}]]
+    set count 0
+    foreach entry $ranked {
+        incr count [lindex $entry 0]
+        if {$count >= $share * $total} {
+            return [lindex $entry $index]
+        }
+    }
+    return [lindex $ranked end $index]
+}
+
 # TAP BALANCING
-# Units that arrive early get delay buffers at their inputs, up to the latest unit. The first buffer ahead of a
-# tap and the ones before it cost differently, so the first round counts them apart, and later rounds use what
-# each unit's buffers were measured to give. A delay that overshoots can't be taken back, so every round aims a
-# little short. The buffers are legalized before each measure, because stacked on one spot they read too fast.
-# A unit within the tolerance is left alone.
-proc balance_taps {rounds tolerance} {
+# The target is fixed once, from the natural latencies, at the arrival that nine tenths of the top's registers
+# reach at each corner, so the few latest clock gates set neither the insertion nor the padding of the rest.
+# Delay buffers scale more between corners than the trunk, so each unit takes the count that splits its error
+# evenly between the slow and the fast corner. A second round corrects with the steps measured in the first.
+# Nothing is taken back, so a delay that overshoots stays.
+proc balance_taps {tolerance} {
     set buffer BUFx2_ASAP7_75t_L
-    set first 60.0
-    set step 50.0
-    set history {}
-    for {set round 1} {$round <= $rounds} {incr round} {
-        detailed_placement
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set arrivals {}
-        foreach unit [clock_units] {
-            lappend arrivals [list $unit [unit_arrival $unit]]
+    set arrivals [measure_units]
+    set target [dict create slow [arrival_quantile $arrivals 1 0.9] fast [arrival_quantile $arrivals 2 0.9]]
+
+    set default_steps [dict create slow 20.0 fast 9.7]
+    set added {}
+    for {set round 1} {$round <= 2} {incr round} {
+        set total 0
+        foreach entry $arrivals {
+            lassign $entry unit slow fast
+            set name [lindex $unit 0]
+            set steps $default_steps
+            if {[dict exists $added $name]} {
+                lassign [dict get $added $name] count before_slow before_fast
+                set steps [dict create slow [expr {min(30.0, max(15.0, ($slow - $before_slow) / $count))}] \
+                    fast [expr {min(15.0, max(7.0, ($fast - $before_fast) / $count))}]]
+            }
+            set gap_slow [expr {[dict get $target slow] - $slow}]
+            set gap_fast [expr {[dict get $target fast] - $fast}]
+            set best 0
+            set best_error [expr {max(abs($gap_slow), abs($gap_fast))}]
+            for {set count 1} {$count <= 30} {incr count} {
+                set error [expr {max(abs($gap_slow - $count * [dict get $steps slow]), \
+                    abs($gap_fast - $count * [dict get $steps fast]))}]
+                if {$error < $best_error} {
+                    set best $count
+                    set best_error $error
+                }
+            }
+            if {$best < 1 || $best_error > max(abs($gap_slow), abs($gap_fast)) - $tolerance} continue
+            delay_unit $unit $buffer $best
+            dict set added $name [list $best $slow $fast]
+            incr total $best
         }
         set times [lmap entry $arrivals {lindex $entry 1}]
-        set target [tcl::mathfunc::max {*}$times]
-        set added 0
-        foreach entry $arrivals {
-            lassign $entry unit arrival
-            set name [lindex $unit 0]
-            set gap [expr {$target - $arrival}]
-            if {$gap < $tolerance} continue
-            if {[dict exists $history $name]} {
-                lassign [dict get $history $name] count earlier
-                set unit_step [expr {min(60.0, max(15.0, ($arrival - $earlier) / $count))}]
-                set count [expr {int(floor(($gap - $tolerance / 2) / $unit_step))}]
-            } else {
-                set count [expr {$gap < $first ? 0 : 1 + int(floor(($gap - $first) / $step))}]
-            }
-            if {$count < 1} continue
-            delay_unit $unit $buffer $count
-            dict set history $name [list $count $arrival]
-            incr added $count
-        }
-        puts [format "Clock balance round %d: %d units from %.1f to %.1f ps, %d delay buffers" \
-            $round [llength $arrivals] [tcl::mathfunc::min {*}$times] $target $added]
-        if {!$added} {
+        puts [format "Clock balance round %d: %d units from %.1f to %.1f ps at SS, target %.1f ps (%.1f at FF), %d delay buffers" \
+            $round [llength $arrivals] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [dict get $target slow] [dict get $target fast] $total]
+        if {!$total || $round == 2} {
             break
         }
+        set arrivals [measure_units]
     }
 }
 

@@ -96,7 +96,7 @@ $(GLEN_RESULTS)/2_1_floorplan.odb: $(GLEN_FLOW)/outline.tcl $(GLEN_FLOW)/swap.tc
 	$(GLEN_FLOW)/layers.tcl
 $(GLEN_RESULTS)/2_2_floorplan_macro.odb: $(GLEN_FLOW)/outline.tcl
 $(GLEN_RESULTS)/2_4_floorplan_pdn.odb: $(GLEN_FLOW)/group_vias.tcl $(GLEN_COMMON)/rules.tcl
-$(GLEN_RESULTS)/3_3_place_gp.odb: $(GLEN_FLOW)/padding.tcl $(GLEN_FLOW)/pre_place.tcl $(GLEN_FLOW)/anchors.tcl \
+$(GLEN_RESULTS)/3_3_place_gp.odb: $(GLEN_FLOW)/padding.tcl $(GLEN_FLOW)/pre_place.tcl $(GLEN_FLOW)/anchors.tcl $(GLEN_FLOW)/trunks.tcl \
 	$(GLEN_FLOW)/post_place.tcl $(GLEN_FLOW)/chains.tcl $(GROUP_CHAIN_FILE)
 $(GLEN_RESULTS)/3_5_place_dp.odb: $(GLEN_FLOW)/report_place.tcl $(GLEN_FLOW)/loops.tcl
 $(GLEN_RESULTS)/4_1_cts.odb: $(GLEN_FLOW)/cts.tcl $(GLEN_FLOW)/post_cts.tcl $(GLEN_FLOW)/balance.tcl

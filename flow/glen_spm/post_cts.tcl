@@ -9,7 +9,7 @@ set ::group_insertion [dict create slow $::group_slow_insertion fast [group_inse
 
 # TAP BALANCING
 set_propagated_clock [all_clocks]
-balance_taps 5 10.0
+balance_taps 10.0
 detailed_placement
 estimate_parasitics -placement
 
