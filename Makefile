@@ -64,12 +64,12 @@ test ci:
 	test $$function_status -eq 0 -a $$layout -eq 0
 
 # FULL BUILD AND SIGN-OFF
-# The top's flow is scripted through global route so far, so its sign-off run fails on the
-# missing routed database and GDS until those stages exist.
+# The group's views move to the top only once the group's own sign-off has read that database. The
+# top stops at global route while it overflows, so its later stages and sign-off run only after it.
 signoff:
 	$(MAKE) group-final
-	$(MAKE) group-abstract GROUP_ABSTRACT_STAGE=6_final
-	$(MAKE) top-grt
-	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES); group=$$?; \
-	signoff run signoff/glen_spm.toml -j $(SIGNOFF_CORES); top=$$?; \
-	test $$group -eq 0 -a $$top -eq 0
+	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES) --out build/signoff/spm_group.full; group=$$?; \
+	$(MAKE) group-abstract group-views gatesim-group layout-group-checks; group_checks=$$?; \
+	$(MAKE) top-final && signoff run signoff/glen_spm.toml -j $(SIGNOFF_CORES) --out build/signoff/glen_spm.full; top=$$?; \
+	$(MAKE) gatesim-top layout-top-checks; top_checks=$$?; \
+	test $$group -eq 0 -a $$group_checks -eq 0 -a $$top -eq 0 -a $$top_checks -eq 0

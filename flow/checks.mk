@@ -1,17 +1,19 @@
 GATESIM ?= build/gatesim
-GROUP_RESULTS ?= $(abspath build/spm_group/results/asap7/spm_group/base)
+GROUP_FINAL_DB ?= $(abspath build/spm_group/results/asap7/spm_group/eco/6_final.odb)
 TOP_RESULTS ?= $(abspath build/glen_spm/results/asap7/glen_spm/base)
 
 GATESIM_NETLIST = mkdir -p $(@D) && NETLIST_EDIT=$(NETLIST_EDIT) NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -exit -threads 1 scripts/write_netlist.tcl
 
-.PHONY: gatesim group-scan-shift group-reset-xcheck group-gatesim-cases top-scan-shift top-reset-xcheck gatesim-clean
+.PHONY: gatesim gatesim-group gatesim-top group-scan-shift group-reset-xcheck group-gatesim-cases top-scan-shift top-reset-xcheck gatesim-clean
 
-gatesim: group-scan-shift group-reset-xcheck group-gatesim-cases top-scan-shift top-reset-xcheck
+gatesim: gatesim-group gatesim-top
+gatesim-group: group-scan-shift group-reset-xcheck group-gatesim-cases
+gatesim-top: top-scan-shift top-reset-xcheck
 
 # NETLISTS
 # Both levels are simulated from their final databases. The top's groups are hard blocks, so the
 # group's netlist comes with the top's.
-$(GATESIM)/spm_group/spm_group.v: $(GROUP_RESULTS)/6_final.odb scripts/write_netlist.tcl
+$(GATESIM)/spm_group/spm_group.v: $(GROUP_FINAL_DB) scripts/write_netlist.tcl
 	$(GATESIM_NETLIST) > $(@:.v=.netlist.log) 2>&1 || { cat $(@:.v=.netlist.log); exit 1; }
 
 $(GATESIM)/glen_spm/glen_spm.v: $(TOP_RESULTS)/6_final.odb scripts/write_netlist.tcl
@@ -37,7 +39,7 @@ top-reset-xcheck: $(GATESIM)/glen_spm/glen_spm.v $(GATESIM)/spm_group/spm_group.
 # Each case edits a copy of the group's final database as it is written out, and its check must
 # fail for the stated reason.
 $(GATESIM)/cases/%.v: NETLIST_EDIT = tests/cases/$*.tcl
-$(GATESIM)/cases/%.v: $(GROUP_RESULTS)/6_final.odb tests/cases/%.tcl scripts/write_netlist.tcl
+$(GATESIM)/cases/%.v: $(GROUP_FINAL_DB) tests/cases/%.tcl scripts/write_netlist.tcl
 	$(GATESIM_NETLIST) > $(@:.v=.netlist.log) 2>&1 || { cat $(@:.v=.netlist.log); exit 1; }
 
 group-gatesim-cases: $(GATESIM)/cases/spm_group_lost_reset.v $(GATESIM)/cases/spm_group_clock_cut.v

@@ -1,12 +1,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 GROUP_BUILD ?= build/spm_group
 GROUP_RTL ?= rtl
-GROUP_THREADS ?= 8
+GROUP_THREADS ?= 5
 
 GROUP_WORK = $(abspath $(GROUP_BUILD))
 GROUP_RESULTS = $(GROUP_WORK)/results/asap7/spm_group/base
 GROUP_REPORTS = $(GROUP_WORK)/reports/asap7/spm_group/base
 GROUP_VIEWS = $(GROUP_WORK)/views
+GROUP_VIEWS_NEXT = $(GROUP_WORK)/views.next
+GROUP_VIEW_FILES = spm_group.lef spm_group_slow.lib spm_group_fast.lib spm_group_typical.lib
 GROUP_RTL_FILES = $(abspath $(GROUP_RTL)/glen_pkg.sv $(filter-out %/glen_pkg.sv,$(wildcard $(GROUP_RTL)/spm_*.sv $(GROUP_RTL)/glen_clock_gate.sv)))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin,
@@ -24,13 +26,14 @@ GROUP_PLACE_INPUTS = $(addprefix flow/spm_group/,place.mk padding.tcl global_pla
 GROUP_CTS_INPUTS = $(addprefix flow/spm_group/,route.mk cts.tcl post_cts.tcl)
 GROUP_GRT_INPUTS = $(addprefix flow/spm_group/,route.mk route.tcl report_route.tcl)
 
-.PHONY: group-synth group-floorplan group-place group-cts group-grt group-abstract group-image group-check group-check-cases group-clean
+.PHONY: group-synth group-floorplan group-place group-cts group-grt group-abstract group-views group-image group-check group-check-cases group-clean
 group-synth: $(GROUP_RESULTS)/1_synth.odb
 group-floorplan: $(GROUP_RESULTS)/2_floorplan.odb
 group-place: $(GROUP_RESULTS)/3_place.odb
 group-cts: $(GROUP_RESULTS)/4_cts.odb
 group-grt: $(GROUP_RESULTS)/5_1_grt.odb
-group-abstract: $(GROUP_VIEWS)/spm_group.lef $(GROUP_VIEWS)/spm_group_slow.lib $(GROUP_VIEWS)/spm_group_fast.lib $(GROUP_VIEWS)/spm_group_typical.lib
+group-abstract: $(addprefix $(GROUP_VIEWS_NEXT)/,$(GROUP_VIEW_FILES))
+	@if [ ! -e $(GROUP_VIEWS)/spm_group.lef ]; then mkdir -p $(GROUP_VIEWS); cp $^ $(GROUP_VIEWS)/; fi
 
 # STAGES
 # A stage runs again when the content of its own inputs or the stage before it changed. The stamps
@@ -72,24 +75,61 @@ $(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(GROUP_STAMPS)/grt.sha
 $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 	$(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(GROUP_RESULTS)/6_final.gds: $(GROUP_RESULTS)/5_route.odb
-	$(GROUP_ORFS) do-finish do-gds
+# ECO
+# The last repairs run on the routed database with its extracted parasitics, in a flow variant of
+# their own, so that the base run's routed database stays as detailed route left it.
+GROUP_ECO_RESULTS = $(GROUP_WORK)/results/asap7/spm_group/eco
+include flow/spm_group/eco.mk
+GROUP_ECO_INPUTS = flow/spm_group/eco.mk flow/spm_group/extract.tcl flow/spm_group/eco.tcl
 
-.PHONY: group-route group-final
+$(GROUP_STAMPS)/eco.sha: group-stamps
+	@scripts/stamp $@ $(GROUP_ECO_INPUTS)
+
+$(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/eco.sha
+	mkdir -p $(GROUP_ECO_RESULTS)
+	rm -f $@ $(GROUP_ECO_RESULTS)/5_route_before_eco.spef
+	cp $(GROUP_RESULTS)/5_route.odb $(GROUP_ECO_RESULTS)/5_route_before_eco.odb
+	cp $(GROUP_RESULTS)/5_route.sdc $(GROUP_ECO_RESULTS)/5_route_before_eco.sdc
+	cp $(GROUP_RESULTS)/5_route.sdc $(GROUP_ECO_RESULTS)/5_route.sdc
+	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
+	test -s $(GROUP_ECO_RESULTS)/5_route_before_eco.spef
+	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(GROUP_ECO_RESULTS)/6_final.gds: $(GROUP_ECO_RESULTS)/5_route.odb
+	$(GROUP_ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+.PHONY: group-route group-eco group-final
 group-route: $(GROUP_RESULTS)/5_route.odb
-group-final: $(GROUP_RESULTS)/6_final.gds
+group-eco: $(GROUP_ECO_RESULTS)/5_route.odb
+group-final: $(GROUP_ECO_RESULTS)/6_final.gds
 
 # ABSTRACT
 # One openroad session a corner, because with several loaded every view gets the slow clock to output.
-GROUP_ABSTRACT_STAGE ?= 5_1_grt
-GROUP_ABSTRACT_DB = $(GROUP_RESULTS)/$(GROUP_ABSTRACT_STAGE).odb
+# New views go to views.next. The top's runs read views, so views.next is moved over only by
+# group-views, once the signoff report names the database the views came from. A build that has
+# no views yet, such as a fresh checkout, takes the first ones at once for the top's early run.
+GROUP_ABSTRACT_STAGE ?= 6_final
+GROUP_ABSTRACT_DB = $(if $(filter 6_final,$(GROUP_ABSTRACT_STAGE)),$(GROUP_ECO_RESULTS),$(GROUP_RESULTS))/$(GROUP_ABSTRACT_STAGE).odb
+GROUP_ABSTRACT_SPEF = $(if $(filter 6_final,$(GROUP_ABSTRACT_STAGE)),$(GROUP_ECO_RESULTS)/6_final.spef)
+GROUP_SIGNOFF_REPORT = build/signoff/spm_group.full/report.json
 
-$(GROUP_VIEWS)/spm_group_%.lib: $(GROUP_ABSTRACT_DB) flow/spm_group/abstract.tcl constraints/spm_group/spm_group.sdc
-	mkdir -p $(GROUP_VIEWS)
+# The flow's run target hides the tool's exit status behind tee, so every view is tested for content.
+$(GROUP_VIEWS_NEXT)/spm_group_%.lib: $(GROUP_ABSTRACT_DB) flow/spm_group/abstract.tcl constraints/spm_group/spm_group.sdc
+	mkdir -p $(GROUP_VIEWS_NEXT)
+	rm -f $@
 	$(GROUP_ORFS) run RUN_SCRIPT=$(abspath flow/spm_group/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
-	  GROUP_CORNER=$* GROUP_DB=$(GROUP_ABSTRACT_DB) GROUP_VIEWS=$(GROUP_VIEWS)
+	  GROUP_CORNER=$* GROUP_DB=$(GROUP_ABSTRACT_DB) GROUP_SPEF=$(GROUP_ABSTRACT_SPEF) GROUP_VIEWS=$(GROUP_VIEWS_NEXT)
+	test -s $@
 
-$(GROUP_VIEWS)/spm_group.lef: $(GROUP_VIEWS)/spm_group_slow.lib
+$(GROUP_VIEWS_NEXT)/spm_group.lef: $(GROUP_VIEWS_NEXT)/spm_group_slow.lib
+	test -s $@
+
+group-views: $(addprefix $(GROUP_VIEWS_NEXT)/,$(GROUP_VIEW_FILES))
+	@grep -q "$$(sha256sum < $(GROUP_ABSTRACT_DB) | cut -d' ' -f1)" $(GROUP_SIGNOFF_REPORT) || \
+	  { echo "$(GROUP_ABSTRACT_DB) has no signoff run in $(GROUP_SIGNOFF_REPORT), views stay in $(GROUP_VIEWS_NEXT)"; exit 1; }
+	mkdir -p $(GROUP_VIEWS)
+	for view in $(GROUP_VIEW_FILES); do mv $(GROUP_VIEWS_NEXT)/$$view $(GROUP_VIEWS)/$$view || exit 1; done
 
 # LAYOUT PICTURE
 GROUP_IMAGE_STAGE ?= 5_1_grt
@@ -116,4 +156,4 @@ group-check-cases: $(GROUP_RESULTS)/$(GROUP_CHECK_STAGE).odb
 	  test $$status -ne 0 && grep -q "^FAIL macro .* is MY, planned R0" $(GROUP_WORK)/check_macro_turned.log
 
 group-clean:
-	rm -rf $(GROUP_WORK)/results $(GROUP_WORK)/logs $(GROUP_WORK)/reports $(GROUP_WORK)/objects $(GROUP_VIEWS)
+	rm -rf $(GROUP_WORK)/results $(GROUP_WORK)/logs $(GROUP_WORK)/reports $(GROUP_WORK)/objects $(GROUP_VIEWS_NEXT)

@@ -185,6 +185,9 @@ if {!$bad_halos && !$intruders} {
 }
 
 # PINS
+# A pin on a layer that runs along its edge, such as the clock on M6, sits on a track just inside the
+# edge, so a pin counts for an edge within 0.3 um of it, the depth of the M3 pins.
+set edge_band [expr {round(0.3 * $microns)}]
 set sides {}
 set off_side 0
 set unplaced 0
@@ -204,13 +207,13 @@ foreach bterm [$block getBTerms] {
       }
       if {[$bterm getSigType] in {POWER GROUND}} continue
       set side ""
-      if {[$box yMin] == [$die yMin]} {
+      if {[$box yMin] - [$die yMin] <= $edge_band} {
         set side south
-      } elseif {[$box yMax] == [$die yMax]} {
+      } elseif {[$die yMax] - [$box yMax] <= $edge_band} {
         set side north
-      } elseif {[$box xMin] == [$die xMin]} {
+      } elseif {[$box xMin] - [$die xMin] <= $edge_band} {
         set side west
-      } elseif {[$box xMax] == [$die xMax]} {
+      } elseif {[$die xMax] - [$box xMax] <= $edge_band} {
         set side east
       }
       if {$side ne $pin_side} {

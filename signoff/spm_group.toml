@@ -3,8 +3,8 @@ design = "designs/spm_group.json"
 
 [files]
 synth = "build/spm_group/results/asap7/spm_group/base/1_2_yosys.v"
-odb = "build/spm_group/results/asap7/spm_group/base/6_final.odb"
-gds = "build/spm_group/results/asap7/spm_group/base/6_final.gds"
+odb = "build/spm_group/results/asap7/spm_group/eco/6_final.odb"
+gds = "build/spm_group/results/asap7/spm_group/eco/6_final.gds"
 
 # MODES
 [[mode]]

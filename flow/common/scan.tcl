@@ -133,6 +133,35 @@ proc drive_scan_output {port net} {
   $load connect $net
 }
 
+# PORT BUFFERS
+# buffer_ports runs before the chains exist, while the scan inputs have no load and the scan outputs are
+# tied, so it leaves the scan ports bare. A bare port puts its pin wire and the outside load on a flop.
+proc buffer_scan_port {port_name master} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set outer [$port getNet]
+  set iterms [$outer getITerms]
+  if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
+    return 0
+  }
+
+  set stem [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block $master ${stem}_buffer]
+  set inner [odb::dbNet_create $block ${stem}_buffered]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $port disconnect
+    $port connect $inner
+  }
+  [buffer_input $buffer] connect $outer
+  [buffer_output $buffer] connect $inner
+  return 1
+}
+
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

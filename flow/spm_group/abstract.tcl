@@ -19,8 +19,15 @@ set ::clock_tree_built 1
 set scan_value 0
 set ideal_drivers 1
 read_sdc $::env(GROUP_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(GROUP_SPEF)] && $::env(GROUP_SPEF) ne ""} {
+  read_spef $::env(GROUP_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
+
+# The top balances its own leaves to this insertion delay.
+puts [format "clk_core insertion delay at $corner: %.1f ps mean at the registers" [mean_clock_arrival clk_core]]
 
 # VIEWS
 write_timing_model -library_name spm_group_$corner -cell_name spm_group $::env(GROUP_VIEWS)/spm_group_$corner.lib

@@ -25,7 +25,8 @@ set grid 0.432
 set width [expr {ceil($area / ($::env(GROUP_UTILIZATION) / 100.0) / $height / $grid) * $grid}]
 puts [format "Cells and macros %.0f um2, die %.3f x %.3f um" $area $width $height]
 
-# The rows stop one row short of the south and north edges. The outer rails and the vias on them then
-# stay inside the die, and the strip along the south edge is left to the pins.
+# The rows stop one row short of the north edge and two short of the south edge. The 0.3 um M3 pins
+# along the south edge take the first row, and pdngen leaves out every rail via that would touch a pin,
+# so a ground rail there was fed only from its ends and dropped 17% in the middle.
 set ::env(DIE_AREA) "0 0 $width $height"
-set ::env(CORE_AREA) "0 0.27 $width [expr {$height - 0.27}]"
+set ::env(CORE_AREA) "0 0.54 $width [expr {$height - 0.27}]"

@@ -109,7 +109,7 @@ if {$ordered != $ports || [llength [lsort -unique $order]] != $ports} {
   error "pin order lists $ordered pins, the design has $ports ports"
 }
 
-# Two M3 tracks a pin, centred on the edge.
+# Two M3 tracks a pin, centred on the edge. The clock keeps its slot in the row but is drawn on M6.
 set track 0.036
 set pin_pitch [expr {2 * $track}]
 set x [expr {0.009 + round(($die_width - $ordered * $pin_pitch) / 2 / $track) * $track}]
@@ -117,6 +117,29 @@ foreach name $order {
   if {[$block findBTerm $name] eq "NULL"} {
     error "no port $name"
   }
-  place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.3} -force_to_die_boundary
+  if {$name eq "clk_core"} {
+    set clock_x $x
+  } else {
+    place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.3} -force_to_die_boundary
+  }
   set x [expr {$x + $pin_pitch}]
 }
+
+# CLOCK PIN
+# The top's trunk stays on M6 and M7 and drops onto the clock pin from M7 by V6, so the pin lies on the
+# second M6 track from the south edge, the first one that is not reserved. It spans five M7 tracks.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set clock_y [lindex $m6_tracks [expr {$::env(RESERVED_PHASE) == 1 ? 2 : 1}]]
+set half_width [expr {[$m6 getWidth] / 2}]
+set clock_half_length [expr {round(0.16 * $microns)}]
+set clock_center [expr {round($clock_x * $microns)}]
+set clock_port [$block findBTerm clk_core]
+foreach bpin [$clock_port getBPins] {
+  odb::dbBPin_destroy $bpin
+}
+set clock_pin [odb::dbBPin_create $clock_port]
+odb::dbBox_create $clock_pin $m6 [expr {$clock_center - $clock_half_length}] [expr {$clock_y - $half_width}] \
+  [expr {$clock_center + $clock_half_length}] [expr {$clock_y + $half_width}]
+$clock_pin setPlacementStatus FIRM
+puts "clk_core on M6 at x [expr {$clock_center / double($microns)}] um, track y [expr {$clock_y / double($microns)}] um"

@@ -1,6 +1,6 @@
 # SRAM CLOCK PINS
-# Each bank gets a buffer of its own at the mouth of its pin channel, fed from the leaf net of the
-# nearest flop, so the macros are clocked one buffer after their flops and the leaf keeps its load.
+# Each bank gets a buffer of its own at the mouth of its pin channel, fed from the tree above the leaf
+# of the nearest flop, so the leaf keeps its load.
 # Hung straight on a leaf, the 44 um climb to the pins and their 25 fF each made that leaf 147 ps late
 # at FF.
 # A leaf qualifies only if buffers alone lead back to clk_core, so a macro never hangs behind a clock gate.
@@ -69,18 +69,31 @@ foreach key [lsort -dictionary [dict keys $banks]] {
     error "no ungated clock leaf for bank $key"
   }
 
+  # The buffer and the climb to the pins take about 90 ps, so a buffer on the leaf itself clocked the
+  # macros 60 ps after their flops. The hold buffers that this forced into the select chains cost the
+  # lane to macro paths up to 150 ps, so the buffer is fed from two levels nearer the root.
+  set feed $leaf
+  for {set level 0} {$level < 2 && ![llength [$feed getBTerms]]} {incr level} {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$bank]
   $buffer setLocation [expr {round($mouth_x)}] $mouth_y
   $buffer setPlacementStatus PLACED
   set sram_clock [odb::dbNet_create $block sram_clk_$bank]
   $sram_clock setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $sram_clock
   foreach macro $macros {
     [$macro findITerm clk] connect $sram_clock
   }
   global_connect
-  puts "Bank $key: [llength $macros] SRAM clock pins on [$sram_clock getName], fed from [$leaf getName]"
+  puts "Bank $key: [llength $macros] SRAM clock pins on [$sram_clock getName], fed from [$feed getName] above [$leaf getName]"
   incr bank
 }
 
