@@ -9,6 +9,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_ROOT)/flow/glen_spm/config.mk \
 	WORK_HOME=$(TOP_WORK) \
+	GROUP_LEF=$(TOP_GROUP_LEF) \
 	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	GROUP_GDS=$(TOP_GROUP_GDS) \
@@ -16,26 +17,38 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/glen_spm/base
 
+# GROUP ROUTING VIEW
+# The global router copies a block's M6 obstruction up to M7, one layer under its top routing layer, and so
+# leaves no track over the groups. The top reads the group's LEF without its M6 obstruction, and groups.tcl
+# blocks M6 over every group with top-level obstructions instead, which the router keeps to their own layer.
+TOP_GROUP_VIEW ?= $(TOP_ROOT)/build/spm_group/views/spm_group.lef
+TOP_GROUP_LEF = $(TOP_WORK)/spm_group_route.lef
+
+$(TOP_GROUP_LEF): $(TOP_GROUP_VIEW)
+	mkdir -p $(TOP_WORK)
+	awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER/ { skip = ($$2 == "M6") } obs && /^ *END *$$/ { obs = 0; skip = 0 } !skip' $< > $@
+	grep -q "LAYER M5" $@ && ! awk '/^ *OBS/,/^ *END *$$/' $@ | grep -q "LAYER M6"
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-images top-clean
 
-top-synth:
+top-synth: $(TOP_GROUP_LEF)
 	$(TOP_FLOW) synth
 
-top-floorplan:
+top-floorplan: $(TOP_GROUP_LEF)
 	$(TOP_FLOW) floorplan
 
 # The group's views carry no scan chains, so their lengths are read from the group's own database.
-TOP_GROUP_DB ?= $(TOP_ROOT)/build/spm_group/results/asap7/spm_group/base/6_final.odb
-TOP_GROUP_GDS ?= $(TOP_ROOT)/build/spm_group/results/asap7/spm_group/base/6_final.gds
+TOP_GROUP_DB ?= $(TOP_ROOT)/build/spm_group/results/asap7/spm_group/eco/6_final.odb
+TOP_GROUP_GDS ?= $(TOP_ROOT)/build/spm_group/results/asap7/spm_group/eco/6_final.gds
 
 $(TOP_WORK)/group_chains.txt: $(TOP_GROUP_DB) $(TOP_ROOT)/flow/glen_spm/group_chains.tcl
 	mkdir -p $(TOP_WORK)
 	GROUP_DB=$(TOP_GROUP_DB) GROUP_CHAIN_FILE=$@ openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/glen_spm/group_chains.tcl
 
-top-place: $(TOP_WORK)/group_chains.txt
+top-place: $(TOP_WORK)/group_chains.txt $(TOP_GROUP_LEF)
 	$(TOP_FLOW) place
 
-top-cts:
+top-cts: $(TOP_GROUP_LEF)
 	$(TOP_FLOW) cts
 
 # A route that overflows stops the stage and fails the target, but leaves its database, which the reports and the
@@ -43,7 +56,7 @@ top-cts:
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # The flow decides itself whether global route is up to date.
-$(TOP_RESULTS)/5_1_grt.odb: FORCE
+$(TOP_RESULTS)/5_1_grt.odb: FORCE $(TOP_GROUP_LEF)
 	$(TOP_FLOW) grt || { $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/report_route.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt_reports; exit 1; }
 

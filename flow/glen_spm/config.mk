@@ -84,7 +84,7 @@ export SKIP_REPORT_METRICS = 1
 
 # DETAILED ROUTE AND FINAL
 # The kit ships no layout of the SRAM macro, so its cell stays empty in the group's GDS as in the group's own merge.
-GROUP_GDS ?= $(GLEN_ROOT)/build/spm_group/results/asap7/spm_group/base/6_final.gds
+GROUP_GDS ?= $(GLEN_ROOT)/build/spm_group/results/asap7/spm_group/eco/6_final.gds
 export ADDITIONAL_GDS = $(GROUP_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(GLEN_FLOW)/final.tcl

@@ -21,3 +21,22 @@ foreach inst [$block getInsts] {
 if {[llength $found] != [dict size [dict get $plan groups]]} {
     error "expected [dict size [dict get $plan groups]] bank groups, found [llength $found]: $found"
 }
+
+# M6 OVER THE GROUPS
+# The groups' view leaves out its M6 obstruction (see flow/glen_spm.mk), so M6 is blocked here over each group,
+# with a window of 0.32 um round the group's clock pin, which the top reaches from M7. Every group is in R0.
+set m6 [[ord::get_db_tech] findLayer M6]
+set window [ord::microns_to_dbu 0.32]
+foreach name $found {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set pin [lindex [[lindex [[[$inst findITerm clk_core] getMTerm] getMPins] 0] getGeometry] 0]
+    lassign [$inst getLocation] x y
+    set low [expr {$x + [$pin xMin] - $window}]
+    set high [expr {$x + [$pin xMax] + $window}]
+    set top [expr {$y + [$pin yMax] + $window}]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] $low [$box yMax]
+    odb::dbObstruction_create $block $m6 $high [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $m6 $low $top $high [$box yMax]
+}
+puts "Blocked M6 over [llength $found] bank groups"
