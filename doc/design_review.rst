@@ -346,7 +346,7 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        track, reached from the top by M7 and V6, or the rule report treats a hardened
        block's clock pin as a leaf and gives that reason.
      - Rule report with the first full pass.
-     - open
+     - fixed in the group (clock pin on M6); the top's rule report is not run yet
    * - DR3-7
      - minor
      - The spare stages allowed on the spine and the return are not counted. They need
@@ -401,7 +401,7 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - None yet. If placed timing misses, each port's slots get their own copy of the
        head pointer, or the select moves beside the replica.
      - Placed timing from the hub to ``u_spine_east``.
-     - open
+     - pass at placement: +40.0 ps over 598 um (run E in ``runs/glen_spm_placed.rst``)
    * - DR4-4
      - moderate
      - The stage registers sit right under the pins of G0 and G3, and the group's
@@ -416,7 +416,7 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - The plan states the return's slack from run C (190 ps over 637 um) and keeps one
        return stage allowed on every path alike, which would make the latency 6.
      - Placed timing of the return on the widened floorplan.
-     - open: +190 ps in run C, before the change
+     - pass at placement: +112.2 ps over 634 um (run E)
    * - DR4-6
      - moderate
      - ``acc_req_ready``, ``dmaw_ready``, ``dmar_ready`` and the read retire into the
@@ -427,7 +427,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        leaves the first stage of the valid shift registers and the DMA retire counter
        to the placer.
      - Endpoints of the placed replica loop report.
-     - open
+     - pass at placement: the worst loop path ends at a port's ``acc_req_ready`` flop
+       beside the replica, -0.1 ps over 153 um (run E)
    * - DR4-7
      - minor
      - If the queue pointers did not reset with the slot valid flags, a reset after scan
@@ -461,6 +462,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        and nothing in the flow keeps each bit as one trunk.
      - The west strip grows to 32 um and the east edge to 20 um, and each stage register
        is placed at its pin's x. The plan's count, with the group's actual pin row, is
-       13.8 trunks per um against 11.3. Trunk buffering by script is not done.
+       13.8 trunks per um against 11.3. Stage nets are now cut into buffer chains and
+       merge ORs into OR2 chains before placement (``flow/glen_spm/trunks.tcl``).
      - Count per gcell row over G0 in the top's global route.
-     - open
+     - open: 2,472 guides cross the middle of G0 in run E, as planned, but global
+       route still overflows (run F)

@@ -370,6 +370,18 @@ on M6 and M7 drives the eight group clock pins and the top's own leaf trees. Eac
 builds its own tree with its trunk on M5 and M6. The top's leaves are balanced to the
 groups' insertion delay, so the skew over both levels stays within 100 ps.
 
+The top's trunk is an H-tree over the core with five levels of splits, BUFx24 nodes and a
+repeater every 200 um, so every tap sees the same number of stages and about the same
+wire. A first trunk that chained its buffers along the channels reached near taps at
+about 150 ps and the far corner at about 600 ps. That spread is mostly wire, which hardly
+changes between corners, while the delay cells that padded the near taps nearly double
+from FF to SS, so no padding suited both corners. Each group pin has its own tap under
+the pin. Register taps, each clock gate and each group are balanced as separate units,
+toward one target fixed from the natural latencies, and the group pins lead by the
+group's own insertion in its views (about 148 ps at SS, 96 ps at FF). On the placement of
+the new RTL (``runs/glen_spm_placed.rst``) this gave 562 to 652 ps of insertion at SS and
+90 ps of skew through the hierarchy at SS and 88 ps at FF, before repair.
+
 The net into a group's clock pin drives no register or clock gate directly, so by the
 first rule under `Manufacturability rules`_ it is a trunk net of the top and must stay
 on M6 and M7. A pin on M3 or M5 would break the rule at all eight groups, so the group
@@ -624,10 +636,20 @@ step aside, to the M7 tracks over the last 19 um at either end of G0 or into the
 strip. To keep M7 over G0 at 80%, about 570 trunks and the 370 other nets climb in the
 west strip, which they fill to about 49%. Over G3 the 20 um east edge adds 225 M7 tracks
 and 972 on M3 and M5, and the 2,616 trunks use 70% of 3,760 tracks with the same
-crowding over the pin span. The flow places each stage register at its pin's x, but
-nothing yet makes repair keep a bit as one trunk or decides where a trunk steps aside,
-so the climb over G0 stays near its limit until the top's global route shows the count
-per gcell row (DR4-10).
+crowding over the pin span. The flow places each stage register at its pin's x, and
+before placement ``flow/glen_spm/trunks.tcl`` cuts each stage net into a chain with a
+buffer in the channel under each later group, kept from repair, and splits each merge
+OR3 into OR2s under the groups' pins, so every bit passes over every group once. The
+climb over G0 stays near its limit, and the top's global route shows the count per gcell
+row (DR4-10).
+
+The groups' LEF obstructs M1 to M6 over the whole block. OpenROAD's global router copies
+a block's obstruction on the layer under its top routing layer one layer up, so with
+M7 as the top's last layer it saw no M7 track over any group, while the detailed router
+does not do this. The top therefore reads a copy of the group's LEF without the M6
+obstruction and blocks M6 over each group with top-level obstructions, leaving a window
+round the group's clock pin (``flow/glen_spm.mk`` and ``groups.tcl``). The group's own
+LEF, the hand-off view, keeps its M6 obstruction.
 
 Spine and return lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,6 +59,16 @@ group view.
      - 0 router violations
      - 20,093 at global route
      - ``spm_group_trial.rst``, ``spm_group_signoff.rst``
+   * - group second layout
+     - spm_group
+     - GDS, routed ECO, whole sign-off
+     - -1.7 (sign-off, SS)
+     - -1.7 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - sign-off drc passes
+     - 19,246 final
+     - ``spm_group_signoff.rst``
    * - top 1
      - glen_spm
      - global route (tree not repaired)
@@ -69,3 +79,33 @@ group view.
      - not run
      - 73,515 placed
      - ``glen_spm_trial.rst``
+   * - top D
+     - glen_spm
+     - placement (new RTL)
+     - -1.2 placed
+     - -1.2 placed
+     - +1.0 placed
+     - 2.3 million gcells (trial route)
+     - not run
+     - 96,341 placed
+     - ``glen_spm_placed.rst``
+   * - top E
+     - glen_spm
+     - placement, trial global route
+     - -0.1 placed
+     - -0.1 placed
+     - +1.5 placed
+     - 2.0 million gcells
+     - not run
+     - 80,454 placed (taps left out)
+     - ``glen_spm_placed.rst``
+   * - top F
+     - glen_spm
+     - placement, trial global route, tree not repaired
+     - -15.4 placed
+     - -21.6 placed
+     - +1.2 placed
+     - 558,195 gcells
+     - not run
+     - 80,410 placed (taps left out)
+     - ``glen_spm_placed.rst``
