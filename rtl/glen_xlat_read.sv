@@ -157,20 +157,16 @@ module glen_xlat_read
     end
   end
 
+  // The entries load through an enable instead of a clock gate. Their enable comes
+  // from RVALID at the pins, and a gate's enable is due before the clock reaches
+  // the gate, ahead of the registers, which the port's input delay leaves no room for.
   for (genvar i = 0; i < 2; i++) begin : g_buffer
-    logic         entry_clk;
     logic [132:0] stored;
 
-    glen_clock_gate u_gate (
-      .clk       (clk_core),
-      .rst_n     (rst_n),
-      .enable    (buffer_write && buffer_write_index == 1'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= {axi_rlast, axi_rresp, axi_rid, axi_rdata};
+    always_ff @(posedge clk_core) begin
+      if (buffer_write && buffer_write_index == 1'(i)) begin
+        stored <= {axi_rlast, axi_rresp, axi_rid, axi_rdata};
+      end
     end
 
     assign buffer[i] = stored;

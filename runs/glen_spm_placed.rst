@@ -208,8 +208,9 @@ Not done or not checked
 * Timing repair after the tree was stopped after 650 setup moves (about ten minutes),
   before hold repair, so no repaired tree figures exist yet. On run F setup repair stays at
   -302.8 ps on the same clock-gating check: the W buffer's gates take their enable from
-  ``axi_rvalid`` through logic, after 470 ps of input delay, which repair cannot mend. The
-  enable needs a register in the RTL.
+  ``axi_rvalid`` through logic, after 470 ps of input delay, which repair cannot mend. Those
+  two entries now load through an enable instead of a clock gate (``rtl/glen_xlat_read.sv``,
+  after run F); no run has placed that yet.
 * No detailed route of the top, so no sign-off run, GDS, flat timing, scan shift, four-state
   simulation, rule report or IR sum at the top. Global route still overflows (run F).
 * Run F's global route ran without a clock tree, so ``clk_core`` went as one signal net of

@@ -27,7 +27,7 @@ so they are estimates; the macros have only a typical view.
 | DMA bank to memory, both directions running | at least 17 GB/s | 17.06 GB/s | bench `test=workload` |
 | DMA memory to bank, both directions running | at least 17 GB/s | 17.06 GB/s | bench `test=workload` |
 | read latency without contention | at most 7 cycles | 5 cycles | bench `test=workload` |
-| mutants, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make mutants` |
+| mutants, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make mutants` |
 | mutants, bank group (all / control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make mutants` |
 | line and branch coverage, top | 90% | 99.5%, 98.8% | `make mutants` (coverage runs with the mutants) |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL: setup -1.7 ps on 1 endpoint, 3 slew pins at 0.322 ns | `runs/spm_group_signoff.rst`, `runs/signoff.csv` |
@@ -60,13 +60,13 @@ so they are estimates; the macros have only a typical view.
   routed ECO (threshold swaps only) cannot rebuffer, and 8 clock trunk wires off M5 and M6
   near the root buffers.
 - The top's clock tree: on run F the leaf trees behind port 6's slot gates spread to 193 ps
-  of skew at SS, and setup repair after the tree stays at -302.8 ps on the W buffer's clock
-  gates, whose enable comes from `axi_rvalid` through logic; the enable needs a register.
+  of skew at SS, and setup repair after the tree stayed at -302.8 ps on the clock gates of
+  the translation unit's R buffer, whose enable came from `axi_rvalid`. Those entries now
+  load through an enable instead (after run F, not yet placed).
 - RTL freeze is not declared, because the top's layout may still call for RTL changes.
-- Two mutants of the top survived one run or the other: `glen_ahb_core.sv:79` (the core arms
-  a cycle early while `recovering_sync` is high, which never meets a request) and
-  `glen_xlat_slots.sv:422` (accept without valid). The last run caught 19 of 20 control
-  mutants. No legal stimulus at the ports has told either apart.
+- Two mutants of the top survive: `glen_ahb_core.sv:79` (the core arms a cycle early while
+  `recovering_sync` is high, which never meets a request) and `glen_xlat_slots.sv:422`
+  (accept without valid). No legal stimulus at the ports has told either apart.
 - The top's own cells are 57,732 at synthesis against the estimate of 20,000, inside the
   bar of 60,000 but with little room left; the translation unit and the hub hold most of it.
 - The Murphi pipeline model still models the old input and skid registers and latency 4, and
