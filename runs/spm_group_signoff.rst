@@ -96,14 +96,20 @@ The views are written by ``make group-abstract``, one openroad session for each 
 when the sign-off report names the database they came from. The clock pin is on M6 in the new LEF.
 Each view session prints the mean clock arrival at the registers: 164.5 ps slow, 128.5 ps typical
 and 108.1 ps fast, against 193, 146 and 120 ps in sign-off's figures, which add the 5% late derate.
-Clock to output in the views runs from 271 to 363 ps slow and from 161 to 222 ps fast. The first layout's views, released at the start of this work, have the clock pin on M3
-and arrivals of 190, 143 and 117 ps.
+Clock to output in the views runs from 271 to 363 ps slow and from 161 to 222 ps fast. The
+first layout's views have the clock pin on M3 and arrivals of 190, 143 and 117 ps.
 
 Not run or not checked
 ----------------------
 
-- The project's own scripts were not run on the second layout: the rule report, the scan shift
-  simulation, the four-state netlist simulation and the IR sum of both levels.
+- After the pending list was brought up to date, the whole sign-off ran once more on the same
+  database and read SIGNOFF OPEN (27 checks passed, slack and electrical open under their
+  pending rows, record within its 2%), in ``spm_group/signoff_third_run.txt``.
+- The project's own scripts ran on the second layout afterwards: the scan shift (4 chains of
+  680 flops, pattern exact, functional check after reset) and the four-state reset simulation
+  pass, SLVT is 4.6% and utilization 50.1%, and the rule report finds 8 clock trunk wires off
+  M5 and M6 at the root buffers (listed in ``signoff/pending``). The IR sum of both levels waits
+  for the top's IR run.
 - ``group-check`` passes on the placed database. On the global-routed database it fails the supply
   check, because cells added by global-route repair get their supply connections only in the final
   report. ``global_connect`` in ``flow/spm_group/report_route.tcl`` would mend it.

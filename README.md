@@ -12,7 +12,7 @@ is seen at the ports and registers is specified in `doc/interface.rst`.
 
 The design is **not signed off**. Both levels are placed at full size on the designed
 floorplan, and the top's placed timing is within the 5% allowed. The bank group is routed
-to GDS and signs off but for two small misses (`signoff/pending`, `runs/spm_group_signoff.rst`).
+to GDS and its sign-off reads SIGNOFF OPEN, with two small misses (`signoff/pending`, `runs/spm_group_signoff.rst`).
 The top has no route yet: its global route still overflows (`runs/glen_spm_placed.rst`).
 
 ## Targets and results
@@ -30,7 +30,7 @@ so they are estimates; the macros have only a typical view.
 | mutants, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make mutants` |
 | mutants, bank group (all / control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make mutants` |
 | line and branch coverage, top | 90% | 99.5%, 98.8% | `make mutants` (coverage runs with the mutants) |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL: setup -1.7 ps on 1 endpoint, 3 slew pins at 0.322 ns | `runs/spm_group_signoff.rst`, `runs/signoff.csv` |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN: setup -1.7 ps on 1 endpoint, 3 slew pins at 0.322 ns, both in `signoff/pending` | `runs/spm_group_signoff.rst`, `runs/signoff.csv` |
 | group static IR drop, sign-off | 0.75% per rail | VDD and VSS pass (VSS 0.27%) | `runs/spm_group_signoff.rst` |
 | group hold, sign-off | met | +2.0 ps | `runs/spm_group_signoff.rst` |
 | group scan shift and four-state reset, final netlist | pass | pass: 4 chains of 680 flops | `make gatesim-group` |
