@@ -12,14 +12,18 @@ is seen at the ports and registers is specified in `doc/interface.rst`.
 
 The design is **not signed off**. Both levels are placed at full size on the designed
 floorplan, and the top's placed timing is within the 5% allowed. The bank group is routed
-to GDS and its sign-off reads SIGNOFF OPEN, with two small misses (`signoff/pending`, `runs/spm_group_signoff.rst`).
-The top has no route yet: its global route still overflows (`runs/glen_spm_placed.rst`).
+to GDS and its sign-off reads SIGNOFF OPEN, with two small misses (`signoff/pending`,
+`runs/spm_group_signoff.rst`). The top has no route yet: its global route still overflows (`runs/glen_spm_placed.rst`).
 
 ## Targets and results
 
-Figures come from this revision's runs, named in the last column. Flow figures before
-detailed route rest on estimated parasitics, and at the top on the group's abstract views,
-so they are estimates; the macros have only a typical view.
+Figures come from the runs named in the last column. The bench, mutant and coverage
+figures are from commit d5f9ba2. The group's layout and sign-off were built with the flow of
+commit 5534297 on the group RTL that is still current. The top's runs D to F used the RTL of
+commit f97f678 and the flow of commit b6c45e9; the one later RTL change (the R buffer's
+enables, d5f9ba2) has not been placed yet. Flow figures before detailed route rest on
+estimated parasitics, and at the top on the group's abstract views, so they are estimates;
+the macros have only a typical view.
 
 | target (specification) | limit | measured | where from |
 |---|---|---|---|
@@ -52,8 +56,8 @@ so they are estimates; the macros have only a typical view.
 - Top routing. With the router's M6 rule worked round, global route of the top still
   overflows by 558,195 gcells, over the middle 189 um of each group, where the groups' pins
   put 13.8 trunks per um on 11.3 free M7 tracks, and in the south strip by the hub. Spreading
-  the group's pins over its whole edge is the next change. After that come repair after the tree (stopped after 650 moves so far), detailed
-  route, GDS and the top's sign-off. Until then the top's own checks (flat timing, scan shift,
+  the group's pins over its whole edge is the next change. After that come repair after the
+  tree (stopped after 650 moves so far), detailed route, GDS and the top's sign-off. Until then the top's own checks (flat timing, scan shift,
   four-state reset, rule report, the IR sum) have nothing to read and stand in
   `signoff/pending`.
 - Bank group: setup -1.7 ps on one input path and three slew pins at 0.322 ns, which the
