@@ -65,7 +65,7 @@ test ci:
 
 # FULL BUILD AND SIGN-OFF
 # The group's views move to the top only once the group's own sign-off has read that database. The
-# top stops at global route while it overflows, so its later stages and sign-off run only after it.
+# top routes with the overflow that global route leaves (flow/glen_spm/config.mk).
 signoff:
 	$(MAKE) group-final
 	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES) --out build/signoff/spm_group.full; group=$$?; \

@@ -56,7 +56,7 @@ top-cts: $(TOP_GROUP_LEF)
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # The flow decides itself whether global route is up to date.
-$(TOP_RESULTS)/5_1_grt.odb: FORCE $(TOP_GROUP_LEF)
+$(TOP_RESULTS)/5_1_grt.odb: FORCE $(TOP_GROUP_LEF) $(TOP_WORK)/group_chains.txt
 	$(TOP_FLOW) grt || { $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/report_route.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt_reports; exit 1; }
 

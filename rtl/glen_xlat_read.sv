@@ -73,6 +73,7 @@ module glen_xlat_read
   // R buffer, written straight from the pins
   logic [132:0]          buffer [2];
   logic                  buffer_write;
+  logic                  buffer_open;
   logic                  buffer_write_index;
   logic                  buffer_read_index;
   logic [1:0]            buffer_count;
@@ -157,14 +158,17 @@ module glen_xlat_read
     end
   end
 
-  // The entries load through an enable instead of a clock gate. Their enable comes
-  // from RVALID at the pins, and a gate's enable is due before the clock reaches
-  // the gate, ahead of the registers, which the port's input delay leaves no room for.
+  // The free entry under the write index copies the pins at every edge, and the
+  // count alone says whether the copy holds a beat. Its enable thus comes from
+  // registers only, since RVALID arrives after the port's input delay with too
+  // little of the cycle left to fan out to 133 enables.
+  assign buffer_open = buffer_count != 2'd2;
+
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     logic [132:0] stored;
 
     always_ff @(posedge clk_core) begin
-      if (buffer_write && buffer_write_index == 1'(i)) begin
+      if (buffer_open && buffer_write_index == 1'(i)) begin
         stored <= {axi_rlast, axi_rresp, axi_rid, axi_rdata};
       end
     end

@@ -23,7 +23,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "spm_group"
 lef = "build/spm_group/views/spm_group.lef"
-gds = "build/spm_group/results/asap7/spm_group/base/6_final.gds"
+gds = "build/spm_group/results/asap7/spm_group/eco/6_final.gds"
 lib = { slow = "build/spm_group/views/spm_group_slow.lib", fast = "build/spm_group/views/spm_group_fast.lib", typical = "build/spm_group/views/spm_group_typical.lib" }
 
 # SCAN

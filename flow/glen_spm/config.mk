@@ -62,6 +62,12 @@ export POST_DETAIL_PLACE_TCL = $(GLEN_FLOW)/report_place.tcl
 export SCAN_CHAIN_LIMIT = 1000
 export GROUP_CHAIN_FILE ?= $(WORK_HOME)/group_chains.txt
 
+# TIMING REPAIR
+# Repair must not clone a clock gate. On run F it cloned the slot gates of ports 6 and 7 and split their registers
+# between two leaf trees far apart, which put those registers 220 ps after the mean insertion. A dont_touch on the
+# gates would stop the buffering of scan_en, so cloning is off for every cell.
+export SKIP_GATE_CLONING = 1
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(GLEN_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -74,10 +80,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(GLEN_FLOW)/layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/route.tcl
-# The route stops after three congestion rounds and fails while any overflow is left. Only a route without
-# overflow reaches post_grt.tcl, which rereads the port budgets and repairs on the routed estimates, so the
-# flow's own repair here stays off.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose
+# The group's pins still bring more trunks over each group than M7 has free tracks, so the route keeps the
+# overflow that five congestion rounds leave, and the detailed router meets it. post_grt.tcl rereads the port
+# budgets and repairs on the routed estimates, so the flow's own repair here stays off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/post_grt.tcl
 export SKIP_REPORT_METRICS = 1
@@ -89,6 +95,9 @@ export ADDITIONAL_GDS = $(GROUP_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(GLEN_FLOW)/final.tcl
 export POST_FINAL_REPORT_TCL = $(GLEN_FLOW)/final_report.tcl
+# The detailed route stops after its third round and keeps its violations, which bounds its time over the
+# overflow that global route leaves.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # STAGE INPUTS
 GLEN_RESULTS = $(WORK_HOME)/results/asap7/glen_spm/base

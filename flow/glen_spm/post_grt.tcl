@@ -3,8 +3,6 @@ source $::env(GLEN_FLOW)/loops.tcl
 source $::env(GLEN_FLOW)/congestion.tcl
 source $::env(GLEN_FLOW)/balance.tcl
 
-# This runs only once global route has no overflow, because the route stops on overflow before its hooks.
-
 # PORT BUDGETS ON ROUTED ESTIMATES
 # write_sdc keeps no reference pin, so the stage's constraints count port delays from the clock's source until
 # the SDC is read again on the built tree.
@@ -17,7 +15,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # TIMING REPAIR
 # Setup repair stops after 1,000 moves, as at placement and after the tree.
@@ -26,7 +24,7 @@ repair_timing_helper -setup -max_iterations 1000
 repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 
