@@ -8,10 +8,10 @@ include flow/glen_spm.mk
 include flow/checks.mk
 include flow/layout_checks.mk
 
-.PHONY: help test ci bench mutants coverage model model-test early early-group early-top check function-checks layout-checks signoff views
+.PHONY: help test ci bench mutants coverage model model-test mutant-proofs early early-group early-top check function-checks layout-checks signoff views
 
 help:
-	@echo "make test       what CI runs: bench and mutants at both levels, model test, group flow to placement, early sign-off, floorplan check"
+	@echo "make test       what CI runs: bench and mutants at both levels, mutant proofs, model test, group flow to placement, early sign-off, floorplan check"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off (hours)"
 
@@ -26,6 +26,10 @@ mutants:
 
 model-test:
 	python3 model/test_model.py
+
+# The two surviving mutants of the top, proved equal to the design at its ports.
+mutant-proofs:
+	formal/mutants/run.sh
 
 model:
 	$(MAKE) -f model/models.mk
@@ -50,7 +54,7 @@ check: group-check group-check-cases
 
 # CI
 # The function checks and the flow run side by side, each with its own share of the cores.
-function-checks: mutants model-test
+function-checks: mutants model-test mutant-proofs
 
 layout-checks: group-place check early
 
