@@ -48,7 +48,7 @@ $(TOP_WORK)/group_chains.txt: $(TOP_GROUP_DB) $(TOP_ROOT)/flow/glen_spm/group_ch
 top-place: $(TOP_WORK)/group_chains.txt $(TOP_GROUP_LEF)
 	$(TOP_FLOW) place
 
-top-cts: $(TOP_GROUP_LEF)
+top-cts: $(TOP_GROUP_LEF) $(TOP_WORK)/group_chains.txt
 	$(TOP_FLOW) cts
 
 # A route that overflows stops the stage and fails the target, but leaves its database, which the reports and the

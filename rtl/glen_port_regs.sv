@@ -85,8 +85,10 @@ module glen_port_regs
   end
 
   // SLOTS
-  // A slot loads on the acceptance that names it and on nothing else, so no
-  // grant reaches these clock gates.
+  // While ready is high the slot under the write pointer is free, and it copies
+  // the pins at every edge. Its valid flag alone says whether the copy holds a
+  // request. The gate's enable thus comes from registers only, because valid
+  // arrives after the port's input delay, later than a clock gate can take it.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic                  slot_clk;
     logic                  owned_q;
@@ -98,7 +100,7 @@ module glen_port_regs
     glen_clock_gate u_slot_gate (
       .clk       (clk_core),
       .rst_n     (rst_n),
-      .enable    (accept & (write_pointer == 1'(s))),
+      .enable    (acc_req_ready & (write_pointer == 1'(s))),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );

@@ -178,3 +178,44 @@ proc release_queue_control {} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# BUS REGISTERS
+# The AHB slave's registers are the whole hclk domain. Left free, the placer pulls the hold registers south to the
+# owner table, and hclk's own tree then spans the die (a leaf wire of 200 ps on the first tree). They are held by
+# their pins on the north edge during global placement, and released for legalization and repair.
+proc bus_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend registers [$inst getName]
+        }
+    }
+    return [lmap name [lsort -dictionary $registers] {$block findInst $name}]
+}
+
+proc anchor_bus_registers {x_low x_high y_low y_high} {
+    set flops [bus_registers]
+    set column_step 3.24
+    set row_step 1.08
+    set columns [expr {int(($x_high - $x_low) / $column_step)}]
+    set rows [expr {int(($y_high - $y_low) / $row_step)}]
+    if {[llength $flops] > $columns * $rows} {
+        error "[llength $flops] bus registers do not fit $columns x $rows anchor sites"
+    }
+    set index 0
+    foreach inst $flops {
+        set x [expr {$x_low + ($index % $columns) * $column_step}]
+        set y [expr {$y_high - $row_step - ($index / $columns) * $row_step}]
+        place_inst -name [$inst getName] -origin [list $x $y] -status FIRM
+        incr index
+    }
+    puts "Anchored [llength $flops] bus registers in ($x_low $y_low) ($x_high $y_high)"
+}
+
+proc release_bus_registers {} {
+    foreach inst [bus_registers] {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -63,9 +63,8 @@ export SCAN_CHAIN_LIMIT = 1000
 export GROUP_CHAIN_FILE ?= $(WORK_HOME)/group_chains.txt
 
 # TIMING REPAIR
-# Repair must not clone a clock gate. On run F it cloned the slot gates of ports 6 and 7 and split their registers
-# between two leaf trees far apart, which put those registers 220 ps after the mean insertion. A dont_touch on the
-# gates would stop the buffering of scan_en, so cloning is off for every cell.
+# Once the tree is built, repair clones no cell, since a clone of a clock gate would sit outside the balanced
+# tree. A dont_touch on the gates alone would stop the buffering of scan_en.
 export SKIP_GATE_CLONING = 1
 
 # CLOCK TREE

@@ -81,6 +81,71 @@ proc extend {name from to} {
     return $net
 }
 
+# CLOCK GATE SPLITS
+# A port's slot registers feed the replica and both spine stages, so one gate's registers can spread over 230 um.
+# The tree builder then clones such a gate by itself, away from the gate's tap, and on run F the clones' registers
+# came 220 ps late. Each gate is split here by halving its registers until a part spans at most 60 um. The gate
+# moves to the center of the first part and a copy of it to the center of every other, and the sink points below
+# give each a tap of its own.
+proc gate_parts {members} {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $::clock_gate_span || [llength $members] < 16} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [gate_parts [lrange $sorted 0 [expr {$half - 1}]]] [gate_parts [lrange $sorted $half end]]]
+}
+
+set ::clock_gate_span [expr {60 * $dbu}]
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set members {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend members [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    if {![llength $members]} continue
+    set parts [gate_parts $members]
+    if {[llength $parts] < 2} continue
+    set first [lindex $parts 0]
+    set sum_x [tcl::mathop::+ {*}[lmap member $first {lindex $member 1}]]
+    set sum_y [tcl::mathop::+ {*}[lmap member $first {lindex $member 2}]]
+    $gate setLocation [expr {$sum_x / [llength $first]}] [expr {$sum_y / [llength $first]}]
+    set base [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+        set copy [odb::dbInst_create $block [$gate getMaster] ${base}_part$index]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${base}_part${index}_clk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach member $part {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $copy setPlacementStatus PLACED
+        incr index
+        incr gate_copies
+    }
+}
+puts "Clock gates: $gate_copies copies placed by their registers"
+
 # SINK POINTS
 # Registers and clock gates are gathered by tiles, each kind on taps of its own, so that a gated branch and a
 # free one can be delayed apart. A tile with few sinks joins the nearest tap of its kind. Clock gates hang on

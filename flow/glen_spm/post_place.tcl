@@ -3,4 +3,5 @@ source $::env(GLEN_FLOW)/anchors.tcl
 release_dma_lanes
 release_spine_stages
 release_queue_control
+release_bus_registers
 source $::env(GLEN_FLOW)/chains.tcl

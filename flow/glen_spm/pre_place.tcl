@@ -11,6 +11,7 @@ anchor_spine_stage u_spine_west u_group0
 anchor_spine_stage u_spine_east u_group3
 anchor_dma_lanes 150.012 240.0 1.08 [expr {$south_strip - 8.0}]
 anchor_queue_control 100.008 148.0 1.08 [expr {$south_strip - 8.0}]
+anchor_bus_registers 20.016 75.0 598.0 610.0
 
 # TRUNKS AND RETURN CHAINS
 # The west merge is split before the north one, whose gates it finds its input by.
