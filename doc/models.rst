@@ -3,8 +3,8 @@ Models
 
 We keep three models of Glen-SPM in ``model/``. The Python reference model follows what
 is seen at the ports and registers, and the testbench can use it as its oracle. Two
-Murphi models check the two protocols that the block owns: the request pipeline (ports,
-skid registers, replica and group arbiters, DMA issue lanes, ownership) and the descriptor
+Murphi models check the two protocols that the block owns: the request pipeline (port
+queues, replica and group arbiters, DMA issue lanes, spine stage, ownership) and the descriptor
 protocol of the translation unit (pieces, TLB, pending-page entries, MMU, flush, AXI,
 completion). Both Murphi models are run at the smallest size at which requests collide.
 
@@ -50,22 +50,62 @@ Request pipeline model
 and the movers for that cycle, plus rules for a core reset and an ownership change
 between two edges. In every state it holds the registers of the design:
 
-* the input and skid register of each port and its registered ready,
-* the DMA write lane and read lane, each with an issue and a skid beat register, the
-  done flag of each half and a registered ready toward the movers,
-* the replica arbiter of each bank (pointer and DMA alternation flag) and the grant it
-  gave in the last cycle,
-* the lane registers of the groups, which copy the input registers and the pending DMA
-  halves at every edge whether or not they won, and the group arbiters that decide on
-  them one cycle later,
+* the two-slot queue of each port (``glen_port_regs``) with its slot valid flags, write
+  pointer, head pointer and registered ready, and the write, bank and owned fields of
+  each slot,
+* the DMA write lane and read lane (``glen_dma_issue``), each with its skid register, a
+  two-slot queue with its own head pointer for each half, one write pointer shared by
+  both halves and a registered ready toward the movers,
+* the replica arbiter of each bank (pointer and DMA alternation flag),
+* the spine stage, which takes the owned head of every port queue and every waiting DMA
+  half at each edge, whether or not it won,
+* the lane registers of the groups, which take the spine stage at the next edge, and the
+  group arbiters that decide on them two edges after the replica,
 * the macro contents.
 
-The model has two ports of one task and two banks in two groups. The first port reads
-either bank and writes bank 0, and the second port writes bank 0. DMA half h goes to
+The model has two ports of one task and two banks in two groups. DMA half h goes to
 bank h. Bank 0 belongs to the task from reset and bank 1 changes hands at any edge.
 Each port writes its own value (port p writes p + 1, DMA writes 3), so a wrong word
 shows who wrote it. Only requesters 0, 1 and 16 ever ask, so the 17 pointer values of
 the round robin fold into three without changing any grant.
+
+With every offer in one run the model ran past five minutes, so ``make model`` runs it
+in two scopes, selected by the constant ``DMA_READS``. Both find no error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Run
+     - Offers in each cycle
+     - States
+     - Time (s)
+   * - ``pipeline``
+     - The first port idles, reads bank 0 or 1, or writes bank 0. The second port
+       idles or writes bank 0. The movers offer a write beat or nothing.
+     - 333,528
+     - 57
+   * - ``pipeline-dma``
+     - The first port idles, reads bank 1 or writes bank 0. The second port idles. The
+       movers offer a write beat, a read beat or nothing.
+     - 372,741
+     - 37
+
+Times are on two threads of the build machine.
+
+Both slots of a queue have the same logic, and only the reset picks slot 0. After every
+edge the model therefore renames the slots of each queue so that the write pointer names
+slot 0 (``RENAME_SLOTS``). This merges states that differ in slot names alone. Every
+relation between the pointers, the slot flags and the order of the requests is kept, so
+a pointer that moves wrongly still breaks the queue invariants. With ``RENAME_SLOTS``
+false the two scopes gave 1,478,088 and 2,840,869 states in 259 and 279 s, also
+without an error. These runs are not part of ``make model``.
+
+The top's reset tree puts the hub, the spine stages and the groups into reset on one
+edge, which is the model's reset rule. At that edge the group lane registers still reach
+the macros, a request in the spine stage is lost, and the macros keep their contents. A
+write that left its queue two or more edges before the reset edge is therefore written,
+and a later one is lost, as the interface specification gives for a core reset.
 
 Checks
 ~~~~~~
@@ -77,57 +117,67 @@ Checks
    * - Property
      - How it is checked
    * - Replica and group grants are equal
-     - Every group grant is compared with the replica grant of the cycle before.
+     - Every group grant, including the one at the reset edge, is compared with the
+       replica grant of two edges before, which travels with the requests through the
+       spine stage and the lane registers.
    * - No accepted request is lost or served twice
      - Each request carries the number of its own port's requests still ahead of it.
-       It must be zero when the request is served at the macro or denied, and no other
-       copy may be at zero then.
+       It must be zero when the request leaves its queue on a grant or a denial, and
+       the request behind it must then count one or more. An accepted request must
+       find its slot free. DMA halves are counted alike, per half and including the skid
+       register. A granted request reaches the macro two edges later by the grant
+       check above.
    * - Data read equals the last write
      - A read carries the bank value at its replica grant, tracked from replica grants
        alone, and it must match the macro when the group serves it. DMA reads alike.
    * - Reads of a port return in order
-     - Covered by the order count above, because every path from the macro or the
-       denial to the output register has the same length.
+     - The response valid pipe of the hub starts where a read leaves its queue, and the
+       order count above is checked there. The macro access follows exactly two edges
+       later, by the grant check.
    * - Ownership is sampled at acceptance
-     - A served request must have been owned when it was accepted, and a denied one
+     - A granted request must have been owned when it was accepted, and a denied one
        must not have been.
    * - No deadlock
-     - Whenever a request or DMA half waits in the hub, some request is granted or
-       denied at that edge. A DMA write beat may wait at most six edges without a
-       half being granted.
+     - Whenever a request or DMA half waits at a queue head, some request is granted or
+       denied at that edge. A DMA write beat may wait at most six edges without a half
+       being granted.
    * - A DMA half runs at most one beat ahead
-     - Invariant on the done flags of the two beat registers of each lane.
+     - The valid slots of one half are a subset of those of the other, so the half
+       ahead holds no beat that the other lacks and presents at most the next beat.
+   * - Queue pointers agree with the slot flags
+     - In every port queue and DMA half, the head names a valid slot whenever one is
+       valid, and the write pointer differs from the head exactly when one slot is
+       valid. The valid slots, with the skid register for a DMA half, equal the
+       accepted requests not yet served, at most two in a port queue and three for a
+       DMA half.
+   * - Ready is registered from the slots
+     - A port's ready equals a free slot after the edge, and a DMA lane's ready an
+       empty skid register. Both are low while the core is not ready, and nothing is
+       accepted then.
+   * - Writes at a core reset
+     - After the reset edge each bank holds the last write that left its queue two or
+       more edges before it.
 
 Left out
 ~~~~~~~~
 
 * Addresses within a bank. Each bank is one word, so every two requests to a bank
   collide.
-* The return path after the macro (the group return register and the top output
-  register) and the delay line of denied reads. They are fixed delays of equal length,
-  so we check data and order where a read leaves the macro or is denied. The Python
-  model and the testbench cover the return timing. With both stages the model ran past
-  five minutes.
-* Reads of the second port, and writes of the first port to bank 1. With every
-  combination the model ran past five minutes.
+* The return path after the macro (the group return register, the top output register
+  and the response valid pipe). Its delay is the same on every path, so we check data
+  where a read leaves the macro and order where it leaves its queue. The Python model
+  and the testbench cover the return timing.
+* Reads of the second port, and writes of the first port to bank 1. The second port
+  and reads of bank 0 are not run together with DMA reads. With every offer in one run
+  and the slots renamed, the model had explored 3.6 million states in ten minutes, with
+  1.7 million queued, when we stopped it.
+* The retire pulse of the DMA write lane (``glen_dma_retire``).
 * The AHB crossing. An ownership change is a single event between two edges.
-* Scan, and a reset of one level without the other. Both arbiter copies reset together.
-
-The model was written for the pipeline of the first plan and has not been changed since.
-The RTL now has a two-slot queue with a write pointer and a head pointer for each port
-and each DMA half, and a spine stage in front of the groups, so the groups arbitrate two
-edges after the replica and a read returns after five edges in place of four. The model
-therefore also leaves out:
-
-* The queue pointers. The model's input and skid registers give the same acceptance,
-  ready, order and grant cycles at the ports, but it cannot show a pointer that goes
-  wrong, nor pointers that reset apart from the slot valid flags after scan shift.
-* The spine stage. A stage of equal length on every path changes no grant and no order,
-  because the groups see the same requests as the replica, only later. The model still
-  compares each group grant with the replica grant one cycle before, and a request held
-  in the stage at a core reset, which is lost, is not in it.
-* The skid register in front of the two halves of a DMA lane, and the shared write
-  pointer that lets a beat enter both halves together.
+* Scan, a reset of one level without the other, and the edge counts from the reset pin
+  to the reset edge and from reset release to ready. The hub, the spine stages and the
+  groups reset on one edge, as the RTL's reset tree gives.
+* A fault in the logic of one slot alone, which the renaming hides. Only the runs with
+  ``RENAME_SLOTS`` false cover it.
 
 Descriptor model
 ----------------
@@ -177,19 +227,23 @@ Results
      - Time (s)
    * - ``pipeline``
      - no error
-     - 791,141
-     - 145
+     - 333,528
+     - 57
+   * - ``pipeline-dma``
+     - no error
+     - 372,741
+     - 37
    * - ``descriptor``
      - no error
      - 430,621
      - 4
    * - ``pipeline``, ``WHOLE_BEAT`` true
      - DMA write beat starves
-     - 412,629
-     - 48
+     - 104,879
+     - 8
    * - ``pipeline``, ``SAMPLE_AT_ACCEPT`` false
      - request served that was not owned at acceptance
-     - 5,439
+     - 3,010
      - 0
    * - ``descriptor``, ``USE_SLOTS`` false
      - deadlock
@@ -221,13 +275,12 @@ Each broken variant stays in its model behind a constant, and ``make model`` req
 its error, so the check that catches it is known to work.
 
 Whole-beat DMA writes starve (``WHOLE_BEAT``)
-  A write beat and a read beat wait on one bank pair, and a port writes the even bank.
-  The port grant shifts that bank's round robin by one, so the alternation flags of the
-  two banks run out of phase. Whenever the even bank grants the write lane, the odd bank
-  grants the read lane, and the other way round. A beat that needs both halves in one
-  cycle never gets them. This is a second shape of case R1-2 of the Glen-SPM design
-  review, with the read lane in place of a second port. With each half retiring on its own grant the
-  model finds no starvation.
+  A write beat waits on one bank pair while two ports take turns on its two banks, so
+  that each bank grants a port whenever the other grants the lane. A beat that needs
+  both halves in one cycle never gets them. This is case R1-2 of the Glen-SPM design
+  review. The model of the first plan reached a second shape of it, with the read lane
+  in place of a second port. With each half retiring on its own grant the model finds no
+  starvation.
 
 Ownership looked up late (``SAMPLE_AT_ACCEPT``)
   Port 0 reads bank 1 while it does not own it, the ownership of bank 1 is given
@@ -300,13 +353,12 @@ Every counterexample and decision above becomes a testbench case.
        writing the even bank every other cycle. Both descriptors must complete and the
        AXI R channel must not stop.
    * - ``dma_pair_two_ports``
-     - Case R1-2 of the design review, which the model does not reach because its
-       second port uses only bank 0. Two ports alternate on the two banks of a pair
-       during a memory-to-bank descriptor. The descriptor completes and the words are
-       right.
+     - Case R1-2 of the design review, which the model reaches only in its
+       ``WHOLE_BEAT`` variant. Two ports alternate on the two banks of a pair during a
+       memory-to-bank descriptor. The descriptor completes and the words are right.
    * - ``owner_change_waiting``
      - Ownership of a bank given, and later taken, while the port has requests waiting
-       in its input and skid registers. Each keeps the outcome of the mask it was
+       in its queue. Each keeps the outcome of the mask it was
        accepted under.
    * - ``misses_exceed_entries``
      - Six descriptors, all missing in different pages, with the MMU answering slowly.

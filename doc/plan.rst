@@ -796,9 +796,8 @@ Verification
 The specification and a Python reference model (``model/``) come before the RTL. Two
 Murphi models check the two protocols at the smallest size at which requests collide.
 One follows the request pipeline cycle by cycle, with two ports of one task, two banks
-in two groups and both DMA lanes, including the skid registers, the replica and the group
-arbiters. It still has the input and skid registers and the latency of the first plan,
-not the port queues and the spine stage. The other follows descriptors, slots, page
+in two groups and both DMA lanes, including the port and lane queues, the replica, the
+spine stage and the group arbiters. The other follows descriptors, slots, page
 pieces, TLB misses, MMU responses, faults and flushes. Their results, and what they leave
 out, are in ``models.rst``.
 

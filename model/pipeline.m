@@ -2,7 +2,7 @@ const
   PORTS: 2;
   BANKS: 2;                -- bank b sits in group b, and DMA half h goes to bank h
   DMA_POSITION: 2;         -- round-robin position of the DMA requester
-  RANK_LIMIT: 6;
+  RANK_LIMIT: 4;
   WAIT_LIMIT: 6;
   FIXED_OWNER_BANKS: 1;    -- bank 0 stays with the task, bank 1 changes hands
 
@@ -13,18 +13,29 @@ const
   -- Set to true to hold a DMA write beat until both halves win in one cycle.
   WHOLE_BEAT: false;
 
+  -- Set to true for the run with both DMA lanes. The ports are then cut down
+  -- (the second port idles and the first never reads bank 0). Otherwise the
+  -- movers offer write beats only.
+  DMA_READS: false;
+
+  -- Set to false to keep the slot names that the pointers give, at four to
+  -- eight times the states.
+  RENAME_SLOTS: true;
+
 type
   port_t: 0..PORTS-1;
   bank_t: 0..BANKS-1;
   half_t: 0..1;
   slot_t: 0..1;
-  data_t: 0..3;            -- 0 after reset, port p writes p+1, DMA writes 3
+  dma_t: 0..1;             -- WRITE_LANE, READ_LANE
+  data_t: 0..3;            -- port p writes p+1, DMA writes 3
   rank_t: 0..RANK_LIMIT-1;
   count_t: 0..RANK_LIMIT;
   wait_t: 0..WAIT_LIMIT;
   pointer_t: 0..DMA_POSITION;
   who_t: 0..4;             -- ports, then DMA_WRITE, DMA_READ, NOBODY
 
+  -- PORT QUEUE
   request_t: record
     valid: boolean;
     write: boolean;
@@ -34,28 +45,57 @@ type
     rank: rank_t;          -- requests of this port still ahead of it
   end;
 
-  lane_t: record
+  port_queue_t: record
+    slot: array [slot_t] of request_t;
+    write_pointer: slot_t;
+    head: slot_t;
+    ready: boolean;
+  end;
+
+  -- DMA ISSUE LANE
+  beat_t: record
+    valid: boolean;
+    rank: rank_t;          -- beats of this half still ahead of it
+  end;
+
+  half_queue_t: record
+    slot: array [slot_t] of beat_t;
+    head: slot_t;
+  end;
+
+  ranks_t: array [half_t] of rank_t;
+  counts_t: array [half_t] of count_t;
+  flags_t: array [half_t] of boolean;
+
+  dma_queue_t: record
+    skid_valid: boolean;
+    skid_rank: ranks_t;
+    write_pointer: slot_t; -- shared by both halves
+    half: array [half_t] of half_queue_t;
+    ready: boolean;
+  end;
+
+  -- SPINE STAGE AND GROUP LANE REGISTERS
+  copy_t: record
     valid: boolean;
     write: boolean;
     bank: bank_t;
-    rank: rank_t;
+    expect: data_t;        -- bank value at the replica grant of a read
+  end;
+
+  dma_copy_t: record
+    valid: boolean;
     expect: data_t;
   end;
 
-  beat_t: record
-    valid: boolean;
-    done: array [half_t] of boolean;
-    rank: array [half_t] of rank_t;
+  stage_t: record
+    lane: array [port_t] of copy_t;
+    dma_write: flags_t;
+    dma_read: array [half_t] of dma_copy_t;
+    grant: array [bank_t] of who_t;   -- replica grant on these requests, checking only
   end;
 
-  beats_t: array [slot_t] of beat_t;
-
-  dma_lane_t: record
-    valid: boolean;
-    rank: rank_t;
-    expect: data_t;
-  end;
-
+  -- ARBITERS
   arbiter_t: record
     pointer: pointer_t;
     flag: boolean;         -- true gives the DMA read lane the next shared grant
@@ -72,30 +112,29 @@ var
   owner: array [bank_t] of boolean;
 
   -- HUB
-  input_reg: array [port_t] of request_t;
-  skid_reg: array [port_t] of request_t;
-  write_beat: beats_t;
+  port: array [port_t] of port_queue_t;
+  dma: array [dma_t] of dma_queue_t;
   write_stall: wait_t;     -- cycles without a write half granted while one waits
-  read_beat: beats_t;
   replica: array [bank_t] of arbiter_t;
-  replica_grant: array [bank_t] of who_t;
 
-  -- GROUPS
-  lane: array [port_t] of lane_t;
-  dma_write_lane: array [half_t] of dma_lane_t;
-  dma_read_lane: array [half_t] of dma_lane_t;
+  -- SPINE AND GROUPS
+  spine: stage_t;
+  lanes: stage_t;          -- group lane registers
   group: array [bank_t] of arbiter_t;
   memory: array [bank_t] of data_t;
 
   -- CHECKING
-  shadow: array [bank_t] of data_t;
+  shadow: array [bank_t] of data_t;    -- after every replica grant so far
+  landing: array [bank_t] of data_t;   -- the same without the grants now in the spine stage
   unserved: array [port_t] of count_t;
-  dma_unread: array [half_t] of count_t;
+  dma_unserved: array [dma_t] of counts_t;
 
 const
   DMA_WRITE: 2;
   DMA_READ: 3;
   NOBODY: 4;
+  WRITE_LANE: 0;
+  READ_LANE: 1;
 
 -- ARBITER
 
@@ -134,71 +173,199 @@ begin
   endif;
 end;
 
--- DMA BEATS
+-- PORT QUEUE
 
-function oldest(var beats: beats_t; h: half_t): 0..2;
+procedure serve_head(p: port_t);
+var
+  head: slot_t;
+  other: slot_t;
 begin
-  for s: slot_t do
-    if beats[s].valid & !beats[s].done[h] then
-      return s;
+  head := port[p].head;
+  other := 1 - head;
+  assert unserved[p] > 0 "request served that was never accepted";
+  assert port[p].slot[head].rank = 0 "request served out of order";
+  unserved[p] := unserved[p] - 1;
+  if port[p].slot[other].valid then
+    assert port[p].slot[other].rank > 0 "request served twice";
+    port[p].slot[other].rank := port[p].slot[other].rank - 1;
+  endif;
+
+  undefine port[p].slot[head];
+  port[p].slot[head].valid := false;
+  port[p].head := other;
+end;
+
+-- DMA ISSUE LANE
+
+function issue_valid(var queue: dma_queue_t; h: half_t): boolean;
+begin
+  return queue.half[h].slot[queue.half[h].head].valid;
+end;
+
+function half_full(var queue: dma_queue_t; h: half_t): boolean;
+begin
+  return queue.half[h].slot[0].valid & queue.half[h].slot[1].valid;
+end;
+
+procedure serve_half(var queue: dma_queue_t; var count: count_t; h: half_t);
+var
+  head: slot_t;
+  other: slot_t;
+begin
+  head := queue.half[h].head;
+  other := 1 - head;
+  assert count > 0 "DMA half served that was never accepted";
+  assert queue.half[h].slot[head].rank = 0 "DMA half served out of order";
+  count := count - 1;
+  if queue.half[h].slot[other].valid then
+    assert queue.half[h].slot[other].rank > 0 "DMA half served twice";
+    queue.half[h].slot[other].rank := queue.half[h].slot[other].rank - 1;
+  endif;
+  if queue.skid_valid then
+    assert queue.skid_rank[h] > 0 "DMA half served twice";
+    queue.skid_rank[h] := queue.skid_rank[h] - 1;
+  endif;
+
+  undefine queue.half[h].slot[head];
+  queue.half[h].slot[head].valid := false;
+  queue.half[h].head := other;
+end;
+
+procedure dma_edge(var queue: dma_queue_t; var count: counts_t; offered: boolean; var retire: flags_t);
+var
+  accept: boolean;
+  push: boolean;
+  slot: slot_t;
+  rank: ranks_t;
+begin
+  accept := offered & queue.ready;
+  push := (queue.skid_valid | accept) & !half_full(queue, 0) & !half_full(queue, 1);
+
+  for h: half_t do
+    if retire[h] then
+      serve_half(queue, count[h], h);
     endif;
   endfor;
-  return 2;
-end;
 
-procedure retire_beats(var beats: beats_t);
-begin
-  if beats[0].valid & beats[0].done[0] & beats[0].done[1] then
-    beats[0] := beats[1];
-    undefine beats[1];
-    beats[1].valid := false;
+  -- source of the next beat
+  if accept then
+    for h: half_t do
+      rank[h] := count[h];
+      count[h] := count[h] + 1;
+    endfor;
+  elsif queue.skid_valid then
+    for h: half_t do
+      rank[h] := queue.skid_rank[h];
+    endfor;
   endif;
-  assert !(beats[0].valid & beats[0].done[0] & beats[0].done[1]) "two DMA beats retired in one cycle";
+
+  if push then
+    slot := queue.write_pointer;
+    for h: half_t do
+      assert !queue.half[h].slot[slot].valid "DMA beat written over a waiting one";
+      queue.half[h].slot[slot].valid := true;
+      queue.half[h].slot[slot].rank := rank[h];
+    endfor;
+    queue.write_pointer := 1 - slot;
+    undefine queue.skid_rank;
+    queue.skid_valid := false;
+  elsif accept then
+    queue.skid_valid := true;
+    for h: half_t do
+      queue.skid_rank[h] := rank[h];
+    endfor;
+  endif;
+
+  queue.ready := !queue.skid_valid;
 end;
 
-procedure clear_beats(var beats: beats_t);
+-- GROUPS
+-- Data is checked at the macro. The return registers behind it and the
+-- response shift register of the hub are the same fixed delay on every path,
+-- so they are left out.
+
+procedure group_edge();
+var
+  wish: wish_t;
+  winner: who_t;
 begin
-  for s: slot_t do
-    undefine beats[s];
-    beats[s].valid := false;
+  for b: bank_t do
+    for p: port_t do
+      wish.lane[p] := lanes.lane[p].valid & lanes.lane[p].bank = b;
+    endfor;
+    wish.dma_write := lanes.dma_write[b];
+    wish.dma_read := lanes.dma_read[b].valid;
+    winner := pick(wish, group[b]);
+    assert winner = lanes.grant[b] "group grant differs from the replica grant";
+    advance(group[b], wish, winner);
+
+    if winner < PORTS then
+      if lanes.lane[winner].write then
+        memory[b] := winner + 1;
+      else
+        assert memory[b] = lanes.lane[winner].expect "read data differs from the last write";
+      endif;
+    elsif winner = DMA_WRITE then
+      memory[b] := 3;
+    elsif winner = DMA_READ then
+      assert memory[b] = lanes.dma_read[b].expect "DMA read data differs from the last write";
+    endif;
   endfor;
 end;
 
--- ORDER
+-- SLOT RENAMING
+-- Both slots of a queue have the same logic and only the reset picks slot 0,
+-- so after every edge the slots are renamed to put the write pointer on slot
+-- 0. This merges states that differ in slot names alone and keeps every
+-- relation between the pointers, the flags and the order of the requests.
 
-procedure served(p: port_t);
+procedure rename_slots();
+var
+  request: request_t;
+  beat: beat_t;
 begin
-  assert unserved[p] > 0 "request served that was never accepted";
-  unserved[p] := unserved[p] - 1;
-  if input_reg[p].valid then
-    assert input_reg[p].rank > 0 "request served twice";
-    input_reg[p].rank := input_reg[p].rank - 1;
-  endif;
-  if skid_reg[p].valid then
-    assert skid_reg[p].rank > 0 "request served out of order";
-    skid_reg[p].rank := skid_reg[p].rank - 1;
-  endif;
-  if lane[p].valid then
-    assert lane[p].rank > 0 "request served twice";
-    lane[p].rank := lane[p].rank - 1;
-  endif;
-end;
+  for p: port_t do
+    if port[p].write_pointer = 1 then
+      request := port[p].slot[0];
+      port[p].slot[0] := port[p].slot[1];
+      port[p].slot[1] := request;
+      port[p].write_pointer := 0;
+      port[p].head := 1 - port[p].head;
+    endif;
+  endfor;
 
-procedure dma_read_done(h: half_t);
-begin
-  assert dma_unread[h] > 0 "DMA read served that was never accepted";
-  dma_unread[h] := dma_unread[h] - 1;
-  for s: slot_t do
-    if read_beat[s].valid & !read_beat[s].done[h] then
-      assert read_beat[s].rank[h] > 0 "DMA read half served out of order";
-      read_beat[s].rank[h] := read_beat[s].rank[h] - 1;
+  for l: dma_t do
+    if dma[l].write_pointer = 1 then
+      for h: half_t do
+        beat := dma[l].half[h].slot[0];
+        dma[l].half[h].slot[0] := dma[l].half[h].slot[1];
+        dma[l].half[h].slot[1] := beat;
+        dma[l].half[h].head := 1 - dma[l].half[h].head;
+      endfor;
+      dma[l].write_pointer := 0;
     endif;
   endfor;
 end;
 
 -- RESET
 
-procedure core_reset();
+procedure clear_stage(var stage: stage_t);
+begin
+  undefine stage;
+  for p: port_t do
+    stage.lane[p].valid := false;
+  endfor;
+  for h: half_t do
+    stage.dma_write[h] := false;
+    stage.dma_read[h].valid := false;
+  endfor;
+  for b: bank_t do
+    stage.grant[b] := NOBODY;
+  endfor;
+end;
+
+-- Every register of the core clears, the macros keep their contents.
+procedure clear_core();
 begin
   core_ready := false;
   for b: bank_t do
@@ -206,39 +373,58 @@ begin
     replica[b].pointer := 0;
     replica[b].flag := false;
     group[b] := replica[b];
-    replica_grant[b] := NOBODY;
-    memory[b] := 0;
-    shadow[b] := 0;
+    shadow[b] := memory[b];
+    landing[b] := memory[b];
   endfor;
+
   for p: port_t do
-    undefine input_reg[p];
-    input_reg[p].valid := false;
-    undefine skid_reg[p];
-    skid_reg[p].valid := false;
-    undefine lane[p];
-    lane[p].valid := false;
+    undefine port[p];
+    for s: slot_t do
+      port[p].slot[s].valid := false;
+    endfor;
+    port[p].write_pointer := 0;
+    port[p].head := 0;
+    port[p].ready := false;
     unserved[p] := 0;
   endfor;
-  clear_beats(write_beat);
-  clear_beats(read_beat);
-  write_stall := 0;
-  for h: half_t do
-    undefine dma_write_lane[h];
-    dma_write_lane[h].valid := false;
-    undefine dma_read_lane[h];
-    dma_read_lane[h].valid := false;
-    dma_unread[h] := 0;
+
+  for l: dma_t do
+    undefine dma[l];
+    dma[l].skid_valid := false;
+    dma[l].write_pointer := 0;
+    for h: half_t do
+      for s: slot_t do
+        dma[l].half[h].slot[s].valid := false;
+      endfor;
+      dma[l].half[h].head := 0;
+      dma_unserved[l][h] := 0;
+    endfor;
+    dma[l].ready := false;
   endfor;
+  write_stall := 0;
+
+  clear_stage(spine);
+  clear_stage(lanes);
 end;
 
 startstate "core reset"
-  core_reset();
+  for b: bank_t do
+    memory[b] := 0;
+  endfor;
+  clear_core();
 endstartstate;
 
+-- The hub, the spine stages and the groups leave their last working edge
+-- together. At the reset edge the group lane registers still reach the macros,
+-- while whatever is in the spine stage is lost.
 rule "core reset"
   true
 ==>
-  core_reset();
+  group_edge();
+  for b: bank_t do
+    assert memory[b] = landing[b] "write at a core reset kept or lost against the specification";
+  endfor;
+  clear_core();
 endrule;
 
 -- The table write lands between two edges, so a request accepted at the
@@ -257,22 +443,23 @@ endruleset;
 -- idles or writes bank 0. The movers offer a write beat, a read beat or nothing.
 ruleset first: 0..3; second: 0..1; mover: 0..2 do
 rule "clock"
-  true
+  DMA_READS ? first != 1 & second = 0 : mover != 2
 ==>
 var
   wants: array [port_t] of boolean;
   wants_write: array [port_t] of boolean;
   wants_bank: array [port_t] of bank_t;
-  port_ready: array [port_t] of boolean;
-  write_ready: boolean;
-  read_ready: boolean;
+  head: array [port_t] of request_t;
+  lane_valid: array [port_t] of boolean;
+  deny: array [port_t] of boolean;
+  leaves: array [port_t] of boolean;
   wish: wish_t;
   winner: who_t;
-  slot: 0..2;
-  leaves: array [port_t] of boolean;
-  write_won: array [half_t] of boolean;
+  retire: array [dma_t] of flags_t;
+  write_won: flags_t;
+  next: stage_t;
   fresh: request_t;
-  fresh_beat: beat_t;
+  slot: slot_t;
   progress: boolean;
   pending: boolean;
 begin
@@ -283,41 +470,27 @@ begin
   wants_write[1] := true;
   wants_bank[1] := 0;
 
-  -- registered readies seen in this cycle
+  -- MACRO ACCESS
+  group_edge();
+
+  -- QUEUE HEADS
   for p: port_t do
-    port_ready[p] := core_ready & !skid_reg[p].valid;
+    head[p] := port[p].slot[port[p].head];
+    lane_valid[p] := false;
+    deny[p] := false;
+    if head[p].valid then
+      lane_valid[p] := SAMPLE_AT_ACCEPT & head[p].owned | !SAMPLE_AT_ACCEPT & owner[head[p].bank];
+      deny[p] := !lane_valid[p];
+    endif;
   endfor;
-  write_ready := core_ready & !write_beat[1].valid;
-  read_ready := core_ready & !read_beat[1].valid;
 
-  -- GROUP ARBITRATION AND MACRO ACCESS
-  -- Data and order are checked at the macro. The return registers behind it are
-  -- the same fixed delay on every path, so they are left out.
-  for b: bank_t do
-    for p: port_t do
-      wish.lane[p] := lane[p].valid & lane[p].bank = b;
-    endfor;
-    wish.dma_write := dma_write_lane[b].valid;
-    wish.dma_read := dma_read_lane[b].valid;
-    winner := pick(wish, group[b]);
-    assert winner = replica_grant[b] "group grant differs from the replica grant";
-    advance(group[b], wish, winner);
-
-    if winner < PORTS then
-      assert lane[winner].rank = 0 "request served out of order";
-      if lane[winner].write then
-        memory[b] := winner + 1;
-      else
-        assert memory[b] = lane[winner].expect "read data differs from the last write";
-      endif;
-      undefine lane[winner];
-      lane[winner].valid := false;
-      served(winner);
-    elsif winner = DMA_WRITE then
-      memory[b] := 3;
-    elsif winner = DMA_READ then
-      assert dma_read_lane[b].rank = 0 "DMA read half served out of order";
-      assert memory[b] = dma_read_lane[b].expect "DMA read data differs from the last write";
+  -- the spine takes every owned head, granted or not
+  clear_stage(next);
+  for p: port_t do
+    if lane_valid[p] then
+      next.lane[p].valid := true;
+      next.lane[p].write := head[p].write;
+      next.lane[p].bank := head[p].bank;
     endif;
   endfor;
 
@@ -328,96 +501,62 @@ begin
     leaves[p] := false;
   endfor;
   for b: bank_t do
-    write_won[b] := false;
     for p: port_t do
-      wish.lane[p] := input_reg[p].valid & input_reg[p].bank = b &
-                      (SAMPLE_AT_ACCEPT & input_reg[p].owned | !SAMPLE_AT_ACCEPT & owner[b]);
+      wish.lane[p] := lane_valid[p] & head[p].bank = b;
     endfor;
-    wish.dma_write := oldest(write_beat, b) != 2;
-    wish.dma_read := oldest(read_beat, b) != 2;
+    wish.dma_write := issue_valid(dma[WRITE_LANE], b);
+    wish.dma_read := issue_valid(dma[READ_LANE], b);
     pending := pending | wish.dma_write | wish.dma_read | wish.lane[0] | wish.lane[1];
     winner := pick(wish, replica[b]);
-    replica_grant[b] := winner;
     advance(replica[b], wish, winner);
 
-    undefine dma_write_lane[b];
-    dma_write_lane[b].valid := wish.dma_write;
-    undefine dma_read_lane[b];
-    dma_read_lane[b].valid := wish.dma_read;
-    if wish.dma_read then
-      slot := oldest(read_beat, b);
-      dma_read_lane[b].rank := read_beat[slot].rank[b];
-    endif;
+    next.grant[b] := winner;
+    next.dma_write[b] := wish.dma_write;
+    next.dma_read[b].valid := wish.dma_read;
+    retire[WRITE_LANE][b] := winner = DMA_WRITE;
+    retire[READ_LANE][b] := winner = DMA_READ;
+    write_won[b] := winner = DMA_WRITE;
+    landing[b] := shadow[b];
 
     if winner < PORTS then
       progress := true;
       leaves[winner] := true;
-      assert input_reg[winner].owned_then "request served that was not owned at acceptance";
-      if input_reg[winner].write then
+      assert head[winner].owned_then "request served that was not owned at acceptance";
+      if head[winner].write then
         shadow[b] := winner + 1;
+      else
+        next.lane[winner].expect := shadow[b];
       endif;
     elsif winner = DMA_WRITE then
       progress := true;
-      slot := oldest(write_beat, b);
-      write_beat[slot].done[b] := true;
-      write_won[b] := true;
       shadow[b] := 3;
     elsif winner = DMA_READ then
       progress := true;
-      slot := oldest(read_beat, b);
-      read_beat[slot].done[b] := true;
-      dma_read_lane[b].expect := shadow[b];
-      dma_read_done(b);
+      next.dma_read[b].expect := shadow[b];
     endif;
   endfor;
 
   -- a half that wins alone is thrown away and asked again
   if WHOLE_BEAT & write_won[0] != write_won[1] then
     for h: half_t do
-      if write_won[h] then
-        slot := 0;
-        if write_beat[1].valid & write_beat[1].done[h] then
-          slot := 1;
-        endif;
-        write_beat[slot].done[h] := false;
-      endif;
+      retire[WRITE_LANE][h] := false;
     endfor;
   endif;
 
-  -- lanes copy the input registers whether or not they won
+  -- a request that is not owned leaves at once
   for p: port_t do
-    undefine lane[p];
-    lane[p].valid := false;
-    if input_reg[p].valid &
-       (SAMPLE_AT_ACCEPT & input_reg[p].owned | !SAMPLE_AT_ACCEPT & owner[input_reg[p].bank]) then
-      lane[p].valid := true;
-      lane[p].write := input_reg[p].write;
-      lane[p].bank := input_reg[p].bank;
-      lane[p].rank := input_reg[p].rank;
-      if leaves[p] & !input_reg[p].write then
-        lane[p].expect := shadow[input_reg[p].bank];
-      endif;
-    endif;
-  endfor;
-
-  -- a request that is not owned retires at once
-  for p: port_t do
-    if input_reg[p].valid & !lane[p].valid then
+    if deny[p] then
       pending := true;
       progress := true;
       leaves[p] := true;
-      assert !input_reg[p].owned_then "owned request denied";
-      assert input_reg[p].rank = 0 "request denied out of order";
-      undefine input_reg[p];
-      input_reg[p].valid := false;
-      served(p);
+      assert !head[p].owned_then "owned request denied";
     endif;
   endfor;
 
   assert !pending | progress "requests pending and nothing granted";
 
   -- waiting bound of the DMA write lane
-  if oldest(write_beat, 0) = 2 & oldest(write_beat, 1) = 2 |
+  if !issue_valid(dma[WRITE_LANE], 0) & !issue_valid(dma[WRITE_LANE], 1) |
      (WHOLE_BEAT ? write_won[0] & write_won[1] : write_won[0] | write_won[1]) then
     write_stall := 0;
   else
@@ -425,21 +564,19 @@ begin
     write_stall := write_stall + 1;
   endif;
 
-  -- INPUT AND SKID REGISTERS
+  -- SPINE STAGE AND LANE REGISTERS
+  lanes := spine;
+  spine := next;
+
+  -- PORT QUEUES
   for p: port_t do
     if leaves[p] then
-      input_reg[p] := skid_reg[p];
-      undefine skid_reg[p];
-      skid_reg[p].valid := false;
+      serve_head(p);
     endif;
-  endfor;
 
-  retire_beats(write_beat);
-  retire_beats(read_beat);
-
-  -- ACCEPTANCE
-  for p: port_t do
-    if port_ready[p] & wants[p] then
+    if port[p].ready & wants[p] then
+      slot := port[p].write_pointer;
+      assert !port[p].slot[slot].valid "request written over a waiting one";
       undefine fresh;
       fresh.valid := true;
       fresh.write := wants_write[p];
@@ -448,55 +585,80 @@ begin
       fresh.owned_then := owner[fresh.bank];
       fresh.rank := unserved[p];
       unserved[p] := unserved[p] + 1;
-      if input_reg[p].valid then
-        skid_reg[p] := fresh;
-      else
-        input_reg[p] := fresh;
-      endif;
+      port[p].slot[slot] := fresh;
+      port[p].write_pointer := 1 - slot;
     endif;
+
+    port[p].ready := !(port[p].slot[0].valid & port[p].slot[1].valid);
   endfor;
 
-  undefine fresh_beat;
-  fresh_beat.valid := true;
-  for h: half_t do
-    fresh_beat.done[h] := false;
-  endfor;
-  if write_ready & mover = 1 then
-    undefine fresh_beat.rank;
-    if write_beat[0].valid then
-      write_beat[1] := fresh_beat;
-    else
-      write_beat[0] := fresh_beat;
-    endif;
-  endif;
-  if read_ready & mover = 2 then
-    for h: half_t do
-      fresh_beat.rank[h] := dma_unread[h];
-      dma_unread[h] := dma_unread[h] + 1;
-    endfor;
-    if read_beat[0].valid then
-      read_beat[1] := fresh_beat;
-    else
-      read_beat[0] := fresh_beat;
-    endif;
-  endif;
+  -- DMA ISSUE LANES
+  dma_edge(dma[WRITE_LANE], dma_unserved[WRITE_LANE], mover = 1, retire[WRITE_LANE]);
+  dma_edge(dma[READ_LANE], dma_unserved[READ_LANE], mover = 2, retire[READ_LANE]);
 
+  if RENAME_SLOTS then
+    rename_slots();
+  endif;
   core_ready := true;
 endrule;
 endruleset;
 
 -- INVARIANTS
 
-invariant "a DMA half runs at most one beat ahead"
-  forall h: half_t do
-    (write_beat[1].valid & write_beat[1].done[h] -> write_beat[0].done[h]) &
-    (read_beat[1].valid & read_beat[1].done[h] -> read_beat[0].done[h])
+invariant "port queue head names a valid slot whenever one is valid"
+  forall p: port_t do
+    port[p].slot[0].valid | port[p].slot[1].valid -> port[p].slot[port[p].head].valid
   endforall;
 
-invariant "skid register is used only behind a full input register"
+invariant "port queue write pointer leads the head by the number of valid slots"
   forall p: port_t do
-    skid_reg[p].valid -> input_reg[p].valid
+    (port[p].write_pointer != port[p].head) = (port[p].slot[0].valid != port[p].slot[1].valid)
+  endforall;
+
+invariant "port queue holds exactly its unserved requests, at most two"
+  forall p: port_t do
+    unserved[p] <= 2 &
+    unserved[p] = (port[p].slot[0].valid ? 1 : 0) + (port[p].slot[1].valid ? 1 : 0)
+  endforall;
+
+invariant "port ready equals a free slot"
+  forall p: port_t do
+    port[p].ready = (core_ready & !(port[p].slot[0].valid & port[p].slot[1].valid))
+  endforall;
+
+invariant "DMA half head names a valid slot whenever one is valid"
+  forall l: dma_t do forall h: half_t do
+    dma[l].half[h].slot[0].valid | dma[l].half[h].slot[1].valid ->
+      dma[l].half[h].slot[dma[l].half[h].head].valid
+  endforall endforall;
+
+invariant "DMA write pointer leads each head by the number of valid slots"
+  forall l: dma_t do forall h: half_t do
+    (dma[l].write_pointer != dma[l].half[h].head) =
+      (dma[l].half[h].slot[0].valid != dma[l].half[h].slot[1].valid)
+  endforall endforall;
+
+invariant "DMA half holds exactly its unserved beats, at most two and one in the skid register"
+  forall l: dma_t do forall h: half_t do
+    dma_unserved[l][h] <= 3 &
+    dma_unserved[l][h] = (dma[l].half[h].slot[0].valid ? 1 : 0) + (dma[l].half[h].slot[1].valid ? 1 : 0) +
+                         (dma[l].skid_valid ? 1 : 0)
+  endforall endforall;
+
+invariant "DMA ready equals an empty skid register"
+  forall l: dma_t do
+    dma[l].ready = (core_ready & !dma[l].skid_valid)
+  endforall;
+
+-- The halves fill the same slots together, so the half ahead holds a subset
+-- of the beats of the half behind and presents at most the next beat.
+invariant "a DMA half runs at most one beat ahead"
+  forall l: dma_t do
+    (forall s: slot_t do dma[l].half[0].slot[s].valid -> dma[l].half[1].slot[s].valid endforall) |
+    (forall s: slot_t do dma[l].half[1].slot[s].valid -> dma[l].half[0].slot[s].valid endforall)
   endforall;
 
 invariant "nothing is accepted before the core is ready"
-  !core_ready -> forall p: port_t do !input_reg[p].valid endforall;
+  !core_ready ->
+    (forall p: port_t do unserved[p] = 0 endforall) &
+    (forall l: dma_t do forall h: half_t do dma_unserved[l][h] = 0 endforall endforall);

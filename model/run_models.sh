@@ -11,9 +11,23 @@ if ! command -v rumur >/dev/null 2>&1; then
     exit 1
 fi
 
+# rumur reads a count of 0 as every hardware thread of the machine
+case $threads in
+    '' | 0 | *[!0-9]*)
+        echo "MODEL_THREADS must be a count of 1 or more" >&2
+        exit 1
+        ;;
+esac
+
 status=0
 
-# build NAME SOURCE, then run it and leave the log in $out/NAME.log
+# derive NAME MODEL CONSTANT VALUE: $out/NAME.m is MODEL with one constant changed
+derive() {
+    sed "s/^  $3: [a-z]*;/  $3: $4;/" "$here/$2.m" > "$out/$1.m"
+    ! cmp -s "$here/$2.m" "$out/$1.m"
+}
+
+# check NAME SOURCE: build and run it, leave the log in $out/NAME.log
 check() {
     name=$1
     source=$2
@@ -27,25 +41,39 @@ check() {
 }
 
 # MODELS AS DESIGNED
-for model in pipeline descriptor; do
-    check "$model" "$here/$model.m"
-    if grep -q "No error found" "$out/$model.log"; then
+# Each line gives the run, the model and the constant that selects a second
+# scope of it, or - for the model as it stands.
+while read -r name model constant value; do
+    source=$here/$model.m
+    if [ "$constant" != - ]; then
+        if ! derive "$name" "$model" "$constant" "$value"; then
+            echo "$name: FAIL, constant $constant not found"
+            status=1
+            continue
+        fi
+        source=$out/$name.m
+    fi
+    check "$name" "$source"
+    if grep -q "No error found" "$out/$name.log"; then
         result=pass
     else
         result=FAIL
         status=1
-        sed -n '/error trace for/,/^Startstate/p' "$out/$model.log" >&2
+        sed -n '/error trace for/,/^Startstate/p' "$out/$name.log" >&2
     fi
-    echo "$model: $result, ${states:-?} states, $seconds s"
-done
+    echo "$name: $result, ${states:-?} states, $seconds s"
+done <<EOF
+pipeline pipeline - -
+pipeline-dma pipeline DMA_READS true
+descriptor descriptor - -
+EOF
 
 # VARIANTS THAT MUST FAIL
 # Each line gives the model, a constant with the value that breaks the design,
 # and the message the checker must report.
 while read -r model constant value message; do
     name="$model-$(echo "$constant" | tr 'A-Z_' 'a-z-')"
-    sed "s/^  $constant: [a-z]*;/  $constant: $value;/" "$here/$model.m" > "$out/$name.m"
-    if cmp -s "$here/$model.m" "$out/$name.m"; then
+    if ! derive "$name" "$model" "$constant" "$value"; then
         echo "$name: FAIL, constant $constant not found"
         status=1
         continue
