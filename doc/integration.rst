@@ -3,8 +3,8 @@ Glen-SPM integration notes
 
 Glen-SPM (``glen_spm``) is the shared scratchpad of one accelerator cluster, and the SoC
 places it once in each of its four clusters. It is a hardened block in ASAP7 with an
-L-shaped outline of 519.5 x 612.6 um. The cluster's NoC router sits in the notch of
-247.7 x 267.4 um at the north-east quarter. An accelerator read returns five cycles after
+L-shaped outline of 519.5 x 611.8 um. The cluster's NoC router sits in the notch of
+247.7 x 267.0 um at the north-east quarter. An accelerator read returns five cycles after
 the request is accepted when there is no contention (``RETURN_LATENCY`` 5), within the
 seven allowed. The ports, registers and their behaviour are specified in
 ``interface.rst``, and the design with its floorplan and budgets in ``plan.rst``.

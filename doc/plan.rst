@@ -120,7 +120,12 @@ arbiters and back in one cycle. Only these flops depend on the grant:
 
 They are placed beside the replica together with the owned and bank fields of the
 slots. The 80 data flops of each slot stay by the port pins, and no grant reaches their
-clock gates. The DMA issue lanes are built the same way (``glen_dma_issue``). Each half
+clock gates. While ready is high the slot under the write pointer is free, so its gate
+opens at every such edge and the slot copies the pins, and only its valid flag says
+whether it holds a request. The gate's enable thus comes from registers. An enable taken
+from ``acc_req_valid``, after the 420 ps input delay, missed the clock gate's check by
+50 ps in the top's run G. The R buffer of the translation unit takes ``axi_rvalid`` the
+same way, with its free entry copying the pins at every edge. The DMA issue lanes are built the same way (``glen_dma_issue``). Each half
 is a two-slot queue with its own head pointer, a beat enters both halves together, and
 a skid register in front of them holds a beat offered while a half is full. SLVT cells
 may be used on the loop.
@@ -458,8 +463,8 @@ Floorplan
 The figures in this section are planned. The flow records the measured ones in
 ``runs/``.
 
-The top is an L of 519.5 x 612.6 um, with the cluster's NoC router in a notch of
-247.7 x 267.4 um at the north-east quarter (its inner corner at x 271.9, y 345.2 um).
+The top is an L of 519.5 x 611.8 um, with the cluster's NoC router in a notch of
+247.7 x 267.0 um at the north-east quarter (its inner corner at x 271.9, y 344.8 um).
 It holds nine rows of equal size. Eight are the bank groups and one, just north of the
 south arm and touching the notch, is the top's logic row. The outline is computed from
 the group's LEF by ``flow/glen_spm/outline.tcl``.
@@ -596,7 +601,8 @@ rest:
 
 The crossing then has 124 um, or 4,514 tracks, and the nets use 58% of them. Above the
 south arm the west column holds the top logic row, G6 and G7 with two channels (245 um)
-and the north strip (22 um), so the die is 612.6 um high. Its width is the west strip
+and the north strip (22 um), so the die is 612.6 um high as planned, and 611.8 um once
+every strip and channel is cut to whole rows (0.27 um). Its width is the west strip
 (32 um), two groups (227.7 um each), the channel between the columns (12 um) and the
 east edge (20 um), 519.5 um.
 
@@ -788,7 +794,7 @@ Sizes
    * - Macros
      - 64, eight in each group.
    * - Die
-     - 519.5 x 612.6 um less the 247.7 x 267.4 um notch, 0.252 mm2.
+     - 519.5 x 611.8 um less the 247.7 x 267.0 um notch, 0.252 mm2.
 
 Verification
 ------------

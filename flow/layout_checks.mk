@@ -58,8 +58,8 @@ rule-report-top: $(LAYOUT_GROUP_DB)
 
 # IR SUM
 # Reads the reports of each level's last sign-off run.
-IR_TOP_RUN ?= build/signoff/glen_spm
-IR_GROUP_RUN ?= build/signoff/spm_group
+IR_TOP_RUN ?= build/signoff/glen_spm.full
+IR_GROUP_RUN ?= build/signoff/spm_group.full
 
 ir-sum:
 	$(PYTHON_EXE) scripts/ir_sum.py --top-run $(IR_TOP_RUN) --group-run $(IR_GROUP_RUN) --limit 3.0

@@ -84,6 +84,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/route.tcl
 # budgets and repairs on the routed estimates, so the flow's own repair here stays off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair reroutes incrementally, which over overflow leaves no routes (EST-0005). Antennas are checked
+# after detailed route and at sign-off.
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/post_grt.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -94,9 +97,12 @@ export ADDITIONAL_GDS = $(GROUP_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(GLEN_FLOW)/final.tcl
 export POST_FINAL_REPORT_TCL = $(GLEN_FLOW)/final_report.tcl
-# The detailed route stops after its third round and keeps its violations, which bounds its time over the
-# overflow that global route leaves.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed route stops after its first round and keeps its violations. Over the overflow that global route
+# leaves, that round alone takes about 40 minutes on twelve threads.
+export DETAILED_ROUTE_END_ITERATION = 1
+# The kit has no diode cell, so antenna repair after the route adds nothing, but each of its rounds reruns the
+# detailed route while violations are left.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # STAGE INPUTS
 GLEN_RESULTS = $(WORK_HOME)/results/asap7/glen_spm/base

@@ -9,3 +9,28 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
+
+# INCREMENTAL ROUTES
+# An incremental route over overflow keeps no routes, and the parasitics that follow then stop the stage
+# (EST-0005). Once the first route leaves overflow, the stage's incremental routes are skipped and the netlist is
+# left as the tree's repair made it, so that the guides match it.
+set ::glen_route_overflow 0
+if {[info commands ::glen_global_route] eq ""} {
+    rename ::global_route ::glen_global_route
+    proc ::global_route {args} {
+        set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+        if {$incremental && $::glen_route_overflow} {
+            puts "Incremental global route skipped: the route has overflow"
+            return
+        }
+        set index [lsearch -exact $args -congestion_report_file]
+        set report [expr {$index >= 0 ? [lindex $args [expr {$index + 1}]] : ""}]
+        if {!$incremental && $report ne ""} {
+            file delete $report
+        }
+        uplevel 1 [list ::glen_global_route {*}$args]
+        if {!$incremental && $report ne ""} {
+            set ::glen_route_overflow [expr {[file exists $report] && [file size $report] > 0}]
+        }
+    }
+}
