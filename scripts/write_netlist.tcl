@@ -28,5 +28,18 @@ foreach inst [$block getInsts] {
 }
 puts "Left out: [lsort $physical]"
 
+# NAME CLASHES
+# Verilog keeps instances and nets in one name space, and the top's clock trunk buffers share their output
+# net's name, so such nets are renamed.
+set renamed 0
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$inst getName]_net"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 file mkdir [file dirname $::env(NETLIST_OUT)]
 write_verilog -remove_cells $physical $::env(NETLIST_OUT)

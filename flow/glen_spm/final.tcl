@@ -3,3 +3,15 @@
 # they take the values of the kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# NOTCH OBSTRUCTIONS
+# The notch of the L outline is held by system obstructions, which the stock report's deletion of all obstructions
+# before the DEF stops on (ODB-1111). The final database is written before that deletion and keeps them.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[$obstruction isSystemReserved]} {
+        $obstruction setIsSystemReserved 0
+    }
+}
+
+source $::env(GLEN_FLOW)/net_names.tcl
+rename_clashing_nets
