@@ -15,3 +15,12 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 
 source $::env(GLEN_FLOW)/net_names.tcl
 rename_clashing_nets
+
+# SUPPLY PINS OF THE TRUNKS
+# global_connect skips dont_touch cells (ODB-0383), which left the trunk and return chain buffers' supply pins on
+# no net in run I. Nothing is repaired after this stage, so the flag is cleared before the report connects them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
