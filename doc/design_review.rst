@@ -156,7 +156,7 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - ``rst_core_n`` must be applied after shift and before traffic. The integration
        notes state it.
      - Scan shift simulation followed by a reset and a short functional check.
-     - not run
+     - pass at both levels on the final netlists (top: 37 chains, 36,275 flops, run I)
    * - R3-1
      - serious
      - With the macros in one row along the group's north edge, the cut between banks 1
@@ -176,7 +176,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        were set again under DR2-6, and the count holds with the returns merged by column
        (DR3-1).
      - Overflow and use of those paths in the first top global route.
-     - open: 2,694 nets cross in the top's run C, M4 and M6 at about 95%, small overflow
+     - open: 2,815 nets cross in the top's run I, M2, M4 and M6 at 91 to 97% with 394
+       gcells of overflow on the cut
    * - R3-3
      - serious
      - The top's 2.0% IR share with point feeds on a 50 um grid. The kit's own notes read
@@ -195,8 +196,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        300 um. SLVT may be used there. The fallback is a hub issue register with a
        two-deep skid (latency 5).
      - Placed timing of the loop at SS with OCV and uncertainty.
-     - fail: -89.1 ps over 691 um in the top's run C; replaced by the port queues
-       (DR4-6), not yet placed
+     - pass placed and after the tree with the port queues (-0.3 and +1.6 ps, run I);
+       -144.9 ps routed through the overflow's detours
    * - R3-5
      - moderate
      - The group logic (about 13,000 placed cells, 1,900 um2) in a 243 x 73 um outline is
@@ -346,7 +347,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        track, reached from the top by M7 and V6, or the rule report treats a hardened
        block's clock pin as a leaf and gives that reason.
      - Rule report with the first full pass.
-     - fixed in the group (clock pin on M6); the top's rule report is not run yet
+     - fixed in the group (clock pin on M6); the top's rule report (run I) finds 459
+       trunk wires off M6 and M7, routed through the overflow
    * - DR3-7
      - minor
      - The spare stages allowed on the spine and the return are not counted. They need
@@ -385,7 +387,7 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        change rows between the columns, which is 88% of its M4 and M6 tracks.
      - Top global route with both stages placed: demand in the south strip at the gap
        between the columns, and under G0.
-     - open
+     - open: the south strip between the hub and G3 overflows in run I's map
    * - DR4-2
      - moderate
      - The two spine stages have equal inputs, and synthesis with ``synth -flatten``
@@ -409,7 +411,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        wire.
      - Hold buffers on those paths are allowed for in the south strip.
      - Flat hold at FF across both levels.
-     - open
+     - fail: -275.0 ps at FF in run I's flat timing, with 412 ps of clock skew from the
+       routed detours
    * - DR4-5
      - moderate
      - The return keeps no stage over 620 to 670 um, and the plan gave no slack for it.
@@ -438,7 +441,7 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        ``glen_port_regs`` and in each half of ``glen_dma_issue`` (with the lane's shared
        write pointer and skid flag).
      - Reading of the RTL. Scan shift simulation with a reset after shift.
-     - RTL checked; shift simulation open
+     - pass: shift, reset and functional check on the top's final netlist (run I)
    * - DR4-8
      - minor
      - A core reset in mid-traffic loses one more cycle of granted writes, those held in
@@ -454,7 +457,7 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - 37 chains (``scan_in`` and ``scan_out`` 37 bits). With 14,515 top flops at
        synthesis and 21,760 in the groups, that is about 980 a chain, at most 1,000.
      - Chain report of the stitched netlist. Scan shift simulation.
-     - 37 chain ports in the RTL; stitching open
+     - pass: 37 chains of at most 981 flops, shifted through on the final netlist (run I)
    * - DR4-10
      - moderate
      - Over G0 the climb is back at the 80% limit. A trunk per bit needs about 11.6
@@ -465,5 +468,6 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        13.8 trunks per um against 11.3. Stage nets are now cut into buffer chains and
        merge ORs into OR2 chains before placement (``flow/glen_spm/trunks.tcl``).
      - Count per gcell row over G0 in the top's global route.
-     - open: 2,472 guides cross the middle of G0 in run E, as planned, but global
-       route still overflows (run F)
+     - open: over G0 M7 is at 95.4% with 11,296 gcells of overflow in run I. A group
+       trial with its pins spread over the whole edge brings the trunks to 11.9 a um
+       (``runs/spm_group_pins_trial.rst``)

@@ -784,17 +784,48 @@ Sizes
        22,000, and the sign-off ceiling is twice that. Trial synthesis corrects the
        estimate.
    * - Top
-     - 57,732 cells and 14,515 flops at synthesis of this RTL: ``u_xlat`` 25,517,
-       ``u_hub`` 21,045, ``u_spine_west`` and ``u_spine_east`` 3,028 each, ``u_regs``
-       1,609, the three column merges 1,152 each, and 49 in the reset tree. The sign-off
-       bar is 1.5 times the configured 40,000, or 60,000. We first planned 20,000, which
-       left out the buffers and flops of the translation unit and the hub
-       (``runs/glen_spm_trial.rst``). Repair adds the spine and return repeaters once
-       placed.
+     - 58,289 cells and 14,515 flops at synthesis of the frozen RTL (run I). Of the
+       57,732 of run D, ``u_xlat`` had 25,517, ``u_hub`` 21,045, ``u_spine_west`` and
+       ``u_spine_east`` 3,028 each, ``u_regs`` 1,609, the three column merges 1,152 each,
+       and 49 the reset tree. The sign-off bar is 1.5 times the configured 40,000, or
+       60,000. We first planned 20,000, which left out the buffers and flops of the
+       translation unit and the hub (``runs/glen_spm_trial.rst``). Repair adds the spine
+       and return repeaters once placed.
    * - Macros
      - 64, eight in each group.
    * - Die
      - 519.5 x 611.8 um less the 247.7 x 267.0 um notch, 0.252 mm2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a5d206. Its last two changes came from the top's placed
+and clock-tree runs (``runs/glen_spm_route.rst``): the R buffer and the port slots take
+their load enables from registers, since the enables from the pins missed by 174.6 ps
+and 50.4 ps. A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The outlines at freeze, as built and measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Outline
+     - Measured
+   * - Bank group
+     - 227.664 x 73.728 um (16,785 um2 die, 16,597 um2 core), sized for 46% of cells
+       and macros
+     - 50.1% utilization on the final database of the group's second layout
+       (``make layout-group-checks``, ``runs/spm_group_signoff.rst``)
+   * - Top
+     - L of 519.534 x 611.820 um less the notch of 247.662 x 266.988 um (inner corner
+       at x 271.872, y 344.832 um), 0.2517 mm2. Channels of 12 um between groups, cut
+       to whole rows.
+     - Channels of 11.904 um between rows and 11.952 um between columns, strips of
+       63.936 um (south), 32.256 um (west), 19.998 um (east) and 21.996 um (north)
+       (``make partition-outline`` on run I's final database)
 
 Verification
 ------------

@@ -109,3 +109,23 @@ group view.
      - not run
      - 80,410 placed (taps left out)
      - ``glen_spm_placed.rst``
+   * - top G
+     - glen_spm
+     - tree, repair stopped (hold repair not converging)
+     - -2.6 placed
+     - -2.6 placed
+     - -82.4 in hold repair when stopped
+     - not run
+     - not run
+     - 81,239 placed (taps left out)
+     - ``glen_spm_route.rst``
+   * - top I
+     - glen_spm
+     - GDS, whole sign-off
+     - -0.3 placed, -48.6 after the tree, -1,205.5 at global route
+     - -0.5 placed, -382.7 after the tree
+     - -79.0 after the tree (FF)
+     - 399,695 gcells
+     - 167,056 router violations
+     - 100,150 after the tree (taps left out)
+     - ``glen_spm_route.rst``

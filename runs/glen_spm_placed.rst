@@ -144,7 +144,7 @@ M3 (253,125), M5 (109,668), M6, M2 and M4 (about 57,000 each) and M7 (24,701):
    crossing into the east column
      M2 91.9%   M4 89.8%   M6 92.8%   nets crossing the cut: 2819
 
-The map (``glen_spm_congestion.png``) shows where. G5 and G7, with nothing above them,
+The map of run F (``glen_spm_congestion.png`` then, now replaced by run I's) showed where. G5 and G7, with nothing above them,
 are clear. Over every other group the red band is the middle 189 um, where the group's
 pins lie, so a trunk at its pin's x has 13.8 wires per um to fit on 11.3 free M7 tracks,
 as the plan counted. The router moves few of them to the ends of the group or to the west

@@ -182,7 +182,7 @@ keeps 95% of its free tracks (``layers.tcl``). Run C still leaves 2.6 million gc
    nets crossing the cut: 2694
 
 Usage counts blocked tracks as used. The crossing is within a few percent of its tracks, with
-1,077 wires too many summed up its column. The map (``glen_spm_congestion.png``: red for more
+1,077 wires too many summed up its column. The map of that run (``glen_spm_congestion.png`` then, now run I's: red for more
 than one track of overflow a gcell, yellow for less, black for full without overflow) shows the
 rest: every group below the top of its column is red, while the strips and channels are green.
 About 2,850 wires a gcell row climb over G0 beyond its M7 tracks, onto M3 and M5 that the group
