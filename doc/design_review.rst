@@ -22,7 +22,8 @@ and flow figures from the trial runs recorded in ``runs/``, which rest on global
 parasitics or earlier and on an estimated group view at the top, so they are estimates.
 On the RTL with the port queues and the spine stage the bench passes all twelve runs,
 with 136.46 GB/s at the ports, 17.06 GB/s each way for DMA and a read latency of 5
-cycles. No flow run has been made on that RTL beyond synthesis.
+cycles. Run I took that RTL to GDS (``runs/glen_spm_route.rst``). The findings on the
+change that followed run I are under `Revision 2`_.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +174,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        strip, two channels and the strip under the notch. At 12 um each, and with M2
        counted under the cells, they give about 2,490 tracks.
      - Edge strips sized for the crossing, with channels of 12 um or less. The sizes
-       were set again under DR2-6, and the count holds with the returns merged by column
-       (DR3-1).
+       were set again under DR2-6, DR4-1 and V2-5, and the count holds with the returns
+       merged by column (DR3-1).
      - Overflow and use of those paths in the first top global route.
      - open: 2,815 nets cross in the top's run I, M2, M4 and M6 at 91 to 97% with 394
        gcells of overflow on the cut
@@ -280,7 +281,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - The AXI4 pins move to the notch's west edge. The south strip grows to about 36 um
        and the strip under the notch to about 30 um, for 90 um in all. The die becomes
        about 490 x 580 um, and the spine paths grow to about 620 to 670 um, so one spare
-       stage is allowed on the spine and one on the return, on every path alike.
+       stage is allowed on the spine and one on the return, on every path alike. The
+       spine's was taken as the spine stage, and the return's was withdrawn under V1-2.
      - Floorplan check in CI (strips, channels, pin sides). Overflow on the crossing in
        the first top global route. Placed timing of the spine and return.
      - open: the crossing is within a few percent of its tracks in the top's run C
@@ -384,7 +386,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - The south strip grows to 64 um and the strip under the notch to 36 um, and the
        crossing count is redone. The whole crossing is at 58%, but the south strip also
        carries the east return bundle from G3's pins, about 2,040 nets after what can
-       change rows between the columns, which is 88% of its M4 and M6 tracks.
+       change rows between the columns, which is 88% of its M4 and M6 tracks. The strip
+       grows again, to about 100 um, under V2-5.
      - Top global route with both stages placed: demand in the south strip at the gap
        between the columns, and under G0.
      - open: the south strip between the hub and G3 overflows in run I's map
@@ -409,7 +412,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - The stage registers sit right under the pins of G0 and G3, and the group's
        minimum input delay is 0.0 ns, so hold into those groups rests on a few um of
        wire.
-     - Hold buffers on those paths are allowed for in the south strip.
+     - Hold buffers on those paths are allowed for in the south strip. Replaced under
+       V2-2, since that net is now the trunk of the whole column.
      - Flat hold at FF across both levels.
      - fail: -275.0 ps at FF in run I's flat timing, with 412 ps of clock skew from the
        routed detours
@@ -417,7 +421,8 @@ cycles. No flow run has been made on that RTL beyond synthesis.
      - moderate
      - The return keeps no stage over 620 to 670 um, and the plan gave no slack for it.
      - The plan states the return's slack from run C (190 ps over 637 um) and keeps one
-       return stage allowed on every path alike, which would make the latency 6.
+       return stage allowed on every path alike, which would make the latency 6. The
+       stage was withdrawn under V1-2.
      - Placed timing of the return on the widened floorplan.
      - pass at placement: +112.2 ps over 634 um (run E)
    * - DR4-6
@@ -467,7 +472,139 @@ cycles. No flow run has been made on that RTL beyond synthesis.
        is placed at its pin's x. The plan's count, with the group's actual pin row, is
        13.8 trunks per um against 11.3. Stage nets are now cut into buffer chains and
        merge ORs into OR2 chains before placement (``flow/glen_spm/trunks.tcl``).
+       Replaced in revision 2, which feeds the spine through the groups.
      - Count per gcell row over G0 in the top's global route.
      - open: over G0 M7 is at 95.4% with 11,296 gcells of overflow in run I. A group
        trial with its pins spread over the whole edge brings the trunks to 11.9 a um
        (``runs/spm_group_pins_trial.rst``)
+
+Revision 2
+----------
+
+Run I, the top's first full pass, ended global route with 399,695 gcells of overflow. Over
+every group with another group above it, 2,990 nets competed for 2,563 free M7 tracks, and
+the south strip between the hub and G3 was 91 to 97% full on M2, M4 and M6. We answered
+with a change to where the data runs rather than to the flow's settings, and reviewed two
+versions of it against the requirements and the plan, as before. The first routed the
+return through the groups. Its findings (V1) led to the second, in which the groups pass
+the spine on instead (V2), and that is the plan now.
+
+With the feed-through in the RTL the bench gives 136.46 GB/s at the ports, 17.06 GB/s in
+each DMA direction and a read latency of 5 cycles. No layout of this RTL exists yet. The
+first flow result that counts is the top's global route, which must finish with zero
+overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - V1-1
+     - serious
+     - Once G0's return pins span the whole edge, about 393 of its bits have pins east of
+       the hub, which ends some 150 um from the corner. Sent west on their own, they pass
+       the hub's east edge together with the 1,152 east return bits and 1,663 spine and
+       DMA nets. That cut then holds 3,208 nets, 92% of a 96 um strip.
+     - Each bit's OR of the east bundle into the west one stands under G0's pin for that
+       bit, and a single net per bit continues to the hub. Every cut between the hub and
+       G3 then holds the same 2,815 nets.
+     - Use of M4 and M6 at each cut of the south strip from the hub to G3, in the top's
+       global route.
+     - not yet run
+   * - V1-2
+     - moderate
+     - A spare return register that is "the same on every path" but sits inside a merge
+       chain only delays the groups upstream of it. A read of G7 by port 3 at edge n and
+       a read of G0 at n + 1 then arrive at the output OR together at n + 6, and one word
+       is lost.
+     - No spare return stage. The return must close in one cycle, first by faster wires
+       (M7, tighter repeater spacing, LVT).
+     - Flat setup at SS on the slowest return bit from G7. ``test=conflicts`` (reads in
+       consecutive cycles to different groups).
+     - flat setup not yet run
+   * - V1-3
+     - moderate
+     - If the groups carried the return, the port-side return select would move from
+       the top, where the requirements put it, into the partitions.
+     - Not adopted. The top keeps the return merge, and the groups pass the spine on
+       (V2).
+     - Covered by the rows of V2.
+     - not adopted
+   * - V1-4
+     - minor
+     - The first version miscounted: G7's return goes through six OR2 levels and about
+       800 um, and the spine by itself needs 6.4 trunks a um.
+     - The plan's counts were made again for V2.
+     - Return and spine figures in the placed and routed reports.
+     - not yet run
+   * - V1-5
+     - minor
+     - About 2,670 nets cross the top logic row vertically (spine and return of G6 and
+       G7, mover and AHB nets), more than its free M7 can take.
+     - The plan counts the logic row and the strip under the notch on M5 and M7 together.
+       The translation unit is placed, and the grid drawn, so that M5 stays free at the x
+       of every spine and return pin.
+     - Use of M5 and M7 over the logic row in the top's global route.
+     - not yet run
+   * - V1-6
+     - minor
+     - The plan said that all group pins are on the south edge. With the spine outputs on
+       the north edge that is false, and a pin check built on it would reject a good
+       layout.
+     - The plan lists the pins edge by edge.
+     - The pin-side rule of the floorplan check, shown to fail once with one pin placed
+       on the wrong edge.
+     - not yet run
+   * - V2-1
+     - moderate
+     - Between G2 and G6 the spine crosses the strip under the notch and the logic row,
+       far more than one 12 um channel. G2's buffer, sized for a channel, would see about
+       twice its load, and G6's inputs a slew the group was never closed for.
+     - 1,464 top repeaters in the strip under the notch, each at the x of its bit's pin,
+       drive that hop. The group is closed for a 12 um hop only.
+     - Flat setup and slew of the G2-to-G6 hop at SS. The group's signed-off port
+       budgets.
+     - not yet run
+   * - V2-2
+     - moderate
+     - The wire from a stage register to G0 or G3 now also feeds every group above. A
+       hold buffer on it slows the whole column, and one on the path inside the group is
+       copied into every group up to G7, where each ps won at FF costs about 2 ps at SS.
+     - Stage leaves and group clock pins within about 30 ps of each other. No hold buffer
+       on a stage's net to G0 or G3. Hold delay inside the group only on the branch to
+       the lane registers, with its SS cost charged to G7's path. This replaces DR4-4.
+     - Flat hold of G0 and G3 at SS and FF, and flat setup of G6 and G7 at SS.
+     - not yet run
+   * - V2-3
+     - moderate
+     - The bench of the group's sign-off does not look at the 1,464 new outputs. A
+       ``spine_out_`` bit tied off or swapped with another then escapes the group's
+       mutants and appears only as a bad access to a bank above G0 or G3.
+     - A group bench checks each ``spine_out_`` bit against its input on every cycle,
+       during reset and scan shift included. The top bench writes and reads back every
+       data and address bit in one bank of G7 and one of G5.
+     - ``tests/spm_group_feed_tb.sv``, an extra bench in the group's sign-off
+       configuration, with mutants. A top bench case on one bank of G7 and one of G5.
+     - being written, not yet run
+   * - V2-4
+     - minor
+     - In G7 and G5, 2,928 feed-through buffers drive outputs with no load. About 11,700
+       stuck-at faults behind them are unobservable, and at full write traffic they cost
+       each of the two groups about 2.7 mW.
+     - Kept. Sign-off buffers every switching port, and the eight groups are one hardened
+       block. The plan gives the buffers, the faults and the power.
+     - Group power and IR at sign-off, with the workload switching the feed-through.
+     - not yet run
+   * - V2-5
+     - minor
+     - At 96 um the south strip has no M4 or M6 left for the stage flop and merge OR rows
+       at each cut. The 2,815 nets then have about 3,338 tracks, 84%.
+     - The strip is sized with those rows' share taken out first, which gives about
+       100 um.
+     - Use of M4 and M6 at each cut of the south strip in the top's global route.
+     - not yet run

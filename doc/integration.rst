@@ -3,11 +3,13 @@ Glen-SPM integration notes
 
 Glen-SPM (``glen_spm``) is the shared scratchpad of one accelerator cluster, and the SoC
 places it once in each of its four clusters. It is a hardened block in ASAP7 with an
-L-shaped outline of 519.5 x 611.8 um. The cluster's NoC router sits in the notch of
-247.7 x 267.0 um at the north-east quarter. An accelerator read returns five cycles after
-the request is accepted when there is no contention (``RETURN_LATENCY`` 5), within the
-seven allowed. The ports, registers and their behaviour are specified in
-``interface.rst``, and the design with its floorplan and budgets in ``plan.rst``.
+L-shaped outline of 519.5 um by about 648 um. The cluster's NoC router sits in the notch
+of 247.7 x 267.0 um at the north-east quarter. The height is planned and not yet built.
+The first layout was 611.8 um high, and the south arm grows by 36 um for the wires that
+cross into the east column. An accelerator read returns five cycles after the request is
+accepted when there is no contention (``RETURN_LATENCY`` 5), within the seven allowed.
+The ports, registers and their behaviour are specified in ``interface.rst``, and the
+design with its floorplan and budgets in ``plan.rst``.
 
 Views
 -----
@@ -132,6 +134,35 @@ four over the whole outline is left free for SoC nets that cross the cluster. Th
 the tracks whose index, counted from the first M7 track of the kit's grid at the die
 origin, is a multiple of four. The SoC must route no signal over the block on any other
 M7 track, nor on M8 or M9.
+
+Bank group pins
+~~~~~~~~~~~~~~~
+
+The bank group ``spm_group`` is hardened once and placed eight times in one orientation.
+The request spine enters the lowest group of each column and is passed on through each
+group to the one above, so the group has pins on two edges. Its ports are listed in
+``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Edge
+     - Pins
+     - Ports and placement
+   * - South
+     - 2,631
+     - The 1,464 spine inputs (``req_*``, ``dma_wr_*``, ``dma_rd_*``), the 1,152 return
+       outputs (``rsp_rdata``, ``dma_rdata``), ``clk_core``, ``rst_core_n``,
+       ``group_id`` and the test pins. They are on M3, spread evenly over the whole edge
+       between x 4.0 and 223.6 um, with the return pins interleaved among the spine
+       inputs. ``clk_core`` is on M6.
+   * - North
+     - 1,464
+     - The ``spine_out_*`` outputs, each straight above its input pin.
+   * - East, west
+     - 0
+     -
 
 Power
 -----

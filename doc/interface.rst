@@ -912,10 +912,79 @@ the same module as the top's replica and make the same grants.
 The two halves of a DMA lane are independent in the group, since one half may run a beat
 ahead of the other, so each carries its own pair and word.
 
+Each spine input is also passed on to the group above through a ``spine_out_`` output,
+1,464 bits in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``spine_out_req_valid``
+     - out
+     - 16
+     - ``req_valid`` passed on.
+   * - ``spine_out_req_write``
+     - out
+     - 16
+     - ``req_write`` passed on.
+   * - ``spine_out_req_bank``
+     - out
+     - 80
+     - ``req_bank`` passed on.
+   * - ``spine_out_req_addr``
+     - out
+     - 144
+     - ``req_addr`` passed on.
+   * - ``spine_out_req_wdata``
+     - out
+     - 1024
+     - ``req_wdata`` passed on.
+   * - ``spine_out_dma_wr_valid``
+     - out
+     - 2
+     - ``dma_wr_valid`` passed on.
+   * - ``spine_out_dma_wr_pair``
+     - out
+     - 8
+     - ``dma_wr_pair`` passed on.
+   * - ``spine_out_dma_wr_addr``
+     - out
+     - 18
+     - ``dma_wr_addr`` passed on.
+   * - ``spine_out_dma_wr_data``
+     - out
+     - 128
+     - ``dma_wr_data`` passed on.
+   * - ``spine_out_dma_rd_valid``
+     - out
+     - 2
+     - ``dma_rd_valid`` passed on.
+   * - ``spine_out_dma_rd_pair``
+     - out
+     - 8
+     - ``dma_rd_pair`` passed on.
+   * - ``spine_out_dma_rd_addr``
+     - out
+     - 18
+     - ``dma_rd_addr`` passed on.
+
+A ``spine_out_`` bit equals its input bit in the same cycle, with no register between
+them, in every mode and also while the group is in reset or shifting scan. The top chains
+the groups with these outputs. The west spine stage drives G0, and G0, G1, G2 and G6 drive
+G1, G2, G6 and G7. The east stage drives G3, and G3 and G4 drive G4 and G5. The outputs of
+G7 and G5 are left open. The spine inputs, the return outputs and the control pins are on
+the group's south edge, with the return pins spread evenly among the spine inputs over the
+whole edge, and each spine output is on the north edge straight above its input pin.
+
 Every input is captured by the lane registers at edge t. The banks arbitrate as
 described under `Bank arbitration`_ and the granted accesses take place at edge t + 1.
 The return registers load the words read at edge t + 2, so they appear on ``rsp_rdata``
-and ``dma_rdata`` after that edge. No combinational path crosses the group.
+and ``dma_rdata`` after that edge. Apart from the spine passed on, no combinational path
+crosses the group.
 
 ``rst_core_n`` and ``group_id`` are registered at the pins like every other input. A
 reset clears the lane valids, the arbiter pointers and flags and the registered read

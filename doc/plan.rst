@@ -68,8 +68,9 @@ requirement allows seven.
        which heads retire.
    * - E2
      - Group lane register
-     - Each stage bit climbs its column as one trunk to the same pin of every group, and
-       each group decodes the bank of every lane in front of its lane registers.
+     - Each stage bit enters the lowest group of its column (G0 or G3) and is passed on,
+       unregistered, through every group of the column to the one above. Each group
+       decodes the bank of every lane in front of its lane registers.
    * - E3
      - Macro
      - Each bank arbitrates round-robin among its lanes and the DMA requester, and the
@@ -80,15 +81,17 @@ requirement allows seven.
        each bank's word on the lane of the port that read it.
    * - E5
      - Top output register, in the hub
-     - The return lanes of the groups are ORed by column on the way to the hub (see
-       `Return merge`_), and the hub ORs the bundles that reach it.
+     - The return lanes of the groups are ORed by column on the way to the hub, and the
+       bundles are ORed into one under G0's pins (see `Return merge`_).
 
 The latency from E0 to E5 is the parameter ``RETURN_LATENCY`` in ``rtl/glen_pkg.sv``,
 now 5. The ``acc_rsp_valid`` shift register, the DMA read return, the W buffer of the
 translation unit, the reference model and the testbench all use it. A stage on the spine
-or the return is added on every path alike and the parameter follows, because a stage on
-some paths only would let two reads of one port reach the output OR in the same cycle.
-The groups are unchanged by the spine stage.
+is added on every path alike and the parameter follows, because a stage on some paths only
+would let two reads of one port reach the output OR in the same cycle. The return has no
+such stage (see `Spine and return lengths`_). A group passes the spine on to the group
+above it without a register, so every group of a column sees a request in the same cycle
+and the latency is the same for all 32 banks.
 
 Flow control
 ~~~~~~~~~~~~
@@ -171,11 +174,20 @@ compare out of the E3 cycle, where the arbitration, the 17-way select and the ma
 setup already sit. ``rst_core_n`` and ``group_id`` are registered at the pins like every
 other input.
 
-Every input is captured by a lane register right behind the pins, and every output
-comes straight from a return register, so no combinational path crosses the group and
-the group gives most of the cycle to the top's spine. The DMA write and read lanes each
-carry two halves, one for the even and one for the odd bank of a pair, with their own
-pair and word index because one half may run a beat ahead of the other.
+Every input is captured by a lane register right behind the pins, and every return
+output comes straight from a return register, so the group gives most of the cycle to the
+top's spine and return. The DMA write and read lanes each carry two halves, one for the
+even and one for the odd bank of a pair, with their own pair and word index because one
+half may run a beat ahead of the other.
+
+The group also passes the spine on. Each of its 1,464 spine inputs is driven out again by
+its own buffer on a ``spine_out_`` output of the same width and order, with no register
+and no logic, and that output feeds the same input of the group above. The spine thus
+goes from G0 to G1, G2, G6 and G7 in the west column and from G3 to G4 and G5 in the
+east, and G7's and G5's outputs have no load. A bit crosses the group on about 74 um of
+wire, on M5 where it passes over the macros and on M3 or M5 between the two macro blocks.
+This is the only combinational path through the group. Why the spine runs this way, and
+what it costs, is given under `RTL freeze`_.
 
 The kit's macro has no write mask, reads before writing on the same edge, and gives X on
 its output when it is not enabled. The wrapper's return path is therefore gated by the
@@ -236,10 +248,10 @@ half is held, and one half runs at most one beat ahead of the other. Holding a b
 whole until both halves win could starve it for ever when two ports alternate on the two
 banks of the pair.
 
-The movers are in the top logic row, up to about 490 um from the hub, and the lanes
-are planned without a register stage between them. If placed timing needs one, every
-beat on it is still in flight when the registered ready falls, so each lane's skid grows
-by one beat for each stage.
+The movers are in the top logic row, up to about 490 um from the hub, or up to 36 um more
+with the wider south strip, and the lanes are planned without a register stage between
+them. If placed timing needs one, every beat on it is still in flight when the registered
+ready falls, so each lane's skid grows by one beat for each stage.
 
 Read data for AXI writes comes back from the banks through the hub into a W buffer of
 9 beats (``RETURN_LATENCY`` + 4) shared by all movers. The round trip from issue to
@@ -461,13 +473,15 @@ Floorplan
 ---------
 
 The figures in this section are planned. The flow records the measured ones in
-``runs/``.
+``runs/``. This is the second floorplan. The first one, which run I took to GDS, could not
+be routed (see `Routing over the groups`_), and the present one differs from it in the
+flow of the spine and in the height of the south strip.
 
-The top is an L of 519.5 x 611.8 um, with the cluster's NoC router in a notch of
-247.7 x 267.0 um at the north-east quarter (its inner corner at x 271.9, y 344.8 um).
-It holds nine rows of equal size. Eight are the bank groups and one, just north of the
-south arm and touching the notch, is the top's logic row. The outline is computed from
-the group's LEF by ``flow/glen_spm/outline.tcl``.
+The top is an L of 519.5 x about 648 um, with the cluster's NoC router in a notch of
+247.7 x 267.0 um at the north-east quarter (its inner corner at x 271.9 um and about
+y 381 um). It holds nine rows of equal size. Eight are the bank groups and one, just north
+of the south arm and touching the notch, is the top's logic row. The outline is computed
+from the group's LEF by ``flow/glen_spm/outline.tcl``.
 
 .. code-block:: text
 
@@ -478,11 +492,12 @@ the group's LEF by ``flow/glen_spm/outline.tcl``.
           | G6                       |              notch
           | top logic row            |<- AXI4, MMU, descriptor pins, clk_core
           +--------------------------+---------------------------+
-          | strip under the notch                                |
+          | strip under the notch (G2-to-G6 repeaters)           |
           | G2                       ||  G5                      |
           | G1                       ||  G4                      |
           | G0                       ||  G3                      |
-          | south strip                                          |
+          | south strip (u_spine_west under G0, u_spine_east     |
+          | under G3, the crossing into the east column)         |
    south  +------------------------------------------------------+
      hub at the south-west corner, ports 0-7 on the west edge and ports 8-15
      on the south edge, each within about 150 um of the corner
@@ -492,10 +507,11 @@ lanes, the ownership table and the core side of the register block. The two spin
 stages sit in the top rows of the south strip, ``u_spine_west`` under G0's pins and
 ``u_spine_east`` under G3's, each register at the x of the pin it drives. The top logic
 row holds the translation unit, the movers and the AXI4, MMU and descriptor interfaces
-beside their pins, which are on the notch's west edge. All groups share one
-orientation, with their pins on the south edge. Channels between rows are at most
-12 um. The edge strips hold registers and the column merges of the returns, and carry
-the crossing into the east column and the nets that do not fit over the groups:
+beside their pins, which are on the notch's west edge. All groups share one orientation,
+with the spine inputs, the return outputs and the control pins on the south edge and the
+spine outputs on the north edge. Channels between rows are at most 12 um. The edge strips
+hold registers, repeaters and the column merges of the returns, and carry the crossing
+into the east column and the nets that do not fit over the groups:
 
 .. list-table::
    :header-rows: 1
@@ -503,19 +519,19 @@ the crossing into the east column and the nets that do not fit over the groups:
 
    * - Strip
      - Width (um)
-     - In run C (um)
+     - First floorplan, run I (um)
    * - West strip
      - 32
-     - 20
+     - 32
    * - South strip
+     - 100
      - 64
-     - 36
    * - Strip under the notch
      - 36
-     - 30
+     - 36
    * - East edge
      - 20
-     - 8
+     - 20
    * - North strip
      - 22
      - 22
@@ -523,10 +539,13 @@ the crossing into the east column and the nets that do not fit over the groups:
      - 12
      - 12
 
-The top's global route of run C showed why. Every group has the 2,616 nets of its pins
-passing over the group below it, more than the free M7 tracks there carry, and the
-crossing into the east column was 95% full. The counts below are redone with these
-widths and with the spine stage.
+Only the south strip grows, for the crossing into the east column, and the die grows by
+36 um with it. Its height is the north strip (22 um), G7, G6 and the logic row with two
+channels (3 x 73.7 + 2 x 12 = 245.1 um), the strip under the notch (36 um), G2, G1 and G0
+with two channels (245.1 um) and the south strip (100 um), 648.2 um. Cut to whole rows it
+will come out slightly lower, as the first floorplan's 612.2 um did at 611.8 um. The width
+is unchanged: the west strip (32 um), two groups (227.7 um each), the channel between the
+columns (12 um) and the east edge (20 um), 519.5 um.
 
 Bank group
 ~~~~~~~~~~
@@ -534,7 +553,9 @@ Bank group
 The group logic is about 13,000 placed cells (1,900 um2), and its eight macros take
 8 x 16.72 x 42.0 = 5,618 um2. At 46% utilization the core needs
 (1,900 + 5,618) / 0.46 = 16,340 um2, which at 74 um of height is 221 um wide. With its
-margin the outline is about 225 x 74 um, and the group's views give 227.7 x 73.7 um.
+margin the outline is about 225 x 74 um, and the group's views give 227.7 x 73.7 um. The
+1,464 feed-through buffers add about 110 um2 as ``BUFx2`` (0.27 x 0.27 um), under 1% of
+the core, so the outline stays.
 
 The macros stand along the north edge as two blocks of two facing pairs, one block at
 each end. In each pair the left macro is mirrored (MY) and the right one is not (R0), so
@@ -542,9 +563,21 @@ their pins face each other across a 7 um channel, and both macros of a bank shar
 address and data nets straight across it. A block is 2 x (16.72 + 7 + 16.72) = 81 um
 wide, so the two blocks leave about 63 um of full height in the middle. The lane
 registers, arbiters, selects and return select fill that middle and the 32 um band under
-the macros, so only each bank's 75 inputs and 128 outputs pass under its macros. The
-2,631 pins are on the south edge, on M3 at a pitch of two tracks (72 nm), over the
-middle 189 um of the edge. The clock keeps its place in that row but is drawn on M6.
+the macros, so only each bank's 75 inputs and 128 outputs pass under its macros.
+
+The group has 4,095 pins:
+
+* 2,631 on the south edge: the 1,464 spine inputs, the 1,152 return outputs, the clock,
+  reset, ``group_id`` and the test pins. They are on M3, each on the track nearest its
+  even share of the edge from x 4.0 to 223.6 um (one macro halo in from either end), 2.32
+  tracks apart on average. Each request lane sits beside its own return lane, with the
+  return bits spread evenly among the request bits, lanes 0 to 7 to the west and 8 to 15
+  to the east, and the DMA lanes, clock, reset and test pins between them. The clock
+  keeps its place in that row but is drawn on M6.
+* 1,464 on the north edge: the ``spine_out_`` outputs, each straight above its input pin.
+
+In the first floorplan the pins were packed at two M3 tracks a pin over the middle 189 um
+of the south edge, and the group had no pins on the other edges.
 
 Return merge
 ~~~~~~~~~~~~
@@ -560,94 +593,77 @@ row, in the strips and channels:
 * ``u_merge_west`` ORs G0 to G2, and its stages beside G2 and G1 take the bundle of
   ``u_merge_north`` too, so a single bundle passes G0.
 
-The hub ORs the bundles that reach it into the output register. The OR stages are part
-of the return's one cycle (see `Timing budgets`_). If the north bundle passed G0 on its
-own, the climb over G0 would carry 1,152 nets more than the count below.
+The final OR of the hub's return merge, which takes G0's own lanes, the west bundle and
+the east bundle, is placed under G0's pin of each bit and not in the hub. G0's return pins
+now cover its whole edge, and about 393 of them lie east of the hub's east edge, some
+150 um from the corner. If they ran west to the hub on their own, the cut at the hub's
+east edge would carry them beside the east bundle, 3,208 nets in all. With the OR under
+the pin one net a bit goes on west, and every cut between the hub and G3 carries the same
+nets (see `Crossing into the east column`_). The OR stages are part of the return's one
+cycle (see `Timing budgets`_).
 
 Crossing into the east column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The east column is reached through the horizontal paths of the south arm, which are the
-south strip, the two channels between rows and the strip under the notch. The AXI4 pins
-sit on the notch's west edge beside the top logic row, not on its south edge, so their
-nets stay out of the strip under the notch. The crossing carries:
+The east column is reached through the south arm. The AXI4 pins sit on the notch's west
+edge beside the top logic row, so their nets stay out of the south arm. In run I's
+netlist the crossing carried 2,815 nets:
 
 * 1,464 inputs of ``u_spine_east`` (1,280 port lane bits and 184 DMA lane bits)
-* 1,152 nets of the return bundle of ``u_merge_east``
+* 1,152 nets of the east return bundle
+* about 200 DMA and control nets
 
-That is 2,616 nets, the same count as before the spine stage, since each spine bit
-crossed once then too. Without the column merge it would be 4,920. Only M4 (pitch 48 nm,
-20.8 tracks per um) and M6 (pitch 64 nm, 15.6 tracks per um) are counted, because M2
-serves the cells in the strips. At 80% use the nets need 2,616 / 0.8 / 36.4 = 90 um of
-strip and channel height. The two 12 um channels give 24 um, and the strips give the
-rest:
+``u_spine_east`` sits under G3's pins and the east bundle leaves G3's pins, both in the
+south strip, and a net can change rows on its way only in the 12 um gap between the
+columns. Nearly all of the crossing therefore runs in the south strip, at every cut from
+the hub to G3. Only M4 (pitch 48 nm, 20.8 tracks per um) and M6 (pitch 64 nm,
+15.6 tracks per um) are counted, because M2 serves the cells in the strip, and the rows of
+stage flops and merge ORs at a cut take about 160 of those tracks. At 80% use the nets
+need 2,815 / 0.8 = 3,519 tracks, and with the rows' share the strip needs
+(3,519 + 160) / 36.4 = 101 um. The south strip is therefore about 100 um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+The first floorplan had a 64 um south strip, and run I's global route ran this cut at
+94.9% on M2, 91.2% on M4 and 96.8% on M6 (``runs/glen_spm_route.rst``).
 
-   * - Item
-     - Height (um)
-     - Sum (um)
-   * - South strip
-     - 64
-     - 64
-   * - G0, channel, G1, channel, G2
-     - 3 x 73.7 + 2 x 12
-     - 309
-   * - Strip under the notch
-     - 36
-     - 345
+Routing over the groups
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The crossing then has 124 um, or 4,514 tracks, and the nets use 58% of them. Above the
-south arm the west column holds the top logic row, G6 and G7 with two channels (245 um)
-and the north strip (22 um), so the die is 612.6 um high as planned, and 611.8 um once
-every strip and channel is cut to whole rows (0.27 um). Its width is the west strip
-(32 um), two groups (227.7 um each), the channel between the columns (12 um) and the
-east edge (20 um), 519.5 um.
+A group owns M1 to M6, so the top routes over it on M7 alone, and only vertically. One M7
+track in four is reserved, and the top's M7 supply straps take two in every 68 at the
+4.352 um pitch of the top grid. That leaves 49 tracks in 68, 11.3 per um or 2,563 over a
+227.7 um group. The top's horizontal wires (M2, M4, M6) are confined to the strips and
+channels.
 
-The paths of the crossing are not interchangeable, though. ``u_spine_east`` sits in the
-south strip, so its 1,464 inputs end there, and G3's return pins, where the east bundle
-is completed, open onto the same strip. The south strip alone has 64 x 36.4 = 2,330
-tracks on M4 and M6, so the stage inputs alone take 63% of it. A net can change rows on
-its way only in the 12 um gap between the columns, which has about 720 vertical tracks
-on M3, M5 and M7, or 575 at 80%. At least about 2,040 nets therefore cross in the south
-strip, which is 88% of its M4 and M6 tracks, or 50% if M2 at the cut is free of cells
-too. We made the south strip 64 um for this reason (it was 44 um in the first count of
-this plan, which gave 127%). It is still above 80% on M4 and M6 alone, and the top's
-global route with both stages placed is the check (DR4-1 in ``design_review.rst``).
+In the first floorplan each stage bit climbed its column as one trunk at its pin's x,
+over every group below the last one it fed. Over G0 the west column carried the 1,464
+spine trunks, the 1,152 nets of the return bundle and about 370 nets of the mover lanes
+and the AHB crossing, 2,990 nets on 2,563 tracks. Over the group's pin span the trunks
+came to 13.8 per um, and the flow cut every stage net into a buffer chain with a buffer in
+the channel under each group (``flow/glen_spm/trunks.tcl``). Run I's global route kept
+399,695 gcells of overflow, with M7 over G0 at 95.4%. Spreading the group's pins over the
+whole edge brings the trunks only to 11.9 per um (``runs/spm_group_pins_trial.rst``).
 
-Climb over the groups
-~~~~~~~~~~~~~~~~~~~~~
+The spine now runs through the groups, so over G0 the top carries only the return bundle
+and the 370 other nets, 1,522 nets or 59% of the free M7 tracks. With the 370 in the west
+strip it is 1,152 nets, 45%. No other group has more nets over it. The return pins are
+spread over the whole edge, so the return trunks come to about 5.3 per um against 11.3
+free (47%) and go straight down without a jog in a channel.
 
-A bit's pin has the same x in every group, so each stage bit climbs its column as one
-trunk at that x, and each merged return bit comes down the same way. Every group
-therefore has the 2,616 nets of its pins over the group below it. Over G0 the west
-column carries:
+A spine hop between two groups is a straight vertical wire across a 12 um channel, from a
+spine output to the input straight above it. The hop from G2 to G6 crosses the strip under
+the notch, the logic row and one channel, 36 + 73.7 + 12 = about 120 um. A row of 1,464
+top repeaters, each at its bit's pin x in the strip under the notch, drives it, so G2's
+feed-through buffer sees the load of a channel hop and G6 the slew of one, which is what
+the group is closed for.
 
-* 1,464 outputs of ``u_spine_west`` on their way to G1, G2, G6 and G7
-* 1,152 nets of the single return bundle
-* about 320 nets of the lanes between the movers and the hub
-* about 50 nets of the AHB crossing
+The logic row and the strip under the notch are crossed by about 2,670 vertical nets,
+nearly all of them the 1,464 spine hops from G2 to G6 and the 1,152 return trunks from G6
+and G7, with the mover and AHB nets. They run on M5 and M7, with 7,285 tracks over
+227.7 um, and use 37% of them. The translation unit's placement and the top's grid keep
+M5 bands clear at the pin x of every spine and return bit.
 
-That is about 2,990 nets. G0 is 227.7 um wide, which gives 3,557 M7 tracks. One in four
-is reserved, and the top's M7 supply straps take two in every 68 at the 4.352 um pitch of
-the top grid. That leaves 49 tracks in 68, 11.3 per um or 2,563 over G0. The west strip
-adds 363 M7 tracks and 1,568 on M3 and M5, so all the nets use 66% of 4,494 tracks.
-
-The trunks are denser than that average. The group's pins lie over the middle 189 um of
-its edge, so the 2,616 trunks come to 13.8 per um where M7 has 11.3 free. Straight
-trunks at their pins' x would fill M7 over that span to 123%, so about 480 of them must
-step aside, to the M7 tracks over the last 19 um at either end of G0 or into the west
-strip. To keep M7 over G0 at 80%, about 570 trunks and the 370 other nets climb in the
-west strip, which they fill to about 49%. Over G3 the 20 um east edge adds 225 M7 tracks
-and 972 on M3 and M5, and the 2,616 trunks use 70% of 3,760 tracks with the same
-crowding over the pin span. The flow places each stage register at its pin's x, and
-before placement ``flow/glen_spm/trunks.tcl`` cuts each stage net into a chain with a
-buffer in the channel under each later group, kept from repair, and splits each merge
-OR3 into OR2s under the groups' pins, so every bit passes over every group once. The
-climb over G0 stays near its limit, and the top's global route shows the count per gcell
-row (DR4-10).
+The top's global route with the fed-through groups must end with no overflow and keep M7
+at 80% or less in every gcell row over the groups. It has not yet been run.
 
 The groups' LEF obstructs M1 to M6 over the whole block. OpenROAD's global router copies
 a block's obstruction on the layer under its top routing layer one layer up, so with
@@ -661,25 +677,34 @@ Spine and return lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spine takes two cycles. In the first, a request runs from the head of its port queue
-or DMA lane to the stage of each column in the south strip. The longest such path, from
-a port's slots near the corner to the far end of ``u_spine_east``, is about 600 um, and
-about 740 um counted from the head pointer beside the replica, which selects the slot
-(DR4-3). In the second, each stage bit climbs to its groups, about 455 um from
-``u_spine_west`` to G7 and about 175 um from ``u_spine_east`` to G5. In the top's run C,
-with no stage, spine paths were 540 to 640 um long.
+or DMA lane to the stage of each column in the south strip. In the first floorplan the
+longest such path, from a port's slots near the corner to the far end of
+``u_spine_east``, was about 600 um, and about 740 um counted from the head pointer beside
+the replica, which selects the slot (DR4-3). The stages stay in the top rows of the
+wider strip, so these paths grow by up to 36 um, depending on how far south the hub's
+rows lie.
+
+In the second cycle each stage register drives its bit into G0 or G3 and on up its
+column. To G7 the bit passes through G0, G1, G2 and G6 (4 x 73.7 um), the channels under
+G1, G2 and G7 (36 um) and the hop from G2 to G6 with its repeater (about 120 um), about
+455 um as in the first floorplan. To G5 it passes through G3 and G4 and two channels,
+about 175 um.
 
 Each stage (``glen_spine_stage``) has 1,464 registers and its own reset flop, 1,465 in
 all, and 2,930 for both. The data registers of each port lane and each DMA half load only
 with that lane's valid, behind one clock gate each, and the valid flops are reset. The
-two copies have equal inputs and must stay separate instances through synthesis. Their
-registers sit right under the pins of G0 and G3, whose minimum input delay is 0.0 ns, so
-hold on those short paths is checked flat at FF and may need buffers (DR4-4).
+two copies have equal inputs and must stay separate instances through synthesis. Each
+stage register drives a net that runs to the pin of G0 or G3 right above it and is then
+the trunk of the whole column, so hold on it is handled as given under `Timing budgets`_.
 
-The return has no stage. Its longest path, from G7 through ``u_merge_north`` and
-``u_merge_west`` to the output register at the corner, is about 620 to 700 um on the
-taller die. In run C the return met timing with 190 ps to spare over 637 um. A return
-stage, if placed timing needs one, goes on every path alike and raises
-``RETURN_LATENCY`` to 6, still within 7 (DR4-5).
+The return has no stage. Its longest path, from G7 through ``u_merge_north``,
+``u_merge_west`` and the final OR under G0's pin to the output register in the hub, was
+about 620 to 700 um in the first floorplan, with five or six OR2 levels, and the wider
+strip adds up to 36 um. Run I met it with 43.7 ps to spare after placement. A spare
+return stage is no longer allowed. Inside a merge chain a register delays only the groups
+above it: port 3's read of G7 at edge n and its read of G0 at edge n + 1 would meet at
+the output OR at n + 6, and one word would be lost. If the return misses, faster wires
+(M7, repeater spacing, LVT) are the first remedy.
 
 Power grid and IR drop
 ----------------------
@@ -733,18 +758,44 @@ Port budgets of the top, against a period of 938 ps and 28 ps of setup uncertain
      - 1.25 ns
      - 2,500 - 1,250 - 75 = 1,175 ps
 
-The group's port budgets are derived from the top's. All group inputs go straight into
-the lane registers and all outputs come straight from the return registers, so the group
-keeps little of the cycle:
+The group's port budgets are derived from the top's. The lane-register inputs go straight
+into the lane registers and the return outputs come straight from the return registers,
+so the group keeps little of the cycle:
 
 * input delay 0.70 ns max and 0.0 ns min, output delay 0.70 ns max and 0.0 ns min,
   against ``clk_core`` at the mean clock arrival at the group's registers
 * which leaves 938 - 700 - 28 = 210 ps inside the group, for pin to lane register with
   setup, and for return register to pin with clock to output
 
-The top's spine, from a spine stage register to the group pin, then has 700 ps less the
-difference in insertion delay between the top's leaves and the group's. The return from
-group pin to output register has the same.
+The top's spine, from a spine stage register to the pins of G0 or G3, then has 700 ps
+less the difference in insertion delay between the top's leaves and the group's. The
+return from group pin to output register has the same.
+
+The feed-through, from a spine input to its ``spine_out_`` output, is budgeted on its
+own. In the functional mode the group's SDC keeps the 700 ps input delay on the spine
+inputs and gives the spine outputs an output delay of 120 ps, which stands for the hop to
+the next group, so the feed-through has 938 - 700 - 120 - 28 = 90 ps at SS for one buffer
+and about 74 um of wire. In shift mode the input delay is 5,000 ps and the spine output
+delay 4,000 ps. The spine outputs carry the load of a 12 um channel hop, and the spine
+inputs see the slew of one. These figures serve the group's own closure only. The path
+from a spine stage through the fed-through groups to G7's lane registers is checked flat
+across both levels, and so is the return from G7.
+
+Hold into G0 and G3 needs care. The stage registers sit right under the pins of G0 and
+G3, and the net from a stage register to its pin is also the trunk of the whole column. A
+hold buffer on that net would delay every group above, and a hold buffer on the
+feed-through would repeat in every group up to G7, costing about 2 ps at SS for each ps
+gained at FF. Therefore:
+
+* the skew between the spine-stage leaves and the group clock pins is at most about
+  30 ps
+* no hold buffer goes on the net from a stage to G0 or G3
+* any hold delay inside the group goes on the lane-register branch only, after the
+  feed-through's branch point, and its SS cost is counted on G7's path, where the same
+  delay ends the longest spine path
+
+The flat cases that cover this are G0 and G3 hold at SS and FF, and G6 and G7 setup at
+SS.
 
 .. list-table::
    :header-rows: 1
@@ -755,9 +806,11 @@ group pin to output register has the same.
    * - Replica loop (queue head, arbitration, slot valid flags, head pointer and ready)
      - One cycle, with the loop's flops beside the replica. SLVT may be used.
    * - Queue head or DMA lane to spine stage
-     - One cycle over about 600 um, or 740 um from the head pointer.
+     - One cycle over about 600 um, or 740 um from the head pointer, and up to 36 um more
+       in the wider south strip.
    * - Spine stage to lane register
-     - One cycle over at most about 455 um.
+     - One cycle over about 455 um to G7, through four fed-through groups of at most
+       90 ps each and the repeated hop from G2 to G6. Checked flat.
    * - Lane register, arbitration and 17-way select to macro pins
      - One cycle, less 55 ps of macro setup at SS (the typical view's 50 ps with the 10%
        derate of a typical-only view).
@@ -765,8 +818,8 @@ group pin to output register has the same.
      - About 240 ps of macro clock to output at SS (the typical view's 218 ps with the
        10% derate), then the macro and return selects.
    * - Return register to output register
-     - One cycle over about 620 to 700 um, the OR stages of the column merges included,
-       with one spare stage allowed on every path alike.
+     - One cycle over about 620 to 740 um, the OR stages of the column merges included.
+       No spare stage. Checked flat from G7.
 
 SLVT cells are limited to 25% of the cells. LVT is the main flavour and RVT is not used.
 
@@ -780,32 +833,54 @@ Sizes
    * - Item
      - Plan
    * - Group
-     - About 10,000 cells at synthesis and 13,000 placed. The customer's estimate is
-       22,000, and the sign-off ceiling is twice that. Trial synthesis corrects the
-       estimate.
+     - About 15,000 cells at synthesis (13,455 in the trial, ``runs/spm_group_trial.rst``)
+       and about 21,000 placed with the 1,464 feed-through buffers (19,246 at global
+       route without them). The group's sign-off configuration plans 30,000 cells, twice
+       15,000, in place of the customer's estimate of 22,000. The die is at most
+       17,000 um2 (227.7 x 73.7 um, the 46% outline at freeze).
    * - Top
-     - 58,289 cells and 14,515 flops at synthesis of the frozen RTL (run I). Of the
-       57,732 of run D, ``u_xlat`` had 25,517, ``u_hub`` 21,045, ``u_spine_west`` and
+     - About 58,000 cells at synthesis (58,289 and 14,515 flops in run I). Of the 57,732
+       of run D, ``u_xlat`` had 25,517, ``u_hub`` 21,045, ``u_spine_west`` and
        ``u_spine_east`` 3,028 each, ``u_regs`` 1,609, the three column merges 1,152 each,
-       and 49 the reset tree. The sign-off bar is 1.5 times the configured 40,000, or
-       60,000. We first planned 20,000, which left out the buffers and flops of the
-       translation unit and the hub (``runs/glen_spm_trial.rst``). Repair adds the spine
-       and return repeaters once placed.
+       and 49 the reset tree. The top's sign-off configuration plans 116,000 cells, twice
+       58,000. We first planned 20,000, which left out the buffers and flops of the
+       translation unit and the hub (``runs/glen_spm_trial.rst``). Placement adds the
+       1,464 repeaters of the hop from G2 to G6, the other repeaters and the hold
+       buffers.
+   * - Whole chip
+     - About 250,000 placed cells (254,118 in run I), not the 196,000 first estimated.
    * - Macros
      - 64, eight in each group.
    * - Die
-     - 519.5 x 611.8 um less the 247.7 x 267.0 um notch, 0.252 mm2.
+     - 519.5 x about 648 um less the 247.7 x 267.0 um notch, about 0.270 mm2.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4a5d206. Its last two changes came from the top's placed
-and clock-tree runs (``runs/glen_spm_route.rst``): the R buffer and the port slots take
-their load enables from registers, since the enables from the pins missed by 174.6 ps
-and 50.4 ps. A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+The RTL was first frozen at commit 4a5d206, the RTL of run I. Its last two changes came
+from the top's placed and clock-tree runs (``runs/glen_spm_route.rst``): the R buffer and
+the port slots take their load enables from registers, since the enables from the pins
+missed by 174.6 ps and 50.4 ps.
 
-The outlines at freeze, as built and measured:
+We freeze the RTL again with the spine feed-through. The reason is run I's global-route
+report. Each group below another carried 2,990 nets on 2,563 free M7 tracks, the crossing
+into the east column ran M2, M4 and M6 at 91 to 97%, and 399,695 gcells of overflow were
+left. The change adds the 1,464 ``spine_out_`` outputs to ``spm_group``, each assigned
+from its input, and chains the groups in ``glen_spm`` (net ``thru_*[k]`` is the spine out
+of group k). The bench gives the same figures as before: 136.46 GB/s at the ports,
+17.06 GB/s each way for DMA and a read latency of 5 cycles. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+The feed-through has a cost, which we accept:
+
+* 1,464 buffers a group, because sign-off buffers every switching port, and 11,712 in
+  all, since the one hardened group is placed eight times
+* in G7 and G5, 2,928 of them drive open outputs, which leaves about 11,700 stuck-at
+  faults that cannot be observed
+* at full write traffic each of G7 and G5 spends about 2.7 mW on them (estimate),
+  inside the group's IR share
+
+The outlines at freeze:
 
 .. list-table::
    :header-rows: 1
@@ -816,16 +891,16 @@ The outlines at freeze, as built and measured:
      - Measured
    * - Bank group
      - 227.664 x 73.728 um (16,785 um2 die, 16,597 um2 core), sized for 46% of cells
-       and macros
-     - 50.1% utilization on the final database of the group's second layout
-       (``make layout-group-checks``, ``runs/spm_group_signoff.rst``)
+       and macros. The die may be at most 17,000 um2.
+     - 50.1% utilization on the final database of the group's second layout, before the
+       feed-through (``make layout-group-checks``, ``runs/spm_group_signoff.rst``)
    * - Top
-     - L of 519.534 x 611.820 um less the notch of 247.662 x 266.988 um (inner corner
-       at x 271.872, y 344.832 um), 0.2517 mm2. Channels of 12 um between groups, cut
-       to whole rows.
-     - Channels of 11.904 um between rows and 11.952 um between columns, strips of
+     - L of 519.534 x about 648 um less the notch of 247.662 x 266.988 um, with a
+       100 um south strip. Channels of 12 um between groups, cut to whole rows.
+     - Not yet built. The first floorplan (run I) measured 611.820 um high, with
+       channels of 11.904 um between rows and 11.952 um between columns, and strips of
        63.936 um (south), 32.256 um (west), 19.998 um (east) and 21.996 um (north)
-       (``make partition-outline`` on run I's final database)
+       (``make partition-outline``)
 
 Verification
 ------------
@@ -840,7 +915,11 @@ out, are in ``models.rst``.
 
 The self-checking testbench is written from ``interface.rst``. Its workload run measures
 the port and DMA throughput with both DMA directions running together, and the read
-latency. The project's own scripts cover the scan shift simulation (with a reset after
+latency. It also writes and reads every data and address bit in one bank of G7 and one
+of G5, at the ends of the two spine chains. The group has a bench of its own for the
+feed-through, which checks each ``spine_out_`` bit against its input on every cycle, also
+during reset and scan shift, so that a tied or swapped bit fails a mutant run of the
+group. The project's own scripts cover the scan shift simulation (with a reset after
 shift), the four-state reset simulation, flat timing and skew across both levels, the
 floorplan and scan targets, the SLVT share, the rule report and the sum of both levels'
 IR drop. The findings of the design review and the test or run that covers each are in

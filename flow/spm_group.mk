@@ -22,7 +22,7 @@ GROUP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 GROUP_SYNTH_INPUTS = $(GROUP_RTL_FILES) flow/spm_group/config.mk constraints/spm_group/spm_group.sdc
 GROUP_FLOORPLAN_INPUTS = $(addprefix flow/spm_group/,floorplan.mk die.tcl floorplan.tcl layers.tcl pdn.tcl post_pdn.tcl) \
   flow/common/scan.tcl flow/common/vt.tcl flow/common/rules.tcl
-GROUP_PLACE_INPUTS = $(addprefix flow/spm_group/,place.mk padding.tcl global_place.tcl post_place.tcl report_place.tcl) flow/common/reports.tcl
+GROUP_PLACE_INPUTS = $(addprefix flow/spm_group/,place.mk padding.tcl pre_place.tcl global_place.tcl post_place.tcl report_place.tcl) flow/common/reports.tcl
 GROUP_CTS_INPUTS = $(addprefix flow/spm_group/,route.mk cts.tcl post_cts.tcl)
 GROUP_GRT_INPUTS = $(addprefix flow/spm_group/,route.mk route.tcl report_route.tcl)
 
@@ -148,12 +148,17 @@ GROUP_SETTINGS = $(addprefix flow/spm_group/,floorplan.mk place.mk)
 group-check: $(GROUP_RESULTS)/$(GROUP_CHECK_STAGE).odb
 	CHECK_DB=$< CHECK_SETTINGS="$(GROUP_SETTINGS)" openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The same database against settings with one macro turned must fail, and for that reason.
+# The same database against settings with one macro turned, or with the north pins planned for other
+# ports, must fail, and for that reason.
 group-check-cases: $(GROUP_RESULTS)/$(GROUP_CHECK_STAGE).odb
 	CHECK_DB=$< CHECK_SETTINGS="$(GROUP_SETTINGS) tests/cases/spm_group_macro_turned.mk" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(GROUP_WORK)/check_macro_turned.log 2>&1; \
 	  status=$$?; cat $(GROUP_WORK)/check_macro_turned.log; \
 	  test $$status -ne 0 && grep -q "^FAIL macro .* is MY, planned R0" $(GROUP_WORK)/check_macro_turned.log
+	CHECK_DB=$< CHECK_SETTINGS="$(GROUP_SETTINGS) tests/cases/spm_group_pins_swapped.mk" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(GROUP_WORK)/check_pins_swapped.log 2>&1; \
+	  status=$$?; cat $(GROUP_WORK)/check_pins_swapped.log; \
+	  test $$status -ne 0 && grep -q "^FAIL port rsp_rdata.* is on the south, planned north" $(GROUP_WORK)/check_pins_swapped.log
 
 group-clean:
 	rm -rf $(GROUP_WORK)/results $(GROUP_WORK)/logs $(GROUP_WORK)/reports $(GROUP_WORK)/objects $(GROUP_VIEWS_NEXT)

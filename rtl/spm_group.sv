@@ -19,6 +19,18 @@ module spm_group
   input  logic [1:0]    dma_rd_valid,
   input  logic [7:0]    dma_rd_pair,
   input  logic [17:0]   dma_rd_addr,
+  output logic [15:0]   spine_out_req_valid,
+  output logic [15:0]   spine_out_req_write,
+  output logic [79:0]   spine_out_req_bank,
+  output logic [143:0]  spine_out_req_addr,
+  output logic [1023:0] spine_out_req_wdata,
+  output logic [1:0]    spine_out_dma_wr_valid,
+  output logic [7:0]    spine_out_dma_wr_pair,
+  output logic [17:0]   spine_out_dma_wr_addr,
+  output logic [127:0]  spine_out_dma_wr_data,
+  output logic [1:0]    spine_out_dma_rd_valid,
+  output logic [7:0]    spine_out_dma_rd_pair,
+  output logic [17:0]   spine_out_dma_rd_addr,
   output logic [1023:0] rsp_rdata,
   output logic [127:0]  dma_rdata,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -55,6 +67,22 @@ module spm_group
     rst_n <= rst_core_n;
     group_id_q <= group_id;
   end
+
+  // SPINE FEED-THROUGH
+  // The spine passes on to the group above with no register, so the whole
+  // column sees a request in the same cycle.
+  assign spine_out_req_valid = req_valid;
+  assign spine_out_req_write = req_write;
+  assign spine_out_req_bank = req_bank;
+  assign spine_out_req_addr = req_addr;
+  assign spine_out_req_wdata = req_wdata;
+  assign spine_out_dma_wr_valid = dma_wr_valid;
+  assign spine_out_dma_wr_pair = dma_wr_pair;
+  assign spine_out_dma_wr_addr = dma_wr_addr;
+  assign spine_out_dma_wr_data = dma_wr_data;
+  assign spine_out_dma_rd_valid = dma_rd_valid;
+  assign spine_out_dma_rd_pair = dma_rd_pair;
+  assign spine_out_dma_rd_addr = dma_rd_addr;
 
   // BANK DECODE
   // The requests are decoded per bank ahead of the lane registers, so the

@@ -42,6 +42,7 @@ set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
 set orientations [setting MACRO_ORIENTATIONS]
 set pin_side [setting PIN_SIDE]
+set north_ports [setting NORTH_PORTS]
 set min_layer [setting MIN_ROUTING_LAYER]
 set max_layer [setting MAX_ROUTING_LAYER]
 set clock_low [setting MIN_CLK_ROUTING_LAYER]
@@ -216,9 +217,10 @@ foreach bterm [$block getBTerms] {
       } elseif {[$die xMax] - [$box xMax] <= $edge_band} {
         set side east
       }
-      if {$side ne $pin_side} {
+      set planned [expr {[string match $north_ports [$bterm getName]] ? "north" : $pin_side}]
+      if {$side ne $planned} {
         if {$off_side < 5} {
-          fail "port [$bterm getName] is on the [expr {$side eq "" ? "inside" : $side}], planned $pin_side"
+          fail "port [$bterm getName] is on the [expr {$side eq "" ? "inside" : $side}], planned $planned"
         }
         incr off_side
       }
@@ -226,10 +228,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$off_side > 5} {
-  fail "$off_side signal pins in all are off the $pin_side edge"
+  fail "$off_side signal pins in all are off their planned edge"
 }
 if {!$off_side && !$unplaced && !$high_pins} {
-  pass "all [llength [$block getBTerms]] ports have pins, every signal pin on the $pin_side edge"
+  pass "all [llength [$block getBTerms]] ports have pins, $north_ports on the north edge and every other signal pin on the $pin_side edge"
 }
 
 # ROUTING LAYERS

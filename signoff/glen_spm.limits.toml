@@ -1,7 +1,7 @@
 # Glen-SPM cluster top level, from the specification.
 kind = "block"
 kit = "asap7"
-cells = 40000                       # twice the top's own planned 20,000
+cells = 116000                      # twice the top's own 58,000 from trial synthesis of the frozen RTL (first planned 20,000)
 
 [limits]
 ir_drop_pct = 2.25                  # the top's share of 3% per rail; the bank group has 0.75
@@ -53,6 +53,11 @@ name = ["ahb_*"]
 modes = ["func"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]              # nothing outside captures the scan outputs in the functional mode
 
 [[timing.port]]
 name = ["*"]

@@ -20,7 +20,18 @@ sdc = ["constraints/spm_group/shift.sdc"]
 name = "fakeram_256x64"
 
 # PORT BUDGETS
-# Derived from the top's spine and return budgets in the plan, section on port budgets.
+# Derived from the top's spine and return budgets in the plan, section on port budgets. Each group's
+# feed-through from a spine input to its output is budgeted on its own.
+[[timing.port]]
+name = ["spine_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.12]
+
+[[timing.port]]
+name = ["spine_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -51,5 +51,15 @@ set_input_delay {*}$outside -max $port_delay [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 
 # RETURN OUTPUTS
+set spine_outputs [get_ports spine_out_*]
 set_output_delay {*}$outside -max $port_delay [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# SPINE OUTPUTS
+# The feed-through from a spine input to its output is budgeted on its own, the input arriving at the
+# port budget. 938 - 700 - 28 ps leaves 210 ps for the feed-through and the hop to the next group,
+# and the hop is given 120 of them.
+if {![info exists spine_out_delay]} {
+  set spine_out_delay 120
+}
+set_output_delay {*}$outside -max $spine_out_delay $spine_outputs

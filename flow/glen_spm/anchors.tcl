@@ -219,3 +219,53 @@ proc release_bus_registers {} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# NOTCH INPUT REGISTERS
+# A register fed straight from an AXI4, MMU or descriptor pin is held in its pin's row at the notch's west edge
+# during global placement, and released for legalization. Left free, the descriptor queue's entries sat by the
+# movers, and desc_data missed its input budget by 48.6 ps in run I.
+proc notch_input_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![regexp {^(axi|mmu|desc)_} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend registers [list [$inst getName] $pin_y]
+            }
+        }
+    }
+    return $registers
+}
+
+proc anchor_notch_inputs {notch_x} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+    set right [expr {[ord::microns_to_dbu $notch_x] - 4 * $site_width}]
+    set ends [dict create]
+    set ::notch_registers {}
+    foreach entry [lsort -integer -index 1 [notch_input_registers]] {
+        lassign $entry name pin_y
+        set inst [$block findInst $name]
+        set row [expr {$pin_y / $row_height}]
+        set end [expr {[dict exists $ends $row] ? [dict get $ends $row] : $right}]
+        set x [expr {($end - [[$inst getMaster] getWidth] - 2 * $site_width) / $site_width * $site_width}]
+        dict set ends $row $x
+        place_inst -name $name -origin [list [ord::dbu_to_microns [expr {$x + $site_width}]] \
+            [ord::dbu_to_microns [expr {$row * $row_height}]]] -status FIRM
+        lappend ::notch_registers $name
+    }
+    puts "Anchored [llength $::notch_registers] notch input registers in their pins' rows"
+}
+
+proc release_notch_inputs {} {
+    foreach name $::notch_registers {
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    }
+}

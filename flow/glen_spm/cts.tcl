@@ -173,16 +173,29 @@ dict for {tile members} $tiles {
     }
     lappend taps [list [lindex $tile 0] $members]
 }
+proc centroid {members} {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+    }
+    return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# A stray joins a tap only within 60 um. Joined to a tap across the die, a tile of eight spine registers was
+# clocked 79 ps early and broke hold, so a stray with no tap near keeps a tap of its own.
+set reach [expr {60 * $dbu}]
 foreach stray $strays {
     lassign $stray kind members
-    lassign [lindex $members 0] iterm x y
+    lassign [centroid $members] x y
     set best ""
     set index 0
     foreach tap $taps {
         if {[lindex $tap 0] eq $kind} {
-            lassign [lindex $tap 1 0] other tap_x tap_y
+            lassign [centroid [lindex $tap 1]] tap_x tap_y
             set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
+            if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
                 set best [list $distance $index]
             }
         }

@@ -23,12 +23,12 @@ proc outline_plan {lef} {
     lassign [group_size $lef] group_width group_height
 
     # STRIPS AND CHANNELS
-    # Every group's 2,616 pin nets pass over the group below it, beyond what its unreserved M7 tracks carry,
-    # so the west and east strips take the rest beside each column. The south strip and the strip under the
-    # notch carry the crossing into the east column. The east spine stage and the east return bundle both start
-    # in the south strip, so it takes most of the crossing.
+    # The spine is fed through the groups, so only the return bundle, the mover nets and a few others pass over a
+    # group. The south strip carries the crossing into the east column, the stage inputs, the east return and the
+    # DMA nets, at most 80% of its M4 and M6 after the rows of stage registers and merge ORs take their share.
+    # The strip under the notch holds the repeaters of the hop from G2 to G6.
     set west_strip 32.0
-    set south_strip 64.0
+    set south_strip 100.0
     set notch_strip 36.0
     set channel 12.0
     set north_strip 22.0

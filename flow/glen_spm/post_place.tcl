@@ -4,4 +4,7 @@ release_dma_lanes
 release_spine_stages
 release_queue_control
 release_bus_registers
+release_notch_inputs
+release_hops
+release_hub_merge
 source $::env(GLEN_FLOW)/chains.tcl

@@ -1,12 +1,10 @@
-# SPINE TRUNKS AND RETURN CHAINS
-# Repair buffers a spine net from its stage register as a tree with a branch to each group, and the placer puts a
-# column merge's three-input OR wherever its pins pull it, so a bit climbed over a group two or three times and
-# global route overflowed over every group. Before placement each stage net is therefore cut into a chain: the
-# register drives the first group and a buffer in the channel under the next group, which drives that group and
-# the next buffer, up the column. Each merge OR is split the same way into two-input ORs under the groups' pins,
-# so a return bit comes down its column as one wire too. Each chain cell starts in the channel under its group,
-# and the spine chains are kept from repair. Held there as fixed cells, the chains kept global placement from
-# converging (overflow stuck at 0.137), while free cells settle in the channels by their own pins.
+# SPINE HOPS AND RETURN CHAINS
+# The spine is fed through the groups, each bit straight up its column, so the nets between groups are straight
+# drops across a channel. Repair would otherwise buffer them as it likes, so they are kept from it, as is each net
+# from a spine stage register to G0 or G3, which must carry no hold buffer. The one long hop, from G2 across the
+# strip under the notch and the logic row to G6, gets a repeater at its pin's x in the strip. Each column merge
+# OR is split into two-input ORs under the groups' pins, so a return bit comes down its column as one wire, and
+# the hub's three-input ORs sit under G0's pins, so that one net a bit goes on west to the hub.
 
 # Rows of each channel in use, by the group above the channel, as the next free x of every row.
 set ::channel_rows [dict create]
@@ -56,69 +54,99 @@ proc stage_driver {net stage} {
 }
 
 # SPINE
-proc build_trunks {stage group_names master_name} {
+# Every net from a group's spine output to the next group's input, and from a stage register to the first group.
+proc spine_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "spm_group"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {([$iterm isInputSignal] && [regexp {^(req|dma)_} $pin]) || [string match spine_out_* $pin]} {
+                lappend nets $net
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc build_hops {from to master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
-    set groups [lmap name $group_names {$block findInst $name}]
-    if {"NULL" in $groups || $master eq "NULL"} {
-        error "trunks for $stage: missing group or $master_name"
+    set lower [$block findInst $from]
+    set upper [$block findInst $to]
+    if {$lower eq "NULL" || $upper eq "NULL" || $master eq "NULL"} {
+        error "hop from $from to $to: missing group or $master_name"
     }
-
-    set chains {}
-    foreach iterm [[lindex $groups 0] getITerms] {
+    set bottom [expr {[[$lower getBBox] yMax] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set hops {}
+    foreach iterm [$lower getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match spine_out_* $pin]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-        if {[stage_driver $net $stage] eq "NULL"} continue
-        set pins {}
-        foreach group $groups {
-            set pin [$group findITerm [[$iterm getMTerm] getName]]
-            if {[$pin getNet] ne $net} {
-                error "$stage net [$net getName] does not reach [$group getName]/[[$iterm getMTerm] getName]"
-            }
-            lappend pins $pin
+        set input [$upper findITerm [string range $pin [string length spine_out_] end]]
+        if {$net eq "NULL" || [$input getNet] ne $net} {
+            error "$from/$pin does not drive $to/[$input getMTerm]"
         }
-        lappend chains [list $net $pins]
-    }
-    if {![llength $chains]} {
-        puts "No spine stage $stage to chain"
-        return
+        lassign [$iterm getAvgXY] found x y
+        lappend hops [list $net $input $x]
     }
 
-    set count 0
-    set kept {}
-    for {set level 1} {$level < [llength $groups]} {incr level} {
-        set group [lindex $groups $level]
-        set entries {}
-        foreach chain $chains {
-            lassign [[lindex [lindex $chain 1] $level] getAvgXY] found x y
-            lappend entries [list $chain $x]
-        }
-        set next_chains {}
-        foreach entry [lsort -integer -index 1 $entries] {
-            lassign $entry chain x
-            lassign $chain net pins
-            set name [string map {/ _ [ _ ] _} [[lindex $pins $level] getName]]
-            set buffer [odb::dbInst_create $block $master trunk_${name}]
-            set branch [odb::dbNet_create $block trunk_${name}_net]
-            [buffer_input $buffer] connect $net
-            [buffer_output $buffer] connect $branch
-            foreach pin [lrange $pins $level end] {
-                $pin disconnect
-                $pin connect $branch
+    # The repeaters fill the strip's rows from G2's edge up, each at its pin's x or as near as it fits.
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+    set rows 12
+    set ends [lrepeat $rows 0]
+    set ::hop_repeaters {}
+    foreach hop [lsort -integer -index 2 $hops] {
+        lassign $hop net input x
+        set name [string map {/ _ [ _ ] _} [$input getName]]
+        set buffer [odb::dbInst_create $block $master hop_${name}]
+        set branch [odb::dbNet_create $block hop_${name}_net]
+        $input disconnect
+        $input connect $branch
+        [buffer_input $buffer] connect $net
+        [buffer_output $buffer] connect $branch
+        set width [expr {[$master getWidth] + $site_width}]
+        set left [expr {$x - $width / 2}]
+        set row -1
+        for {set r 0} {$r < $rows} {incr r} {
+            if {[lindex $ends $r] <= $left} {
+                set row $r
+                break
             }
-            place_in_channel $buffer $group $x 0
-            lappend kept $buffer $net $branch
-            lappend next_chains [list $branch $pins]
-            incr count
         }
-        set chains $next_chains
+        if {$row < 0} {
+            set row [lsearch -exact $ends [tcl::mathfunc::min {*}$ends]]
+            set left [lindex $ends $row]
+        }
+        lset ends $row [expr {$left + $width}]
+        $buffer setLocation [expr {$left / $site_width * $site_width}] [expr {$bottom + $row * $row_height}]
+        $buffer setPlacementStatus FIRM
+        lappend ::hop_repeaters [$buffer getName]
     }
+    puts "Placed [llength $::hop_repeaters] repeaters on the hop from $from to $to"
+}
 
-    # A dont_touch net takes no new connection, so the chain is kept from repair only once it is complete.
-    foreach object $kept {
-        $object setDoNotTouch 1
+proc keep_spine_nets {} {
+    set kept 0
+    foreach net [spine_nets] {
+        $net setDoNotTouch 1
+        incr kept
     }
-    puts "Chained [llength $chains] $stage nets over [llength $groups] groups with $count buffers"
+    foreach name $::hop_repeaters {
+        [[ord::get_db_block] findInst $name] setDoNotTouch 1
+    }
+    puts "Kept $kept spine nets and [llength $::hop_repeaters] hop repeaters from repair"
+}
+
+proc release_hops {} {
+    foreach name $::hop_repeaters {
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    }
 }
 
 # RETURNS
@@ -192,4 +220,39 @@ proc chain_returns {merge sources master_name stage_rows} {
         odb::dbInst_destroy $gate
     }
     puts "Chained [llength $gates] $merge bits with $count two-input ORs"
+}
+
+# HUB MERGE
+# Each of the hub's three-input ORs is held under G0's pin of its bit during global placement, below the rows of
+# the spine stage, and released for legalization. The east bundle then turns west there, not at the hub.
+proc anchor_hub_merge {stage_rows} {
+    set block [ord::get_db_block]
+    set group [$block findInst u_group0]
+    set ::hub_merge_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match u_hub/u_return/* [$inst getName]] || ![string match OR3* [[$inst getMaster] getName]]} continue
+        set x ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] eq $group} {
+                    lassign [$other getAvgXY] found x y
+                }
+            }
+        }
+        if {$x eq ""} {
+            error "[$inst getName] has no input from u_group0"
+        }
+        lassign [channel_slot $group [[$inst getMaster] getWidth] $x $stage_rows] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend ::hub_merge_gates [$inst getName]
+    }
+    puts "Held [llength $::hub_merge_gates] hub merge ORs under u_group0's pins"
+}
+
+proc release_hub_merge {} {
+    foreach name $::hub_merge_gates {
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    }
 }

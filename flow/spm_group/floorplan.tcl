@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $microns}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $microns}]
 set core_top [expr {double([[$block getCoreArea] yMax]) / $microns}]
 
 # MACROS
@@ -59,8 +60,11 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# Every pin is on the south edge. Each request lane sits beside its own return lane, lanes 0 to 7 to the
-# west and 8 to 15 to the east, with the DMA lanes, clock, reset and test pins between them.
+# Spine inputs, return outputs and control pins are on the south edge, spread over its whole width so
+# that the top's trunks over a group are no denser than its free M7 tracks. Each request lane sits beside
+# its own return lane, with the return bits interleaved evenly among the request bits, lanes 0 to 7 to
+# the west and 8 to 15 to the east, and the DMA lanes, clock, reset and test pins between them. Every
+# spine output is on the north edge straight above its input.
 proc bits {port low high} {
   set names {}
   for {set bit $low} {$bit <= $high} {incr bit} {
@@ -69,26 +73,42 @@ proc bits {port low high} {
   return $names
 }
 
+# Both lists in their own order, the second spread evenly through the first.
+proc interleave {first second} {
+  set total [expr {[llength $first] + [llength $second]}]
+  set merged {}
+  set taken 0
+  for {set index 0} {$index < $total} {incr index} {
+    if {$taken < [llength $second] && ($index + 1) * [llength $second] >= ($taken + 1) * $total} {
+      lappend merged [lindex $second $taken]
+      incr taken
+    } else {
+      lappend merged [lindex $first [expr {$index - $taken}]]
+    }
+  }
+  return $merged
+}
+
 proc lane_pins {lane} {
-  return [concat \
+  set request [concat \
     [bits req_valid $lane $lane] \
     [bits req_write $lane $lane] \
     [bits req_bank [expr {$lane * 5}] [expr {$lane * 5 + 4}]] \
     [bits req_addr [expr {$lane * 9}] [expr {$lane * 9 + 8}]] \
-    [bits req_wdata [expr {$lane * 64}] [expr {$lane * 64 + 63}]] \
-    [bits rsp_rdata [expr {$lane * 64}] [expr {$lane * 64 + 63}]]]
+    [bits req_wdata [expr {$lane * 64}] [expr {$lane * 64 + 63}]]]
+  return [interleave $request [bits rsp_rdata [expr {$lane * 64}] [expr {$lane * 64 + 63}]]]
 }
 
 proc dma_pins {half} {
-  return [concat \
+  set request [concat \
     [bits dma_wr_valid $half $half] \
     [bits dma_wr_pair [expr {$half * 4}] [expr {$half * 4 + 3}]] \
     [bits dma_wr_addr [expr {$half * 9}] [expr {$half * 9 + 8}]] \
     [bits dma_wr_data [expr {$half * 64}] [expr {$half * 64 + 63}]] \
     [bits dma_rd_valid $half $half] \
     [bits dma_rd_pair [expr {$half * 4}] [expr {$half * 4 + 3}]] \
-    [bits dma_rd_addr [expr {$half * 9}] [expr {$half * 9 + 8}]] \
-    [bits dma_rdata [expr {$half * 64}] [expr {$half * 64 + 63}]]]
+    [bits dma_rd_addr [expr {$half * 9}] [expr {$half * 9 + 8}]]]
+  return [interleave $request [bits dma_rdata [expr {$half * 64}] [expr {$half * 64 + 63}]]]
 }
 
 set order {}
@@ -103,27 +123,106 @@ for {set lane 8} {$lane < 16} {incr lane} {
   lappend order {*}[lane_pins $lane]
 }
 
+set spine_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match spine_out_* [$bterm getName]]} {
+    lappend spine_outputs [$bterm getName]
+  }
+}
 set ordered [llength $order]
 set ports [llength [$block getBTerms]]
-if {$ordered != $ports || [llength [lsort -unique $order]] != $ports} {
-  error "pin order lists $ordered pins, the design has $ports ports"
+if {$ordered + [llength $spine_outputs] != $ports || [llength [lsort -unique $order]] != $ordered} {
+  error "pin order lists $ordered pins and [llength $spine_outputs] spine outputs, the design has $ports ports"
 }
 
-# Two M3 tracks a pin, centred on the edge. The clock keeps its slot in the row but is drawn on M6.
-set track 0.036
-set pin_pitch [expr {2 * $track}]
-set x [expr {0.009 + round(($die_width - $ordered * $pin_pitch) / 2 / $track) * $track}]
+# SOUTH EDGE
+# Each pin takes the M3 track nearest its even share of the edge, at least two tracks from the next, and
+# both ends stay a macro halo inside the die. The clock keeps its slot in the row but is drawn on M6.
+set edge_tracks {}
+foreach track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX] {
+  if {$track_x >= $halo_x * $microns && $track_x <= ($die_width - $halo_x) * $microns} {
+    lappend edge_tracks $track_x
+  }
+}
+set track_step [expr {double([llength $edge_tracks] - 1) / ($ordered - 1)}]
+if {$track_step < 2.0} {
+  error "$ordered pins need two M3 tracks each, the edge has [llength $edge_tracks]"
+}
+set index 0
+set south_x [dict create]
 foreach name $order {
   if {[$block findBTerm $name] eq "NULL"} {
     error "no port $name"
   }
+  set x [expr {[lindex $edge_tracks [expr {round($index * $track_step)}]] / double($microns)}]
+  dict set south_x $name $x
   if {$name eq "clk_core"} {
     set clock_x $x
   } else {
     place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.3} -force_to_die_boundary
   }
-  set x [expr {$x + $pin_pitch}]
+  incr index
 }
+puts [format "%d south pins from x %.3f to %.3f um, %.2f M3 tracks apart" $ordered \
+  [expr {[lindex $edge_tracks 0] / double($microns)}] [expr {[lindex $edge_tracks end] / double($microns)}] $track_step]
+
+# NORTH EDGE
+# A spine output takes the free M5 track nearest its input's x. M5 is free over the macros, whose
+# obstructions end at M4, but the supply straps take some of its tracks. pdngen centres the first strap
+# on the offset. Global route counts capacity by gcells of about 0.57 um, and a gcell that holds a strap
+# pair has only three or four free tracks left, so the pins also keep 0.45 um clear of each pair. The
+# macros' pin channels are full of the banks' own wires, so no spine output sits over one, and those
+# that would are moved to the macros beside it.
+set channels {}
+foreach x $pair_x {
+  lappend channels [list [expr {round(($x + $macro_width - 0.5) * $microns)}] \
+    [expr {round(($x + $macro_width + $channel + 0.5) * $microns)}]]
+}
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+set strap_pitch [expr {round($::env(GROUP_STRAP_PITCH) * $microns)}]
+set strap_offset [expr {round(($::env(GROUP_STRAP_OFFSET) - $::env(GROUP_STRAP_WIDTH) / 2) * $microns)}]
+set strap_span [expr {round((2 * $::env(GROUP_STRAP_WIDTH) + $::env(GROUP_STRAP_SPACING)) * $microns)}]
+set strap_keepout [expr {round(0.45 * $microns)}]
+set used [dict create]
+set moved 0
+set farthest 0
+foreach name [lsort -dictionary $spine_outputs] {
+  set input [string range $name [string length spine_out_] end]
+  if {![dict exists $south_x $input]} {
+    error "spine output $name has no input pin $input"
+  }
+  set want [expr {round([dict get $south_x $input] * $microns)}]
+  set nearest [expr {round(double($want - [lindex $m5_tracks 0]) / $m5_pitch)}]
+  set found ""
+  for {set step 0} {$step < 200 && $found eq ""} {incr step} {
+    foreach candidate [list [expr {$nearest + $step}] [expr {$nearest - $step}]] {
+      if {$candidate < 0 || $candidate >= [llength $m5_tracks]} continue
+      set track_x [lindex $m5_tracks $candidate]
+      if {$track_x < $halo_x * $microns || $track_x > ($die_width - $halo_x) * $microns} continue
+      set phase [expr {($track_x - $strap_offset) % $strap_pitch}]
+      if {$phase > $strap_pitch - $strap_keepout || $phase < $strap_span + $strap_keepout} continue
+      if {[lsearch -exact [lmap span $channels {expr {$track_x >= [lindex $span 0] && $track_x <= [lindex $span 1]}}] 1] >= 0} continue
+      if {[dict exists $used $candidate]} continue
+      set found $candidate
+      break
+    }
+  }
+  if {$found eq ""} {
+    error "no free M5 track near x [expr {$want / double($microns)}] um for $name"
+  }
+  dict set used $found 1
+  set shift [expr {abs([lindex $m5_tracks $found] - $want)}]
+  if {$shift > $m5_pitch} {
+    incr moved
+  }
+  set farthest [expr {max($farthest, $shift)}]
+  set x [expr {[lindex $m5_tracks $found] / double($microns)}]
+  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.3} -force_to_die_boundary
+}
+puts [format "%d spine outputs on the north edge, %d more than one M5 track off their input, at most %.3f um" \
+  [llength $spine_outputs] $moved [expr {$farthest / double($microns)}]]
 
 # CLOCK PIN
 # The top's trunk stays on M6 and M7 and drops onto the clock pin from M7 by V6, so the pin lies on the

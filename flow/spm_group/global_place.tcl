@@ -1,5 +1,12 @@
 source $::env(GROUP_ROOT)/flow/common/scan.tcl
 
+# LANE REGISTERS
+# Held by their pins during global placement (flow/spm_group/pre_place.tcl), now free to legalize.
+set block [ord::get_db_block]
+foreach name $::held_registers {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
 # SCAN CHAINS
 # Bands of 5 um, about eighteen rows, keep each serpentine pass short.
 stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out 5.0
@@ -13,21 +20,45 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 puts "Buffered $buffered scan ports"
 
+# FEED-THROUGH BUFFERS
+# buffer_ports hangs each spine output's buffer on the input buffer, which also drives the bank decode and the
+# lane register, so the feed-through took the decode's load. Each output buffer is fed from the input pin
+# instead, beside the input buffer, and drives the wire up to the north edge itself.
+set feed_master [[ord::get_db] findMaster $::env(GROUP_FEED_BUFFER)]
+set fed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match spine_out_* $name]} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  set input_net [[$block findBTerm [string range $name [string length spine_out_] end]] getNet]
+  if {$driver eq "NULL" || $input_net eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    error "$name has no output buffer to feed from its input"
+  }
+  set buffer [$driver getInst]
+  set feed_input [$buffer findITerm A]
+  $feed_input disconnect
+  $feed_input connect $input_net
+  $buffer swapMaster $feed_master
+  incr fed
+}
+puts "Fed $fed spine output buffers from their input pins"
+
 # PORT BUFFERS
 # Each port buffer is moved onto its pin before legalization. The placer had pulled input buffers up to
 # 100 um toward their loads, which left the outside BUFx2 driving the whole wire, and the lane registers
-# have only 210 ps from the pin.
-set block [ord::get_db_block]
+# have only 210 ps from the pin. The port net of an input with a feed-through has two buffers.
 set row_bottom [[$block getCoreArea] yMin]
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [string match spine_out_* [$bterm getName]]} continue
+  set buffers [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $buffers] > 2 || [lsearch -not -regexp [lmap inst $buffers {[$inst getMaster] getName}] {^BUF}] >= 0} continue
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $row_bottom
-  $inst setPlacementStatus PLACED
-  incr moved
+  foreach inst $buffers {
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $row_bottom
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
 }
 puts "Moved $moved port buffers onto their pins"

@@ -1,6 +1,6 @@
 # GLOBAL PLACEMENT
 export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/pre_place.tcl
 export PADDED_MIN_PINS = 5
 export PADDED_SITES = 1
 
@@ -8,6 +8,9 @@ export PADDED_SITES = 1
 export POST_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_LIMIT = 1000
+
+# The spine outputs' buffers drive about 74 um of wire to the north edge.
+export GROUP_FEED_BUFFER = BUFx4_ASAP7_75t_L
 
 # REPAIR
 # Repair aims 35% below the library's transition limits, which more than halved the setup TNS at

@@ -1,0 +1,56 @@
+source $::env(GROUP_ROOT)/flow/spm_group/padding.tcl
+
+# LANE REGISTERS
+# Each register fed straight from a spine input is held by its pin during global placement, in the rows
+# just above the port buffers, and released for legalization. Left free, the placer pulled them up to
+# 118 um towards the banks, and the wire from the pin then took the whole input budget.
+proc pin_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers [list $inst $pin_x]
+      }
+    }
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bottom [expr {[[$block getCoreArea] yMin] + $row_height}]
+set rows 12
+set ends [lrepeat $rows 0]
+set ::held_registers {}
+set farthest 0
+foreach entry [lsort -integer -index 1 [pin_registers]] {
+  lassign $entry inst pin_x
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+  set x [expr {$pin_x - $width / 2}]
+  set row -1
+  for {set r 0} {$r < $rows} {incr r} {
+    if {[lindex $ends $r] <= $x} {
+      set row $r
+      break
+    }
+  }
+  if {$row < 0} {
+    set row [lsearch -exact $ends [tcl::mathfunc::min {*}$ends]]
+    set x [lindex $ends $row]
+  }
+  lset ends $row [expr {$x + $width}]
+  set farthest [expr {max($farthest, abs($x + $width / 2 - $pin_x))}]
+  set x [expr {($x / $site_width + 1) * $site_width}]
+  place_inst -name [$inst getName] -origin [list [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns [expr {$bottom + $row * $row_height}]]] -status FIRM
+  lappend ::held_registers [$inst getName]
+}
+puts [format "Held %d lane registers by their pins in %d rows, at most %.1f um off in x" \
+  [llength $::held_registers] $rows [ord::dbu_to_microns $farthest]]
