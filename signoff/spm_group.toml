@@ -61,3 +61,9 @@ reason = "scan flops are swapped in and the chains are stitched by the flow afte
 what = "unread_input"
 names = ["test_mode"]
 reason = "the scan interface is the same at both levels; the group's reset arrives registered from the top, whose reset synchronizer takes the test bypass"
+
+# BENCHES
+[[extra_bench]]
+top = "spm_group_feed_tb"
+files = ["tb/spm_group_feed_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

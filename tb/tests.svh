@@ -263,6 +263,94 @@ task automatic test_workload();
     verify_beats(write_pairs[i] * 512, 512, 3);
 endtask
 
+// SPINE FEED-THROUGH
+// The last group of each column sees the spine only through the groups below it.
+// Every port owns ten words of one bank there: a base word and the nine words one
+// address bit away from it. The bases are at least three bits apart, so no two
+// ports share a word.
+localparam int WALK_WORDS = 10;                 // a base and its nine neighbours
+localparam int WALK_PATTERNS = 130;
+localparam int WALK_ROUNDS = WALK_PATTERNS / WALK_WORDS;
+localparam logic [27:0] WALK_PAGES = 28'h0071000;
+
+function automatic void walk_bases(ref int bases [$]);
+  bases.delete();
+  for (int w = 0; w < WORDS && bases.size() < PORTS; w++) begin
+    bit apart = 1'b1;
+    foreach (bases[i])
+      if ($countones(w ^ bases[i]) < 3)
+        apart = 1'b0;
+    if (apart)
+      bases.push_back(w);
+  end
+endfunction
+
+function automatic int walk_word(int base, int k);
+  return k == 0 ? base : base ^ (1 << (k - 1));
+endfunction
+
+// walking ones, walking zeros and both checkerboards, 130 values
+function automatic logic [63:0] walk_pattern(int n);
+  if (n < 64)
+    return 64'b1 << n;
+  if (n < 128)
+    return ~(64'b1 << (n - 64));
+  return n == 128 ? 64'h5555_5555_5555_5555 : 64'haaaa_aaaa_aaaa_aaaa;
+endfunction
+
+// Each port starts at its own place in the list, and the second bank half a list
+// further on, so ports and banks seldom carry one value in the same round.
+function automatic logic [63:0] walk_value(int round, int p, int k, int side);
+  return walk_pattern((WALK_WORDS * round + k + 8 * p + 65 * side) % WALK_PATTERNS);
+endfunction
+
+// Over its thirteen rounds every port writes each of the 130 values once into
+// each bank, ten distinct ones a round, and the next port reads all ten back
+// after the round. A lane that drops or exchanges a bit on the way up therefore
+// shows through a lane that does not. DMA then reads both bank pairs to memory,
+// because a fault common to all lanes moves a port's reads and writes alike.
+task automatic spine_walk(int west_bank, int east_bank);
+  int bases [$];
+  int banks [2] = '{west_bank, east_bank};
+
+  walk_bases(bases);
+  if (bases.size() != PORTS)
+    fail($sformatf("bench: %0d walk bases found", bases.size()));
+  set_owner(west_bank, 16'hffff);
+  set_owner(east_bank, 16'hffff);
+
+  for (int round = 0; round < WALK_ROUNDS; round++) begin
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < WALK_WORDS; k++)
+        foreach (banks[side])
+          port_script[p].push_back(request(1'b1, banks[side], walk_word(bases[p], k), walk_value(round, p, k, side)));
+    wait_ports_idle();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < WALK_WORDS; k++)
+        foreach (banks[side])
+          port_script[(p + 1) % PORTS].push_back(request(1'b0, banks[side], walk_word(bases[p], k)));
+    wait_ports_idle();
+  end
+
+  // A beat that DMA never wrote reads as the memory's own pattern and fails here.
+  set_exact_model(1'b0);
+  map_range(WALK_PAGES, 4);
+  foreach (banks[side])
+    submit(descriptor(1'b1, 3 + side, {WALK_PAGES + 28'(2 * side), 12'h000}, 256, 2, 24'h1000, (banks[side] / 2) * 512, 256));
+  wait_dma_idle();
+  foreach (banks[side])
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < WALK_WORDS; k++) begin
+        int           word = walk_word(bases[p], k);
+        logic [27:0]  frame = page_ppn[WALK_PAGES + 28'(2 * side + word / 256)];
+        logic [127:0] beat = memory_read({frame, 8'(word % 256)});
+        logic [63:0]  data = banks[side] % 2 ? beat[127:64] : beat[63:0];
+        logic [63:0]  expected = walk_value(WALK_ROUNDS - 1, p, k, side);
+        if (data !== expected)
+          fail($sformatf("DMA read bank %0d word %0d as %h, port %0d wrote %h", banks[side], word, data, p, expected));
+      end
+endtask
+
 // CONFLICTS AND FAIRNESS
 task automatic check_round_robin(bit dma_slot);
   int gaps = 0;
@@ -287,7 +375,7 @@ endtask
 
 task automatic test_conflicts();
   int banks [$];
-  cycle_limit = cycle + 14000;
+  cycle_limit = cycle + 20000;
   set_owners(0, 31, 16'hffff);
 
   note("every port reads one bank, one grant a cycle in port order");
@@ -344,6 +432,9 @@ task automatic test_conflicts();
   traffic_stop();
   wait_ports_idle();
   traffic_span = 32;
+
+  note("all data and word address bits of bank 29 in G7 and bank 22 in G5");
+  spine_walk(29, 22);
 
   note("DMA against saturated ports on bank 8 takes the slot after port 15");
   set_exact_model(1'b0);
