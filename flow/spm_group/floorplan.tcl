@@ -138,6 +138,22 @@ if {$ordered + [llength $spine_outputs] != $ports || [llength [lsort -unique $or
 # SOUTH EDGE
 # Each pin takes the M3 track nearest its even share of the edge, at least two tracks from the next, and
 # both ends stay a macro halo inside the die. The clock keeps its slot in the row but is drawn on M6.
+# The macros' pin channels are full of the banks' own wires, and a spine input under one would send its
+# feed-through up the channel or make it jog over the macros, where M6 is the only horizontal layer, so the
+# slots under the channels go to return and control pins.
+set ::channels {}
+foreach x $pair_x {
+  lappend ::channels [list [expr {$x + $macro_width - 0.5}] [expr {$x + $macro_width + $channel + 0.5}]]
+}
+proc under_channel {x} {
+  foreach span $::channels {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set edge_tracks {}
 foreach track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX] {
   if {$track_x >= $halo_x * $microns && $track_x <= ($die_width - $halo_x) * $microns} {
@@ -148,43 +164,75 @@ set track_step [expr {double([llength $edge_tracks] - 1) / ($ordered - 1)}]
 if {$track_step < 2.0} {
   error "$ordered pins need two M3 tracks each, the edge has [llength $edge_tracks]"
 }
-set index 0
-set south_x [dict create]
+set slots {}
+for {set index 0} {$index < $ordered} {incr index} {
+  lappend slots [expr {[lindex $edge_tracks [expr {round($index * $track_step)}]] / double($microns)}]
+}
+
+# The spine inputs, in their order, take an even share of the slots outside the channels, and the other pins,
+# in theirs, take the rest, so both stay spread and keep the lanes' order.
+set spine_inputs [lmap name $spine_outputs {string range $name [string length spine_out_] end}]
+set spine_list {}
+set other_list {}
 foreach name $order {
+  if {$name in $spine_inputs} {
+    lappend spine_list $name
+  } else {
+    lappend other_list $name
+  }
+}
+set open_slots [llength [lsearch -all -not [lmap x $slots {under_channel $x}] 1]]
+if {[llength $spine_list] > $open_slots} {
+  error "[llength $spine_list] spine inputs, only $open_slots slots outside the pin channels"
+}
+set order {}
+set open_seen 0
+set spine_taken 0
+set other_taken 0
+foreach x $slots {
+  if {![under_channel $x]} {
+    incr open_seen
+    if {$spine_taken < [llength $spine_list] && $open_seen * [llength $spine_list] >= ($spine_taken + 1) * $open_slots} {
+      lappend order [lindex $spine_list $spine_taken]
+      incr spine_taken
+      continue
+    }
+  }
+  lappend order [lindex $other_list $other_taken]
+  incr other_taken
+}
+if {$spine_taken != [llength $spine_list] || $other_taken != [llength $other_list]} {
+  error "pin slots: $spine_taken of [llength $spine_list] spine inputs and $other_taken of [llength $other_list] others placed"
+}
+
+set south_x [dict create]
+foreach name $order x $slots {
   if {[$block findBTerm $name] eq "NULL"} {
     error "no port $name"
   }
-  set x [expr {[lindex $edge_tracks [expr {round($index * $track_step)}]] / double($microns)}]
   dict set south_x $name $x
   if {$name eq "clk_core"} {
     set clock_x $x
   } else {
     place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.3} -force_to_die_boundary
   }
-  incr index
 }
-puts [format "%d south pins from x %.3f to %.3f um, %.2f M3 tracks apart" $ordered \
-  [expr {[lindex $edge_tracks 0] / double($microns)}] [expr {[lindex $edge_tracks end] / double($microns)}] $track_step]
+puts [format "%d south pins from x %.3f to %.3f um, %.2f M3 tracks apart, %d slots outside the pin channels" \
+  $ordered [expr {[lindex $edge_tracks 0] / double($microns)}] [expr {[lindex $edge_tracks end] / double($microns)}] \
+  $track_step $open_slots]
 
 # NORTH EDGE
 # A spine output takes the free M5 track nearest its input's x. M5 is free over the macros, whose
-# obstructions end at M4, but the supply straps take some of its tracks. pdngen centres the first strap
-# on the offset. Global route counts capacity by gcells of about 0.57 um, and a gcell that holds a strap
-# pair has only three or four free tracks left, so the pins also keep 0.45 um clear of each pair. The
-# macros' pin channels are full of the banks' own wires, so no spine output sits over one, and those
-# that would are moved to the macros beside it.
-set channels {}
-foreach x $pair_x {
-  lappend channels [list [expr {round(($x + $macro_width - 0.5) * $microns)}] \
-    [expr {round(($x + $macro_width + $channel + 0.5) * $microns)}]]
-}
+# obstructions end at M4, but the supply straps take some of its tracks, and M5 is the only way up there,
+# so the pins are kept off the straps' tracks and nothing more. A margin of 0.45 um round each pair
+# crowded the outputs into the rest and left 190 gcells of M5 overflow over the macros.
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_tracks [[$block findTrackGrid $m5] getGridX]
 set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
 set strap_pitch [expr {round($::env(GROUP_STRAP_PITCH) * $microns)}]
 set strap_offset [expr {round(($::env(GROUP_STRAP_OFFSET) - $::env(GROUP_STRAP_WIDTH) / 2) * $microns)}]
 set strap_span [expr {round((2 * $::env(GROUP_STRAP_WIDTH) + $::env(GROUP_STRAP_SPACING)) * $microns)}]
-set strap_keepout [expr {round(0.45 * $microns)}]
+set strap_keepout [expr {[$m5 getSpacing] + [$m5 getWidth] / 2}]
 set used [dict create]
 set moved 0
 set farthest 0
@@ -203,7 +251,7 @@ foreach name [lsort -dictionary $spine_outputs] {
       if {$track_x < $halo_x * $microns || $track_x > ($die_width - $halo_x) * $microns} continue
       set phase [expr {($track_x - $strap_offset) % $strap_pitch}]
       if {$phase > $strap_pitch - $strap_keepout || $phase < $strap_span + $strap_keepout} continue
-      if {[lsearch -exact [lmap span $channels {expr {$track_x >= [lindex $span 0] && $track_x <= [lindex $span 1]}}] 1] >= 0} continue
+      if {[under_channel [expr {$track_x / double($microns)}]]} continue
       if {[dict exists $used $candidate]} continue
       set found $candidate
       break

@@ -8,5 +8,5 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # its obstructions, so the platform's flat 25% is not taken from them again. Over the macros M5 is the
 # only way up for the spine feed-through, and the straps already take their tracks.
 set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M5 0.0
 set_global_routing_layer_adjustment M6 0.0
