@@ -7,6 +7,7 @@ include flow/spm_group.mk
 include flow/glen_spm.mk
 include flow/checks.mk
 include flow/layout_checks.mk
+include flow/views.mk
 
 .PHONY: help test ci bench mutants coverage model model-test mutant-proofs early early-group early-top check function-checks layout-checks signoff views
 
