@@ -559,7 +559,10 @@ overflow.
      - The plan lists the pins edge by edge.
      - The pin-side rule of the floorplan check, shown to fail once with one pin placed
        on the wrong edge.
-     - not yet run
+     - pass: ``scripts/check_floorplan.tcl`` plans ``spine_out_*`` on the north edge
+       (``NORTH_PORTS``) and every other pin on the south. ``make group-check-cases``
+       reads the placed group against settings that plan the return outputs north, and the
+       check fails with 2,488 pins off their planned edge
    * - V2-1
      - moderate
      - Between G2 and G6 the spine crosses the strip under the notch and the logic row,
@@ -588,9 +591,17 @@ overflow.
      - A group bench checks each ``spine_out_`` bit against its input on every cycle,
        during reset and scan shift included. The top bench writes and reads back every
        data and address bit in one bank of G7 and one of G5.
-     - ``tests/spm_group_feed_tb.sv``, an extra bench in the group's sign-off
+     - ``tb/spm_group_feed_tb.sv``, an extra bench in the group's sign-off
        configuration, with mutants. A top bench case on one bank of G7 and one of G5.
-     - being written, not yet run
+     - pass: the feed bench compares 3,513,600 spine bits in each of its two runs, and it
+       fails at once on hand-built copies with a tied bit, two swapped bits, a bit gated by
+       ``scan_en`` and a registered field. The top's ``test=conflicts`` walks all data
+       and address bits in bank 29 (G7) and bank 22 (G5) and reads both pairs out by DMA,
+       and it fails on six hand-built faults on G7's and G5's spine inputs. Group mutants
+       30 of 30 and 20 of 20, top mutants 30 of 30 and 18 of 20 (the two survivors are
+       proved equal in ``formal/mutants``). No mutant is drawn on the feed-through
+       itself, which is a plain wire, and a swap inside ``spm_group`` applied once per
+       group cancels at G7 and G5, so only the feed bench sees it
    * - V2-4
      - minor
      - In G7 and G5, 2,928 feed-through buffers drive outputs with no load. About 11,700

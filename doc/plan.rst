@@ -862,8 +862,8 @@ from the top's placed and clock-tree runs (``runs/glen_spm_route.rst``): the R b
 the port slots take their load enables from registers, since the enables from the pins
 missed by 174.6 ps and 50.4 ps.
 
-We freeze the RTL again with the spine feed-through. The reason is run I's global-route
-report. Each group below another carried 2,990 nets on 2,563 free M7 tracks, the crossing
+We freeze the RTL again at commit 3c2e848, with the spine feed-through. The reason is run
+I's global-route report. Each group below another carried 2,990 nets on 2,563 free M7 tracks, the crossing
 into the east column ran M2, M4 and M6 at 91 to 97%, and 399,695 gcells of overflow were
 left. The change adds the 1,464 ``spine_out_`` outputs to ``spm_group``, each assigned
 from its input, and chains the groups in ``glen_spm`` (net ``thru_*[k]`` is the spine out

@@ -8,7 +8,8 @@ GROUP_RESULTS = $(GROUP_WORK)/results/asap7/spm_group/base
 GROUP_REPORTS = $(GROUP_WORK)/reports/asap7/spm_group/base
 GROUP_VIEWS = $(GROUP_WORK)/views
 GROUP_VIEWS_NEXT = $(GROUP_WORK)/views.next
-GROUP_VIEW_FILES = spm_group.lef spm_group_slow.lib spm_group_fast.lib spm_group_typical.lib
+GROUP_VIEW_FILES = spm_group.lef spm_group_slow.lib spm_group_fast.lib spm_group_typical.lib \
+  spm_group_slow.insertion spm_group_fast.insertion spm_group_typical.insertion
 GROUP_RTL_FILES = $(abspath $(GROUP_RTL)/glen_pkg.sv $(filter-out %/glen_pkg.sv,$(wildcard $(GROUP_RTL)/spm_*.sv $(GROUP_RTL)/glen_clock_gate.sv)))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin,
@@ -80,7 +81,7 @@ $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 # their own, so that the base run's routed database stays as detailed route left it.
 GROUP_ECO_RESULTS = $(GROUP_WORK)/results/asap7/spm_group/eco
 include flow/spm_group/eco.mk
-GROUP_ECO_INPUTS = flow/spm_group/eco.mk flow/spm_group/extract.tcl flow/spm_group/eco.tcl
+GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl layers.tcl padding.tcl) flow/common/rules.tcl
 
 $(GROUP_STAMPS)/eco.sha: group-stamps
 	@scripts/stamp $@ $(GROUP_ECO_INPUTS)
@@ -120,6 +121,9 @@ $(GROUP_VIEWS_NEXT)/spm_group_%.lib: $(GROUP_ABSTRACT_DB) flow/spm_group/abstrac
 	rm -f $@
 	$(GROUP_ORFS) run RUN_SCRIPT=$(abspath flow/spm_group/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
 	  GROUP_CORNER=$* GROUP_DB=$(GROUP_ABSTRACT_DB) GROUP_SPEF=$(GROUP_ABSTRACT_SPEF) GROUP_VIEWS=$(GROUP_VIEWS_NEXT)
+	test -s $@
+
+$(GROUP_VIEWS_NEXT)/spm_group_%.insertion: $(GROUP_VIEWS_NEXT)/spm_group_%.lib
 	test -s $@
 
 $(GROUP_VIEWS_NEXT)/spm_group.lef: $(GROUP_VIEWS_NEXT)/spm_group_slow.lib

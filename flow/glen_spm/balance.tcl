@@ -1,12 +1,18 @@
 source /opt/signoff/sdc.tcl
 
-# Clock latency of the group's own registers, from its view of one corner.
+# The group's mean clock arrival at its registers, which its port budgets count from, written beside each view.
+# The view's own clock tree paths give only the earliest and latest register, 60 ps apart on the feed-through
+# layout, and balancing the spine stages to the earliest broke hold at every G0 and G3 input pin.
 proc group_insertion {lib} {
-    set file [open $lib]
-    set text [read $file]
+    set path [file rootname $lib].insertion
+    if {![file exists $path]} {
+        error "no mean insertion delay $path beside $lib"
+    }
+    set file [open $path]
+    set value [string trim [read $file]]
     close $file
-    if {![regexp {pin\("clk_core"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-        error "no clock tree path on clk_core in $lib"
+    if {![string is double -strict $value]} {
+        error "no insertion delay in $path"
     }
     return $value
 }

@@ -26,8 +26,12 @@ if {[info exists ::env(GROUP_SPEF)] && $::env(GROUP_SPEF) ne ""} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# The top balances its own leaves to this insertion delay.
-puts [format "clk_core insertion delay at $corner: %.1f ps mean at the registers" [mean_clock_arrival clk_core]]
+# The top balances its own leaves to this insertion delay, since the port budgets count from it.
+set insertion [mean_clock_arrival clk_core]
+puts [format "clk_core insertion delay at $corner: %.1f ps mean at the registers" $insertion]
+set file [open $::env(GROUP_VIEWS)/spm_group_$corner.insertion w]
+puts $file [format %.1f $insertion]
+close $file
 
 # VIEWS
 write_timing_model -library_name spm_group_$corner -cell_name spm_group $::env(GROUP_VIEWS)/spm_group_$corner.lib
