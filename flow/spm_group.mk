@@ -27,7 +27,7 @@ GROUP_PLACE_INPUTS = $(addprefix flow/spm_group/,place.mk padding.tcl pre_place.
 GROUP_CTS_INPUTS = $(addprefix flow/spm_group/,route.mk cts.tcl post_cts.tcl)
 GROUP_GRT_INPUTS = $(addprefix flow/spm_group/,route.mk route.tcl report_route.tcl)
 
-.PHONY: group-synth group-floorplan group-place group-cts group-grt group-abstract group-views group-image group-check group-check-cases group-clean
+.PHONY: group-synth group-floorplan group-place group-cts group-grt group-abstract group-views group-image group-m5-map group-check group-check-cases group-clean
 group-synth: $(GROUP_RESULTS)/1_synth.odb
 group-floorplan: $(GROUP_RESULTS)/2_floorplan.odb
 group-place: $(GROUP_RESULTS)/3_place.odb
@@ -144,6 +144,14 @@ $(GROUP_WORK)/spm_group_$(GROUP_IMAGE_STAGE).png: $(GROUP_RESULTS)/$(GROUP_IMAGE
 	klayout -zz -rd shapes=$(@:.png=.shapes) -rd image=$@ -rd width=1800 -rd height=560 -r flow/common/layout_image.py
 
 group-image: $(GROUP_WORK)/spm_group_$(GROUP_IMAGE_STAGE).png
+
+# M5 USE AT GLOBAL ROUTE
+# Each gcell's use of M5 over its capacity, with the macros outlined (runs/spm_group/m5_use_grt.png).
+$(GROUP_WORK)/spm_group_m5_use.png: $(GROUP_RESULTS)/5_1_grt.odb flow/spm_group/m5_map.tcl scripts/gcell_map.py
+	MAP_DB=$< MAP_LAYER=M5 MAP_CSV=$(@:.png=.csv) openroad -no_init -no_splash -exit flow/spm_group/m5_map.tcl
+	python3 scripts/gcell_map.py $(@:.png=.csv) $@
+
+group-m5-map: $(GROUP_WORK)/spm_group_m5_use.png
 
 # CHECK
 GROUP_CHECK_STAGE ?= 3_place

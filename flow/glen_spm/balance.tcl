@@ -170,7 +170,8 @@ proc arrival_quantile {arrivals index share} {
 
 # TAP BALANCING
 # The target is fixed once, from the natural latencies, at the arrival that nine tenths of the top's registers
-# reach at each corner, so the few latest clock gates set neither the insertion nor the padding of the rest.
+# reach at each corner, or the latest group's registers if later, so the few latest clock gates set neither the
+# insertion nor the padding of the rest.
 # Delay buffers scale more between corners than the trunk, so each unit takes the count that splits its error
 # evenly between the slow and the fast corner. A second round corrects with the steps measured in the first.
 # Nothing is taken back, so a delay that overshoots stays.
@@ -178,6 +179,17 @@ proc balance_taps {tolerance} {
     set buffer BUFx2_ASAP7_75t_L
     set arrivals [measure_units]
     set target [dict create slow [arrival_quantile $arrivals 1 0.9] fast [arrival_quantile $arrivals 2 0.9]]
+
+    # A group's registers can't be clocked earlier than its tap and its own tree allow, so the target is at least
+    # the latest of them. Left at the top's own quantile, the spine stages were clocked 60 ps before the groups'
+    # mean register arrival, and hold repair added 18,064 buffers at the group inputs.
+    foreach entry $arrivals {
+        lassign $entry unit slow fast
+        if {[regexp {^clock_tap_u_group} [lindex $unit 0]]} {
+            dict set target slow [expr {max([dict get $target slow], $slow)}]
+            dict set target fast [expr {max([dict get $target fast], $fast)}]
+        }
+    }
 
     set default_steps [dict create slow 20.0 fast 9.7]
     set added {}

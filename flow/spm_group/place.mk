@@ -9,8 +9,10 @@ export POST_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_LIMIT = 1000
 
-# The spine outputs' buffers drive about 74 um of wire to the north edge.
+# The spine outputs' buffers drive about 74 um of wire to the north edge. They stand in rows that end this far
+# under the macros, outside the macros' 2 um halo.
 export GROUP_FEED_BUFFER = BUFx4_ASAP7_75t_L
+export GROUP_FEED_CLEARANCE = 2.16
 
 # REPAIR
 # Repair aims 35% below the library's transition limits, which more than halved the setup TNS at

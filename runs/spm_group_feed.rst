@@ -1,0 +1,96 @@
+Bank group with the spine fed through
+=====================================
+
+The group now passes its 1,464 spine bits on to the group above (``spine_out_`` pins on
+the north edge), so the group layout was redone with the north pins, the south pins
+spread over the whole edge with the returns interleaved, the lane registers held at
+their pins, and a buffer of its own for every fed-through bit. All runs are ``make
+group-grt`` from synthesis with five or six threads, RTL of commit 3c2e848. The die is
+230.256 x 73.728 um (16,976 um2): at the 46% of the freeze the feed-through buffers put it
+8 um2 over the 17,000 um2 goal, so the utilization is taken at 46.1%.
+
+Feed-through buffers
+--------------------
+
+``buffer_ports`` hangs each spine output's buffer on the input buffer, which also drives
+the bank decode and the lane register. At placement the feed-through then missed its own
+budget by 103.3 ps (``req_bank[15]`` to ``spine_out_req_bank[15]``, 193 ps through the
+input buffer, two repair buffers and the decode's load). ``global_place.tcl`` now feeds
+each output buffer (BUFx4) from the input pin beside the input buffer, and it drives the
+wire up to the north edge itself. The placed worst path went back to the decode of
+``req_bank`` into ``lane_req_q`` (-50.3 ps before repair), and no feed-through is among
+the worst 20 paths.
+
+M5 over the macros
+------------------
+
+Over the macro blocks M5 is the only way up, since the macros obstruct M1 to M4, and the
+M5 straps take eight of every 56 tracks. The first pin plans left M5 overflow that global
+route's extra rounds did not clear. The cause was where the north pins and the spine
+inputs sat, and each run moved one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - North pins
+     - South pins
+     - Overflow after 5 / 10 / 15 rounds, end
+   * - a
+     - nearest M5 track, strap phase taken 0.06 um off
+     - spread, returns interleaved
+     - end: 78 (M5 38), failed
+   * - b
+     - 0.45 um clear of each strap pair
+     - as a
+     - 251 / 215 / 141, 64 after 30 rounds, failed
+   * - c
+     - as b, and none over the macros' 7 um pin channels
+     - as a
+     - 492 / 484, stopped
+   * - e
+     - as c
+     - slots under the pin channels go to return and control pins
+     - 278 / 201 / 146, end: 197 (M5 190), failed
+   * - f
+     - only off the strap tracks (at most 0.255 um from the input's x)
+     - as e
+     - 94 / 76 / 36, then 0 after 25 rounds
+
+The 0.45 um margin crowded the north pins into the rest of each 2.7 um strap pitch, up to
+16 pins in one um, and pins over a pin channel made the feed-through jog over the macros,
+where M6 is the only horizontal layer. Run f also takes the global router's derate off
+M5. The map below (``make group-m5-map``) shows run f's M5 use at global route: the feed-through fills 80 to 100%
+of M5 over the macro blocks (blue outlines), and the pin channels between them stay free
+for the banks' own wires.
+
+.. image:: spm_group/m5_use_grt.png
+   :width: 600
+
+Lane registers
+--------------
+
+Held by their pins during global placement (12 rows above the port buffers), the lane
+registers stay within a few um of their pins. Two variants that also gave the port
+buffers and the return registers bands of their own, filled to half or to 80%, crowded
+the south edge and left 958 and 129 gcells of overflow after ten and fifteen rounds, so
+they were stopped, and run f's placement stands.
+
+Run f at global route (estimated parasitics):
+
+=============================== ==================
+figure                          run f
+=============================== ==================
+overflow                        0
+setup at SS                     -108.7 ps, TNS -3,038 ps
+hold at FF                      -10.0 ps, TNS -517 ps
+hold buffers (tree, route)      1,657 and 605
+cells (taps left out)           21,591
+=============================== ==================
+
+The worst setup path is an input path whose repair buffer was legalized 100 um from its
+pin, because the port buffers all start in the lowest row and crowd it. The return
+outputs miss by up to 70 ps, since their registers sit in the middle of the die while
+the pins now span its whole width. The lane registers take a hold buffer each, because
+their input wire is now a few um long. These go to the routed ECO and to the next
+placement (``signoff/pending``).
