@@ -87,8 +87,8 @@ proc worst_row {box layer_name} {
         set capacity 0
         set usage 0
         for {set i $first_column} {$i <= $last_column} {incr i} {
-            incr capacity [$grid getCapacity $layer $i $j]
-            incr usage [$grid getUsage $layer $i $j]
+            set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
+            set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
         }
         set share [expr {100.0 * $usage / max($capacity, 1)}]
         if {$share > $worst} {
@@ -110,8 +110,8 @@ proc worst_column {box layer_name} {
         set capacity 0
         set usage 0
         for {set j [$grid getYIdx $y_low]} {$j <= [$grid getYIdx [expr {$y_high - 1}]]} {incr j} {
-            incr capacity [$grid getCapacity $layer $i $j]
-            incr usage [$grid getUsage $layer $i $j]
+            set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
+            set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
         }
         set share [expr {100.0 * $usage / max($capacity, 1)}]
         if {$share > $worst} {
