@@ -22,6 +22,10 @@ read_sdc $::env(GROUP_SDC)
 if {[info exists ::env(GROUP_SPEF)] && $::env(GROUP_SPEF) ne ""} {
   read_spef $::env(GROUP_SPEF)
 } else {
+  # Without a SPEF the clock wires take the M5 estimate that the group's tree was built with. The platform's
+  # 51 ohm/um, the same at every corner, put the fast view's insertion at 178.6 ps against 228.0 ps slow, and
+  # the top, balanced at the slow corner, then clocked its spine stages 40 ps before the groups at FF.
+  set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
