@@ -515,7 +515,9 @@ overflow.
        G3 then holds the same 2,815 nets.
      - Use of M4 and M6 at each cut of the south strip from the hub to G3, in the top's
        global route.
-     - not yet run
+     - fail (run J3, ``runs/glen_spm_revision2.rst``): the ORs stand under G0's pins,
+       but the worst cut is still the hub's east edge, at 99.0% of M4 and 91.2% of M6,
+       because the west stage's inputs east of the hub cross it too
    * - V1-2
      - moderate
      - A spare return register that is "the same on every path" but sits inside a merge
@@ -526,7 +528,9 @@ overflow.
        (M7, tighter repeater spacing, LVT).
      - Flat setup at SS on the slowest return bit from G7. ``test=conflicts`` (reads in
        consecutive cycles to different groups).
-     - flat setup not yet run
+     - bench passes; the return from G7 is +56.1 ps placed (run J) and -218.7 ps on run
+       J3's global route through the south strip's detours; flat setup on a routed top
+       not yet run
    * - V1-3
      - moderate
      - If the groups carried the return, the port-side return select would move from
@@ -541,7 +545,8 @@ overflow.
        800 um, and the spine by itself needs 6.4 trunks a um.
      - The plan's counts were made again for V2.
      - Return and spine figures in the placed and routed reports.
-     - not yet run
+     - placed (run J): the spine to G7 runs 469 um with +283.6 ps, the return from G7
+       628 um with +56.1 ps; routed figures not yet run
    * - V1-5
      - minor
      - About 2,670 nets cross the top logic row vertically (spine and return of G6 and
@@ -550,7 +555,9 @@ overflow.
        The translation unit is placed, and the grid drawn, so that M5 stays free at the x
        of every spine and return pin.
      - Use of M5 and M7 over the logic row in the top's global route.
-     - not yet run
+     - pass on the whole (run J3): 38.4% of M5 and 49.7% of M7 over the strip under the
+       notch and the logic row. One gcell row at G6's south edge reaches 99.9% of M5.
+       The translation unit's placement and grid were not changed for it
    * - V1-6
      - minor
      - The plan said that all group pins are on the south edge. With the spine outputs on
@@ -572,7 +579,9 @@ overflow.
        drive that hop. The group is closed for a 12 um hop only.
      - Flat setup and slew of the G2-to-G6 hop at SS. The group's signed-off port
        budgets.
-     - not yet run
+     - placed (run J): 1,464 repeaters stand in the strip, and the spine to G7 through
+       the hop has +283.6 ps; the group's budgets (feed-through 90 ps) are in its SDC,
+       but the group is not signed off, and flat timing of the hop is not yet run
    * - V2-2
      - moderate
      - The wire from a stage register to G0 or G3 now also feeds every group above. A
@@ -582,7 +591,11 @@ overflow.
        on a stage's net to G0 or G3. Hold delay inside the group only on the branch to
        the lane registers, with its SS cost charged to G7's path. This replaces DR4-4.
      - Flat hold of G0 and G3 at SS and FF, and flat setup of G6 and G7 at SS.
-     - not yet run
+     - open: the spine stages' nets to G0 and G3 are kept from repair. Balanced to the
+       view's earliest register, they missed hold at every G0 and G3 input by up to
+       104 ps (run J). Balanced to the groups' mean arrival and at least to the latest
+       group (run J3), the groups' registers sit within 16 ps of the top's mean at SS
+       and 29 ps at FF after the tree. Flat timing not yet run
    * - V2-3
      - moderate
      - The bench of the group's sign-off does not look at the 1,464 new outputs. A
@@ -618,4 +631,5 @@ overflow.
      - The strip is sized with those rows' share taken out first, which gives about
        100 um.
      - Use of M4 and M6 at each cut of the south strip in the top's global route.
-     - not yet run
+     - fail (run J3): with the strip at 100 um, M4 is at 77.6% and M6 at 84.3% over the
+       whole crossing, and the worst cut (the hub's east edge) at 99.0% and 91.2%

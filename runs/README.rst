@@ -129,3 +129,53 @@ group view.
      - 167,056 router violations
      - 100,150 after the tree (taps left out)
      - ``glen_spm_route.rst``
+   * - group f
+     - spm_group (revision 2)
+     - detailed route stopped after nine rounds
+     - -108.7 at global route
+     - -3,038 at global route
+     - -10.0 at global route (FF)
+     - 0
+     - 5,279 router violations when stopped
+     - 21,591 at global route
+     - ``spm_group_feed.rst``
+   * - group K
+     - spm_group (revision 2)
+     - detailed route stopped after four rounds
+     - -127.4 at global route
+     - -2,787 at global route
+     - +0.6 at global route (FF)
+     - 0
+     - 2,504 router violations when stopped
+     - 21,396 at global route
+     - ``spm_group_feed.rst``
+   * - top J
+     - glen_spm (revision 2)
+     - tree, hold repair stopped at its buffer limit
+     - -4.5 placed
+     - -9.9 placed
+     - -104.1 after the tree (FF), 19,400 hold buffers
+     - not run
+     - not run
+     - 74,962 placed (taps left out)
+     - ``glen_spm_revision2.rst``
+   * - top J2
+     - glen_spm (revision 2)
+     - global route (stage stopped in its report)
+     - -95.2 after the tree
+     - -11,625 after the tree
+     - -58.2 after the tree (FF), 18,064 hold buffers
+     - 132,211 gcells
+     - not run
+     - 97,121 after the tree (taps left out)
+     - ``glen_spm_revision2.rst``
+   * - top J3
+     - glen_spm (revision 2)
+     - global route
+     - -89.7 after the tree, -380.0 at global route
+     - -6,960 after the tree
+     - -10.6 after the tree (FF), 16,319 hold buffers
+     - 129,755 gcells
+     - not run
+     - 95,741 after the tree (taps left out)
+     - ``glen_spm_revision2.rst``

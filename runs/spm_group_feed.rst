@@ -76,21 +76,40 @@ buffers and the return registers bands of their own, filled to half or to 80%, c
 the south edge and left 958 and 129 gcells of overflow after ten and fifteen rounds, so
 they were stopped, and run f's placement stands.
 
-Run f at global route (estimated parasitics):
+Detailed route and the south rows
+---------------------------------
 
-=============================== ==================
-figure                          run f
-=============================== ==================
-overflow                        0
-setup at SS                     -108.7 ps, TNS -3,038 ps
-hold at FF                      -10.0 ps, TNS -517 ps
-hold buffers (tree, route)      1,657 and 605
-cells (taps left out)           21,591
-=============================== ==================
+Run f's detailed route (seven threads) was stopped after nine rounds with 5,279
+violations left, most of them shorts in the lowest 10 um, where the 2,631 pins, all the
+port buffers including the 1,464 feed-through buffers, the lane registers and their hold
+buffers met. Run K stands the feed-through buffers at their pin's x in the rows just under
+the macros' halo instead, so the south rows keep only the input and output buffers, the
+lane registers and their hold buffers. Its detailed route (six threads, stopped after four
+rounds by ``DETAILED_ROUTE_END_ITERATION``) came down three times as fast:
 
-The worst setup path is an input path whose repair buffer was legalized 100 um from its
-pin, because the port buffers all start in the lowest row and crowd it. The return
-outputs miss by up to 70 ps, since their registers sit in the middle of the die while
-the pins now span its whole width. The lane registers take a hold buffer each, because
-their input wire is now a few um long. These go to the routed ECO and to the next
-placement (``signoff/pending``).
+=================== ====== ====== ====== ======
+violations after    0      1      2      3
+=================== ====== ====== ====== ======
+run f               26,548 16,279 15,030 8,152
+run K               21,080 10,111 9,872  2,504
+=================== ====== ====== ====== ======
+
+Global route and repair (estimated parasitics):
+
+=============================== ========================== ==========================
+figure                          run f                      run K
+=============================== ========================== ==========================
+overflow after 5 / 10 / 15      94 / 76 / 36, then 0       63 / 50 / 18, then 0
+setup at SS                     -108.7 ps, TNS -3,038 ps   -127.4 ps, TNS -2,787 ps
+hold at FF                      -10.0 ps, TNS -517 ps      +0.6 ps
+hold buffers (tree, route)      1,657 and 605              1,645 and 450
+cells (taps left out)           21,591                     21,396
+=============================== ========================== ==========================
+
+In run f the worst setup path was an input whose repair buffer was legalized 100 um from
+its pin in the crowded south rows. In run K the worst are the return outputs (up to
+-127.4 ps), because their registers sit in the middle of the die while the pins now span
+its whole width, and the feed-throughs (-74.7 ps), whose buffers now drive the port net's
+other half. The lane registers take a hold buffer each, since their input wire is a few
+um long. Run K's detailed route was not finished, and no ECO, final stage or sign-off was
+run on a revision-2 group (``signoff/pending``).

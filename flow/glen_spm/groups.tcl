@@ -27,6 +27,8 @@ if {[llength $found] != [dict size [dict get $plan groups]]} {
 # with a window of 0.32 um round the group's clock pin, which the top reaches from M7. Every group is in R0.
 set m6 [[ord::get_db_tech] findLayer M6]
 set window [ord::microns_to_dbu 0.32]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set m6_half [expr {[$m6 getWidth] / 2}]
 foreach name $found {
     set inst [$block findInst $name]
     set box [$inst getBBox]
@@ -38,5 +40,21 @@ foreach name $found {
     odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] $low [$box yMax]
     odb::dbObstruction_create $block $m6 $high [$box yMin] [$box xMax] [$box yMax]
     odb::dbObstruction_create $block $m6 $low $top $high [$box yMax]
+
+    # The window spans two of the group's reserved M6 tracks (one in four from its first track, which is the
+    # top's first track above the group's origin), and run I routed signal nets along them, so they stay closed.
+    set index 0
+    foreach center $m6_tracks {
+        if {$center < [$box yMin]} {
+            continue
+        }
+        if {$center >= $top} {
+            break
+        }
+        if {$index % 4 == 0} {
+            odb::dbObstruction_create $block $m6 $low [expr {$center - $m6_half}] $high [expr {$center + $m6_half}]
+        }
+        incr index
+    }
 }
 puts "Blocked M6 over [llength $found] bank groups"

@@ -1,0 +1,127 @@
+Top level on the fed-through groups
+===================================
+
+Revision 2 of the plan feeds the spine through the groups, so the top no longer builds
+buffer chains over them. The flow now puts a repeater at each pin's x in the strip under
+the notch for the hop from G2 to G6, keeps every net between a spine stage and a group and
+between two groups from repair, splits the column merges into two-input ORs under the
+groups' pins as before, and holds the hub's three-input ORs under G0's pins during global
+placement. The south strip is 100 um tall instead of 64, so the die is 525.0 x 647.7 um
+with the notch's corner at (274.8, 380.7) um. The AHB registers, the notch's input
+registers (desc_data among them) and the tree's strays get the fixes listed in
+``doc/design_review.rst``. All runs use the RTL of commit 3c2e848 and six threads, with
+the group's views of its global-routed database (runs f and K in
+``spm_group_feed.rst``).
+
+Placement
+---------
+
+Run J placed at -4.5 ps at SS with ideal clocks (the replica loop), and hold was met. The
+budgets at placement:
+
+======================== =========== ======== =============================================
+path                     slack (ps)  wire     end points
+======================== =========== ======== =============================================
+replica loop             -4.5        202 um   port 14 head pointer to port 2 slot valid
+queue to spine stage     +5.2        596 um   port 9 head pointer to the east stage
+spine stage to G7        +283.6      469 um   through G0, G1, G2, the hop and G6
+spine stage to G5        +516.8      177 um   through G3 and G4
+return from G7           +56.1       628 um   G7 to the hub's output register
+DMA return               +0.9        787 um   G7 to the hub
+======================== =========== ======== =============================================
+
+The top has 74,962 cells of its own when placed (taps left out), 1,464 of them hop
+repeaters.
+
+Clock tree and hold
+-------------------
+
+The first tree (run J) balanced the top's leaves to the earliest register in the group's
+view, 116.7 ps at FF, while the group's port budgets count from its mean arrival, 178.6 ps.
+Every G0 and G3 input then missed hold by up to 104 ps, and hold repair stopped at its
+limit after 19,400 buffers (RSZ-0060). The views now carry each corner's mean arrival
+(``spm_group_<corner>.insertion``). Run J2 balanced to it, but its target stayed at the
+arrival of nine tenths of the top's registers, 618.9 ps at SS, while the groups' registers
+came at up to 678.8 ps, and hold repair still added 18,064 buffers. The target now is at
+least the latest group's registers. The views of the global-routed group also took the
+platform's clock wire estimate, the same at every corner, which put the fast insertion at
+178.6 ps against 228.0 ps slow, so the groups came 40 ps late at FF when balanced at SS.
+With the M5 estimate the group's tree was built with, the views read 179.1 ps slow and
+127.7 ps fast. Run J3 has both fixes.
+
+Run J3 balanced at SS to 679.6 ps with 2,550 delay buffers. After the tree, before
+repair, the groups' registers came at 598 to 612 ps at SS against the top's mean of 596 ps
+(skew through the hierarchy 106.6 ps, top registers alone 98.0 ps) and at 413 to 419 ps at
+FF against 390 ps (41.4 ps). Hold repair then added 16,319 buffers, and left -10.6 ps at FF
+(setup -89.7 ps at SS, placement parasitics). The worst hold ends before repair are the
+accelerator and AHB input registers, whose port budgets allow a minimum input delay of
+0 ps from the mean clock arrival, and the scan paths of the translation unit. That many
+hold buffers is still the open question from run I (10,793 there), and it is not answered
+here: the count by kind of end point was not taken.
+
+Global route
+------------
+
+Run J2 ended its global route with 132,211 gcells of overflow, against 399,695 in run I:
+
+====== ========= ========== =========
+layer  run I     run J2     run J3
+====== ========= ========== =========
+M2     not kept  38,284     38,051
+M3     not kept  268        229
+M4     not kept  43,214     43,826
+M5     not kept  386        623
+M6     not kept  48,952     45,763
+M7     not kept  1,107      1,263
+total  399,695   132,211    129,755
+====== ========= ========== =========
+
+Over the groups M7 now carries the return and little else, so the climb that run I could
+not route is gone. What is left runs east and west, on M2, M4 and M6. Run J2's stage
+stopped in the project's congestion report (a real capacity summed with incr, fixed since)
+after the route itself had finished, so its database and the report by region were lost.
+
+Run J3's report by region (``runs/glen_spm/revision2/5_1_grt_congestion.rpt``, at most
+about 80% planned):
+
+=============================================== ============ ==================== =========
+region                                          layer        use (worst row/cut)  overflow
+=============================================== ============ ==================== =========
+over G0                                         M7           80.6% (85.5%)        770
+over G1, G2, G4, G6                             M7           71 to 76%            0
+over G3                                         M7           74.1% (79.8%)        171
+over G5, G7                                     M7           41%                  0
+west strip                                      M3, M5, M7   38, 32, 42%          0
+strip under the notch and logic row             M5, M7       38% (99.9%), 50%     0, 7
+south strip, hub to G3                          M2           76.3% (90.7%)        10,254
+south strip, hub to G3                          M4           77.6% (99.0%)        14,721
+south strip, hub to G3                          M6           84.3% (91.2%)        5,219
+=============================================== ============ ==================== =========
+
+2,600 nets cross the cut at G3's west edge, against the 2,815 of run I. The worst cut on
+every layer is at x 151 to 153 um, the hub's east edge, which is the cut that V1-1 was
+about. The hub's merge ORs now stand under G0's pins, but the west spine stage's registers
+also sit under G0's pins, so the inputs of the half of them east of the hub cross that edge
+too: about 3,300 nets there by that count, which no revision-2 figure allowed for. The map
+(``glen_spm_congestion.png``, red over capacity, yellow over 80%) shows the rest of the
+overflow in the hub itself and along G0's and G3's south edges, where the spine stages and
+the merge ORs meet the groups' pins, and none over the upper groups.
+
+.. image:: glen_spm_congestion.png
+   :width: 300
+
+Timing on the global route's parasitics follows the detours in the south strip: setup
+-380.0 ps at SS (queue head to the east stage, 576 um), the return from G7 -218.7 ps, hold
+-122.8 ps at FF, and 231 ps of skew through the hierarchy. The spine to G7 is met
+(+2.4 ps over 513 um), the spine to G5 by 140 ps.
+
+Next, at the cause: the west stage's inputs that cross the hub's east edge (the stage
+registers east of the hub could take their inputs from a copy of the queue heads' drivers
+placed at the edge, or the hub could move east under G0), then the hub's own density, and
+the count of hold buffers by kind.
+
+Not run
+-------
+
+No detailed route, final stage, sign-off or own check was run on a revision-2 top. The
+flat-timing, rule-report and IR figures in ``README.md`` are still run I's.

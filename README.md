@@ -10,22 +10,26 @@ is seen at the ports and registers is specified in `doc/interface.rst`.
 
 <img src="runs/glen_spm_place.png" width="300" alt="Top level placed, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
 
-The design is **not signed off**. Both levels have a GDS and a whole sign-off run. The
-bank group reads SIGNOFF OPEN with two small misses (`signoff/pending`,
-`runs/spm_group_signoff.rst`). The top went through its first full pass (run I): placed
-at -0.3 ps, a clock tree with 93 ps of skew through the hierarchy, then a global route that
-still overflows by 399,695 gcells and two detailed route rounds that leave 167,056
-violations, to GDS and sign-off (`runs/glen_spm_route.rst`). Its whole sign-off reads SIGNOFF FAIL: 18 checks pass (bench, mutants, coverage, equivalence, crossings, gate-level simulation, structure, placement, power among them) and 11 fail, nearly all from the routing overflow (`signoff/pending`).
-The RTL is frozen at commit 4a5d206 (`doc/plan.rst`, RTL freeze).
+The design is **not signed off**. The last whole sign-offs of both levels (the group's
+second layout, SIGNOFF OPEN, and the top's run I, SIGNOFF FAIL) were made before revision 2
+of the plan and stay the recorded figures in `runs/signoff.csv` and `signoff/pending`. Run I
+showed that the first floorplan cannot route: every group below another carried 2,990 nets
+over 2,563 free M7 tracks. Revision 2 feeds the spine through the groups (`spine_out_`
+outputs on each group's north edge), and the RTL is frozen again at commit 3c2e848
+(`doc/plan.rst`, RTL freeze). The group has been laid out again to global route without
+overflow, and its detailed route is being brought down (`runs/spm_group_feed.rst`). The top
+has been placed and taken through its tree and global route on the new group
+(`runs/glen_spm_revision2.rst`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The bench, mutant and coverage
-figures are from commit 4a5d206, the frozen RTL. The group's layout and sign-off were
-built with the flow of commit 5534297 on the group RTL that is still current. The top's
-run I used the RTL of commit 4a5d206 and the flow of commit 1786485 (the later commit c15a63e changes only the final stage and the sign-off configuration, after the run). Flow figures
-before detailed route rest on estimated parasitics, and at the top on the group's
-abstract views, so they are estimates; the macros have only a typical view.
+Figures come from the runs named in the last column. Bench, mutant and coverage figures are
+from commit 611e699 (RTL of commit 3c2e848). The group's revision-2 figures are from run K
+(flow of commit 9be47dd); the top's from run J3 (flow of commit a74d70f with the
+group's run K views). Sign-off figures are from the last whole runs before revision 2: the
+group's second layout (flow of commit 5534297) and the top's run I (RTL 4a5d206, flow
+1786485). Flow figures before detailed route rest on estimated parasitics, and at the top
+on the group's abstract views, so they are estimates; the macros have only a typical view.
 
 | target (specification) | limit | measured | where from |
 |---|---|---|---|
@@ -34,56 +38,43 @@ abstract views, so they are estimates; the macros have only a typical view.
 | DMA memory to bank, both directions running | at least 17 GB/s | 17.06 GB/s | bench `test=workload` |
 | read latency without contention | at most 7 cycles | 5 cycles | bench `test=workload` |
 | mutants, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved equal at the ports | `make mutants`, `make mutant-proofs` |
-| mutants, bank group (all / control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make mutants` |
-| line and branch coverage, top | 90% | 99.5%, 98.8% | `make mutants` (coverage runs with the mutants) |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN: setup -1.7 ps on 1 endpoint, 3 slew pins at 0.322 ns, both in `signoff/pending` | `runs/spm_group_signoff.rst`, `runs/signoff.csv` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 18 pass; macros, grid, routing, ir, drc, lvs, slack, clocks, electrical, sdc and levels fail, each in `signoff/pending` | `runs/glen_spm_route.rst`, `runs/signoff.csv`, run I |
-| group static IR drop, sign-off | 0.75% per rail | VDD and VSS pass (VSS 0.27%) | `runs/spm_group_signoff.rst` |
-| static IR drop per rail, both levels summed | 3% | not summed: the top's IR check did not count run I, whose trunk buffers had their supply pins on no net | `make ir-sum`, run I |
-| group hold, sign-off | met | +2.0 ps | `runs/spm_group_signoff.rst` |
-| group scan shift and four-state reset, final netlist | pass | pass: 4 chains of 680 flops | `make gatesim-group` |
-| top scan shift and four-state reset, final netlist | pass | pass: 37 chains, 36,275 flops, longest 981, then reset and a functional check; no control output unknown after reset | `make gatesim-top`, run I |
-| group utilization, final | 46% planned | 50.1% | `make layout-group-checks` |
-| group clock trunk on M5 and M6 | no wire off its layers | 8 wires off them near the root buffers | `make layout-group-checks` |
-| top rule report (trunk layers, padding, reserved tracks) | pass | fail: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks; padding passes | `make rule-report-top`, run I |
-| top setup at SS, placed (ideal clocks) | within about 47 ps | -0.3 ps (replica loop -0.3 ps, was -89.1 ps in run C) | `runs/glen_spm_route.rst`, run I |
-| top setup and hold after the tree's repair | met | -48.6 ps at SS, -79.0 ps at FF | `runs/glen_spm_route.rst`, run I |
-| clk_core skew through the hierarchy | 100 ps | 93.3 ps at SS, 93.7 ps at FF after the tree; flat on the routed top 462 ps (SS) and 412 ps (FF) | `runs/glen_spm_route.rst`, `make flat-timing`, run I |
+| mutants, bank group (all / control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, with the feed-through bench | `make mutants` |
+| line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
+| every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
+| group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run K |
+| group global route | no overflow | 0 (63, 50, 18, 2 gcells after 5 to 20 rounds) | `runs/spm_group_feed.rst`, run K |
+| group detailed route | no violation | 2,504 violations when stopped after four rounds (run f: 8,152 after four) | `runs/spm_group_feed.rst`, run K |
+| group setup and hold at global route | met | setup -127.4 ps (return outputs), hold +0.6 ps at FF | run K |
+| whole sign-off, bank group | SIGNOFF PASS | not run on the revision-2 RTL; the previous layout read SIGNOFF OPEN | `runs/spm_group_signoff.rst` |
+| whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
+| top global route | no overflow | 129,755 gcells (run I: 399,695); M7 over the groups 41 to 81%, the south strip's worst cut 99% on M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, run J3 |
+| clk_core skew through the hierarchy | 100 ps | 106.6 ps at SS and 41.4 ps at FF after the tree (placement parasitics), 231 ps on global-route parasitics | `runs/glen_spm_revision2.rst`, run J3 |
+| static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
+| top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
+| top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
+| flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
 | top channels | at most 12 um | 11.904 um between rows, 11.952 um between columns | `make partition-outline`, run I |
-| top global route | no overflow | 399,695 gcells of overflow (2.6 million in run C) | `runs/glen_spm_route.rst`, run I |
-| top detailed route | no violation | 167,056 after two rounds | `runs/glen_spm_route.rst`, run I |
-| flat timing of both levels, SS and FF, both modes | met | fail: setup -1,664 ps (SS), hold -275 ps (FF) in the functional mode; shift setup passes, shift hold -173 ps (FF) | `make flat-timing`, run I |
-| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of 254,118 cells in all | `make slvt-share`, run I |
-| cells at synthesis, top's own | bar 60,000 | 58,289 | run I |
-| cells at synthesis, group | bar 66,000 | 13,455 | `runs/spm_group_trial.rst` |
-| scan chains | at most 1,000 flops | 37 chains of 981 | `make top-place`, run I |
+| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 7.2% group (run K) | `make slvt-share` |
+| cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
+| cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
+| hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
 
 ## Open items
 
-- Top routing. Global route still overflows by 399,695 gcells, over the middle of each
-  group that has another above it, where the group's pins put 13.8 trunks per um on 11.3
-  free M7 tracks, and in the south strip by the hub. The routed estimates put the clock
-  skew at 372 ps and setup at -1,205 ps through the detours, and the detailed route keeps
-  167,056 violations. A group trial with its pins spread over the whole south edge routes
-  without loss inside the group and brings the trunks to 11.9 per um
-  (`runs/spm_group_pins_trial.rst`); it goes in with the next group layout, then the
-  south strip's share.
-- Top sign-off (run I): beyond the routing, the trunk and return chain buffers had their
-  supply pins on no net (global_connect skips dont_touch cells), so the grid check failed
-  and the IR check could not count the top, and with it the IR sum of both levels. The
-  final stage clears the flag since; it has not been rerun. `scan_out` has no
-  functional-mode budget in the sign-off configuration.
-- Clock tree: the registers `u_spine_east/req_valid[8..15]` hang on a far register tap,
-  because a tile of fewer than 12 registers joins the nearest tap however far it is. Their
-  scan paths miss hold by up to 79 ps after repair.
-- Bank group: setup -1.7 ps on one input path and three slew pins at 0.322 ns, which the
-  routed ECO (threshold swaps only) cannot rebuffer, and 8 clock trunk wires off M5 and M6
-  near the root buffers.
-- No routed ECO of the top yet (`make top-eco` exists but was not run on run I).
-- The top's own cells are 58,289 at synthesis against the estimate of 20,000, inside the
-  bar of 60,000 but with little room left; the translation unit and the hub hold most of it.
-- The Murphi pipeline model runs in two scopes with the slots renamed to stay under five
-  minutes; `doc/models.rst` lists what both models leave out.
+- Group: detailed route of run K, then the routed ECO (which can now insert and resize
+  buffers, `flow/spm_group/eco.tcl`), the whole sign-off and the views. At global route
+  the return outputs miss by up to 127 ps, because their registers sit in the middle while
+  the pins span the whole edge, and the feed-throughs by up to 75 ps.
+- Top: global route still overflows by 129,755 gcells, nearly all on M2, M4 and M6 in the
+  south strip at the hub's east edge, in the hub and along G0's and G3's south edges; the
+  climb over the groups that run I could not route is gone (M7 over the groups 41 to 81%).
+  The west spine stage's inputs east of the hub cross that edge too, which the plan's cut
+  count left out. Hold repair after the tree still adds 16,319 buffers, and their count by
+  kind of end point is not yet taken.
+- The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
+  clock-to-output table per output and setup figures written with ideal input drivers.
+- Everything in `signoff/pending` from run I and the group's second layout stands until
+  both levels are signed off again.
 
 ## Using the repository
 
