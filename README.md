@@ -8,7 +8,7 @@ AHB-Lite registers and the translation unit with its TLB and DMA movers. The pro
 ASAP7 and the core clock 1,066 MHz (938 ps). The specification is `doc/plan.rst`, and what
 is seen at the ports and registers is specified in `doc/interface.rst`.
 
-<img src="runs/glen_spm_place.png" width="300" alt="Top level placed, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
+<img src="runs/glen_spm_place.png" width="300" alt="Top level placed in run J3, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
 
 The design is **not signed off**. The last whole sign-offs of both levels (the group's
 second layout, SIGNOFF OPEN, and the top's run I, SIGNOFF FAIL) were made before revision 2
@@ -17,8 +17,9 @@ showed that the first floorplan cannot route: every group below another carried 
 over 2,563 free M7 tracks. Revision 2 feeds the spine through the groups (`spine_out_`
 outputs on each group's north edge), and the RTL is frozen again at commit 3c2e848
 (`doc/plan.rst`, RTL freeze). The group has been laid out again to global route without
-overflow, and its detailed route is being brought down (`runs/spm_group_feed.rst`). The top
-has been placed and taken through its tree and global route on the new group
+overflow, and a first detailed route was stopped after four rounds with 2,504 violations
+(`runs/spm_group_feed.rst`). The top has been placed and taken through its tree and global
+route on the new group, which still overflows in the south strip
 (`runs/glen_spm_revision2.rst`).
 
 ## Targets and results
@@ -87,6 +88,8 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | `make gatesim-top`, `make layout-top-checks` | the project's own checks on the top's final database |
 | `make gatesim-group`, `make layout-group-checks`, `make layout-cases` | the project's own checks on the group's final database, and their bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own checks; hours, outside CI |
+| `make views`, `make views-cases` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest) and the check of the group's view against flat timing, and their bad inputs |
+| `make group-m5-map` | the group's M5 use at global route as a picture |
 
 Builds go to `build/`, which may be a link to a cache folder.
 
