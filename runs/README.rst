@@ -179,3 +179,13 @@ group view.
      - not run
      - 95,741 after the tree (taps left out)
      - ``glen_spm_revision2.rst``
+   * - top J4
+     - glen_spm (revision 2)
+     - global route, south strip 125 um
+     - -264.2 at global route
+     - -99,806 at global route
+     - -72.1 at global route (FF)
+     - 114,666 gcells
+     - not run
+     - 97,993 after the tree (taps left out)
+     - ``glen_spm_revision2.rst``

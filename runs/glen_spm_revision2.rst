@@ -120,6 +120,21 @@ registers east of the hub could take their inputs from a copy of the queue heads
 placed at the edge, or the hub could move east under G0), then the hub's own density, and
 the count of hold buffers by kind.
 
+South strip at 125 um
+---------------------
+
+The plan grows the south strip until no cut exceeds 80%, so run J4 took it from 100 to
+125 um (die 525.0 x 672.8 um), with everything else as in run J3. Global route kept
+114,666 gcells of overflow (M2 34,768, M4 35,961, M6 42,193, M7 1,050). Over the
+crossing M2, M4 and M6 fell to 70.9%, 69.9% and 72.0%, but the worst cut, at the hub's
+east edge, is still at 95.6% of M4 (M6 77.4%, M2 84.2%), with 23,338 gcells of overflow
+between the hub and G3 against 30,194 in run J3
+(``runs/glen_spm/revision2/5_1_grt_congestion_J4.rpt``). Most of the overflow is
+therefore in the hub and along G0's and G3's south edges, which the strip's height does not
+reach, and the next change is to the hub's placement and the west stage's inputs, not the
+strip. Skew through the hierarchy after the tree was 125.6 ps at SS and 47.0 ps at FF. The
+outline stays at 125 um for the next run, as the plan's remedy for the crossing.
+
 Not run
 -------
 

@@ -26,9 +26,11 @@ proc outline_plan {lef} {
     # The spine is fed through the groups, so only the return bundle, the mover nets and a few others pass over a
     # group. The south strip carries the crossing into the east column, the stage inputs, the east return and the
     # DMA nets, at most 80% of its M4 and M6 after the rows of stage registers and merge ORs take their share.
-    # The strip under the notch holds the repeaters of the hop from G2 to G6.
+    # The strip under the notch holds the repeaters of the hop from G2 to G6. At 100 um the worst cut, at the hub's
+    # east edge, ran M4 at 99% and M6 at 91% in run J3, since the west stage's inputs east of the hub cross it too,
+    # so the strip is a quarter taller.
     set west_strip 32.0
-    set south_strip 100.0
+    set south_strip 125.0
     set notch_strip 36.0
     set channel 12.0
     set north_strip 22.0

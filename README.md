@@ -48,7 +48,7 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | group setup and hold at global route | met | setup -127.4 ps (return outputs), hold +0.6 ps at FF | run K |
 | whole sign-off, bank group | SIGNOFF PASS | not run on the revision-2 RTL; the previous layout read SIGNOFF OPEN | `runs/spm_group_signoff.rst` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 129,755 gcells (run I: 399,695); M7 over the groups 41 to 81%, the south strip's worst cut 99% on M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, run J3 |
+| top global route | no overflow | 129,755 gcells with a 100 um south strip (run J3), 114,666 with 125 um (run J4), run I 399,695; M7 over the groups 41 to 81%, the worst cut of the south strip 99% and then 95.6% of M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, runs J3 and J4 |
 | clk_core skew through the hierarchy | 100 ps | 106.6 ps at SS and 41.4 ps at FF after the tree (placement parasitics), 231 ps on global-route parasitics | `runs/glen_spm_revision2.rst`, run J3 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
