@@ -632,4 +632,6 @@ overflow.
        100 um.
      - Use of M4 and M6 at each cut of the south strip in the top's global route.
      - fail (run J3): with the strip at 100 um, M4 is at 77.6% and M6 at 84.3% over the
-       whole crossing, and the worst cut (the hub's east edge) at 99.0% and 91.2%
+       whole crossing, and the worst cut (the hub's east edge) at 99.0% and 91.2%. At
+       125 um (run J4) the crossing is at 69.9% and 72.0%, but that cut still at 95.6%
+       of M4

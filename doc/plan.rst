@@ -622,6 +622,12 @@ stage flops and merge ORs at a cut take about 160 of those tracks. At 80% use th
 need 2,815 / 0.8 = 3,519 tracks, and with the rows' share the strip needs
 (3,519 + 160) / 36.4 = 101 um. The south strip is therefore about 100 um.
 
+At 100 um (run J3) the worst cut, at the hub's east edge, still ran M4 at 99%, because
+the west stage's registers east of the hub take their inputs across that edge too, about
+3,300 nets there. The strip is now 125 um (run J4), which brings the whole crossing to
+70% of M4 and 72% of M6, but that one cut only to 95.6% of M4, so the hub's placement is
+the next change (``runs/glen_spm_revision2.rst``).
+
 The first floorplan had a 64 um south strip, and run I's global route ran this cut at
 94.9% on M2, 91.2% on M4 and 96.8% on M6 (``runs/glen_spm_route.rst``).
 
