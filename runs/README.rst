@@ -189,3 +189,23 @@ group view.
      - not run
      - 97,993 after the tree (taps left out)
      - ``glen_spm_revision2.rst``
+   * - group K (rebuilt)
+     - spm_group (revision 2)
+     - detailed route, running when recorded (56 violations after 26 rounds, stalled)
+     - -127.4 at global route
+     - -2,787 at global route
+     - +0.6 at global route (FF)
+     - 0
+     - 56 router violations after 26 rounds
+     - 21,396 at global route
+     - ``spm_group_feed.rst``
+   * - group L
+     - spm_group (revision 2)
+     - global route (hold at global route only, ``BUFx8`` feed-through, 15 ps setup margin)
+     - -138.3
+     - not taken
+     - -9.3 (FF), 51 ends
+     - 0
+     - not run
+     - 22,677 at global route
+     - ``spm_group_feed.rst``

@@ -113,3 +113,70 @@ its whole width, and the feed-throughs (-74.7 ps), whose buffers now drive the p
 other half. The lane registers take a hold buffer each, since their input wire is a few
 um long. Run K's detailed route was not finished, and no ECO, final stage or sign-off was
 run on a revision-2 group (``signoff/pending``).
+
+Rebuild on a new machine and run L
+----------------------------------
+
+Run K was rebuilt from a clean build folder (``make group-grt`` with six threads, then
+``make group-route`` with eight), flow of commit 3e061e2. Global route gave the same slack
+to the tenth of a ps (-127.421 ps), and the whole flow to global route took 11.6 minutes.
+Detailed route (the flow's default of up to 64 rounds) was still running when this record
+was written, and after 26 rounds it had stalled near 56 violations (354, 213, 113, 83 after
+rounds 10 to 13, then 64 to 56 for the next twelve):
+
+=================== ====== ====== ===== ===== ===== ===== ==== ==== ==== ====
+violations after    0      1      2     3     4     5     6    7    8    9
+=================== ====== ====== ===== ===== ===== ===== ==== ==== ==== ====
+run K, rebuilt      21,080 10,111 9,872 2,504 1,297 1,052 931  729  654  553
+=================== ====== ====== ===== ===== ===== ===== ==== ==== ==== ====
+
+The worst paths of run K at global route fall into these groups (SS, global-route
+parasitics):
+
+========================================== ============ ==========
+start to end                               worst (ps)   end points
+========================================== ============ ==========
+``dma_rdata`` return registers to pins     -127.4       9
+``rsp_rdata`` return registers to pins     -108.0       19
+``req_wdata`` to ``spine_out_req_wdata``   -74.7        33
+``req_wdata`` to lane data registers       -59.9        38
+``req_bank`` to ``lane_req_q``             -56.4        50
+========================================== ============ ==========
+
+Three causes were read off these paths:
+
+* A return register's QN inverter (``INVx1``) drives the whole wire to its output buffer,
+  60 um away at its pin (97 ps and a 311 ps edge for ``dma_rdata[36]``). These paths met
+  timing during the repair at global route, whose worst end was ``lane_req_q``, and lost
+  it in the incremental route after hold repair and legalization.
+* The lane data registers carry up to 130 ps at SS of hold delay (a ``BUFx2`` and an
+  ``HB4xp67``) that was added after the tree on placement parasitics. On global-route
+  parasitics the same register has 55.6 ps of hold slack left at FF, so most of that
+  delay is not needed.
+* The feed-through spends 80 ps on the port's driver into 18.8 fF (the 27 um wire up to
+  the feed-through buffer, and the lane branch) and 70 ps in the ``BUFx4`` that drives the
+  74 um to the north edge, against 90 ps.
+
+Run L tried three fixes at once: hold repaired only at global route, a ``BUFx8`` as the
+feed-through buffer, and a setup margin of 15 ps in both repairs. It took 16.5 minutes to
+global route, with no overflow (M2 to M6 at 48, 53, 49, 44 and 40%):
+
+====================================== ============ ============
+figure at global route                 run K        run L
+====================================== ============ ============
+setup at SS                            -127.4       -138.3
+return registers to pins               -127.4       -138.3
+feed-through                           -74.7        -41.4
+input to lane data register            -59.9        -44.3
+``req_bank`` to ``lane_req_q``         -56.4        -55.0
+hold at FF                             +0.6         -9.3 (51 ends)
+hold buffers (tree, route)             1,645, 450   0, 252
+====================================== ============ ============
+
+The stronger feed-through buffer and the later hold repair each gained about 15 to 33 ps
+where they act, but hold repair at global route stopped with 51 ends unmet
+(RSZ-0064), because the setup margin kept it off paths that share the lane inputs, and
+the return outputs lost more in the incremental route. Run L therefore did not replace
+run K, and its settings were not kept. The return outputs are left to the routed ECO
+(``flow/spm_group/eco.tcl``), which can resize the inverter and buffer the wire, and
+which has not yet been run on a revision-2 layout.

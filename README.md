@@ -44,7 +44,7 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run K |
 | group global route | no overflow | 0 (63, 50, 18, 2 gcells after 5 to 20 rounds) | `runs/spm_group_feed.rst`, run K |
-| group detailed route | no violation | 2,504 violations when stopped after four rounds (run f: 8,152 after four) | `runs/spm_group_feed.rst`, run K |
+| group detailed route | no violation | 56 violations after 26 rounds, stalled (run K rebuilt, flow of commit 3e061e2); run f: 8,152 after four | `runs/spm_group_feed.rst`, run K |
 | group setup and hold at global route | met | setup -127.4 ps (return outputs), hold +0.6 ps at FF | run K |
 | whole sign-off, bank group | SIGNOFF PASS | not run on the revision-2 RTL; the previous layout read SIGNOFF OPEN | `runs/spm_group_signoff.rst` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
