@@ -180,3 +180,40 @@ the return outputs lost more in the incremental route. Run L therefore did not r
 run K, and its settings were not kept. The return outputs are left to the routed ECO
 (``flow/spm_group/eco.tcl``), which can resize the inverter and buffer the wire, and
 which has not yet been run on a revision-2 layout.
+
+Runs M and N: the ``BUFx8`` feed-through buffer alone
+-----------------------------------------------------
+
+Both runs took the ``BUFx8`` feed-through buffer from run L and kept run K's hold repair
+after the tree, with no setup margin (flow of commit 54dae34 plus
+``GROUP_FEED_BUFFER = BUFx8_ASAP7_75t_L`` in ``flow/spm_group/place.mk``; 12 threads,
+11 minutes to global route). Run M also repaired setup and hold once more after the flow's
+last incremental route (a trial hook in ``flow/spm_group/report_route.tcl``, not kept).
+Run N is the flow as committed with this change.
+
+====================================== ============ ============ ============
+figure at global route (SS setup,      run K        run M        run N
+FF hold)
+====================================== ============ ============ ============
+setup, worst                           -127.4       -75.8        -48.4
+setup, total                           -2,787       -2,632       -1,767
+return registers to pins               -127.4       -75.8        -38.8
+hold, worst                            +0.6         -32.4        -9.1 (72 ends)
+cells (tap cells left out)             21,396       21,529       21,477
+overflow                               0            0            0
+====================================== ============ ============ ============
+
+Before its own extra repair, run M's database was run N's (-48.4 ps, -9.1 ps). The extra
+repair added 76 hold buffers and some setup buffers, and its legalization moved cells up to
+37.5 um; across the stage 430 cells moved more than 2 um, 320 of them port buffers
+(``BUFx2``) in the rows along the south edge, which the new buffers crowd. The return
+paths and the lane registers' hold then lost 27 and 23 ps. A repair after the last route
+therefore needs the old cells held in place, as the routed ECO does
+(``flow/spm_group/eco.tcl``), and the hook was not kept.
+
+In run N the worst setup ends are 50 ``lane_req_q`` registers (``req_bank`` decode:
+port 28 ps, input buffer 23, ``XOR2`` 22, ``AND5`` 42, ``BUFx24`` and 29 ps of wire to a
+fanout of four, ``AND3`` 31), whose clock arrives 27.5 ps before the register that the
+port budgets count from; then 37 feed-through ends and 15 return outputs. Global route
+used 49.6, 51.9, 49.6, 48.0 and 39.8% of M2 to M6. Run N went on to detailed route with
+twelve threads.

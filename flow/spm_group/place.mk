@@ -9,9 +9,10 @@ export POST_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_LIMIT = 1000
 
-# The spine outputs' buffers drive about 74 um of wire to the north edge. They stand in rows that end this far
+# The spine outputs' buffers drive about 74 um of wire to the north edge. A BUFx8 gained 33 ps on the
+# feed-through over a BUFx4 at global route (run L). They stand in rows that end this far
 # under the macros, outside the macros' 2 um halo.
-export GROUP_FEED_BUFFER = BUFx4_ASAP7_75t_L
+export GROUP_FEED_BUFFER = BUFx8_ASAP7_75t_L
 export GROUP_FEED_CLEARANCE = 2.16
 
 # REPAIR
