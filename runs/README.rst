@@ -189,6 +189,16 @@ group view.
      - not run
      - 97,993 after the tree (taps left out)
      - ``glen_spm_revision2.rst``
+   * - top J5
+     - glen_spm (revision 2)
+     - global route, crossing rows in the south strip
+     - -118.0 at global route
+     - -17,595 at global route
+     - -21.5 at global route (FF), 13,080 hold buffers after the tree
+     - 422 gcells
+     - not run
+     - 101,883 at global route
+     - ``glen_spm_revision2.rst``
    * - group K (rebuilt)
      - spm_group (revision 2)
      - detailed route, running when recorded (56 violations after 26 rounds, stalled)

@@ -103,12 +103,9 @@ every layer is at x 151 to 153 um, the hub's east edge, which is the cut that V1
 about. The hub's merge ORs now stand under G0's pins, but the west spine stage's registers
 also sit under G0's pins, so the inputs of the half of them east of the hub cross that edge
 too: about 3,300 nets there by that count, which no revision-2 figure allowed for. The map
-(``glen_spm_congestion.png``, red over capacity, yellow over 80%) shows the rest of the
-overflow in the hub itself and along G0's and G3's south edges, where the spine stages and
-the merge ORs meet the groups' pins, and none over the upper groups.
-
-.. image:: glen_spm_congestion.png
-   :width: 300
+of this run (since replaced by run J5's) showed the rest of the overflow in the hub itself
+and along G0's and G3's south edges, where the spine stages and the merge ORs meet the
+groups' pins, and none over the upper groups.
 
 Timing on the global route's parasitics follows the detours in the south strip: setup
 -380.0 ps at SS (queue head to the east stage, 576 um), the return from G7 -218.7 ps, hold
@@ -140,3 +137,115 @@ Not run
 
 No detailed route, final stage, sign-off or own check was run on a revision-2 top. The
 flat-timing, rule-report and IR figures in ``README.md`` are still run I's.
+
+Run J5
+------
+
+The count of 3,300 nets at the hub's east edge does not hold. Each hub output is one net
+to both spine stages (1,444 of them load nothing else in the stages), so it crosses that
+edge once. The cause is where the flow put the two ends of every crossing. A west stage
+register sits in the rows under G0 at its pin's x, its twin under G3 at the same offset
+242 um east, in the same row. The last OR of the east merge under G3 and the hub's OR under
+G0 that takes its output are likewise in one row. Each of these nets therefore asks for one
+straight wire along the 7 um under the groups, which hold about 440 tracks of M2, M4 and
+M6, and about 330 after the router's 25% reserve. Before placement, with the scripts of run
+J4, 2,449 of the 2,598 nets between placed cells that cross x 268 um (the channel between
+the columns) had their pins on both sides of it in y 118 to 125 um. Whatever the router
+cannot keep there spills into the strip below and into the hub, which matches where runs J3
+and J4 left their overflow, and a taller strip does not change it.
+
+``flow/glen_spm/trunks.tcl`` now moves both ends of every crossing into one row of its own,
+spread over the strip from just above the hub's two anchored blocks to 1 um below the stage
+registers (58 to 120 um). The golden-ratio sequence picks the rows so that every cut sees
+the crossings spread evenly:
+
+* each hub net gets a BUFx6f repeater under the east stage register, and the west
+  register's branch stays at the west end of the same row;
+* the hub's three-input OR stays at the x of G0's pin and the last OR of the east merge at
+  the x of G3's pin, both in the crossing's row. Those of ports 4-7 and of DMA read data
+  keep to the upper half, because their outputs turn north again;
+* the crossing nets are kept from repair during global placement, and the cells are
+  released after it, so the placement stage's repair buffers each crossing along its row.
+
+With these changes, 81 of the 2,598 nets crossing x 268 um had pins on both sides in those
+7 um before placement. Global route then kept 422 of overflow, against 114,666:
+
+=========================================== =========== =========== ===========
+figure                                      run J3      run J4      run J5
+=========================================== =========== =========== ===========
+south strip                                 100 um      125 um      125 um
+overflow M2                                 38,051      34,768      7
+overflow M4                                 43,826      35,961      10
+overflow M6                                 45,763      42,193      295
+overflow M7                                 1,263       1,050       110
+overflow, all layers                        129,755     114,666     422
+overflow, south strip from the hub to G3    30,194      23,338      22
+worst cut of the south strip, M2            90.7%       84.2%       84.6%
+worst cut of the south strip, M4            99.0%       95.6%       97.2%
+worst cut of the south strip, M6            91.2%       77.4%       84.3%
+M7 over G0                                  80.6%       80.4%       76.0%
+M7 overflow over G0                         770         557         0
+nets across G3's west edge                  2,600       2,603       2,623
+setup at SS after global route (ps)         -380.0      not kept    -118.0
+hold at FF after global route (ps)          -122.8      not kept    -21.5
+=========================================== =========== =========== ===========
+
+The project's report by region is ``runs/glen_spm/revision2/5_1_grt_congestion_J5.rpt``,
+with the budgets and summary beside it. The map (``glen_spm_congestion.png``, yellow for up
+to one track a gcell over, red for more) shows what is left. Of the 422, M6 on the stage registers' rows under G0 and G3 holds
+192, M7 in the hub 93, M6 and M7 in the strip under the notch 74, and 63 are scattered
+elsewhere. The worst cut of the project's report is still at the hub's east edge, at 97.2%
+of M4 at x 162.45 um, but the whole strip from the hub to G3 keeps only 10 of overflow on
+M4.
+
+.. image:: glen_spm_congestion.png
+   :width: 300
+
+The run used the RTL of commit 3c2e848, the views of the group's global-routed run N, the
+flow of commit c825ea8 with the changes above, and three threads. Figures by stage:
+
+=============== ========== ========== ========== ========== =========== ===========
+stage           cells      setup SS   hold SS    hold FF    run time    note
+=============== ========== ========== ========== ========== =========== ===========
+synthesis       not kept   not judged not judged not judged 1 min 42 s
+floorplan       not kept   not judged not judged not judged 7 min 51 s  grid 7 min 8 s
+placement       84,021     -193.8     +18.5      +3.8       10 min 50 s ideal clocks
+clock tree      101,883    -274.7     +5.6       -10.1      24 min 49 s 13,080 hold buffers
+global route    101,883    -118.0     -19.5      -21.5      9 min 12 s  route 3 min 34 s
+=============== ========== ========== ========== ========== =========== ===========
+
+The tree balanced at SS to 668.9 ps with 1,609 delay buffers in two rounds. Skew through
+the hierarchy was 90.7 ps at SS and 43.7 ps at FF before repair, and 94.5 ps and 40.2 ps on
+the global route, against 125.6 ps and 47.0 ps in run J4. The budgets on the global
+route:
+
+======================== =========== ======== =============================================
+path                     slack (ps)  wire     end points
+======================== =========== ======== =============================================
+replica loop             -61.6       277 um   port 12 head pointer to port 11 ready
+DMA hold loop            -43.9       214 um   port 0 head pointer to the DMA write lane
+queue to spine stage     -110.8      466 um   port 15 head pointer to the east stage
+spine stage to G7        +210.6      466 um   through G0, G1, G2, the hop and G6
+spine stage to G5        +442.8      180 um   through G3 and G4
+return from G7           -61.1       534 um   G7 to the hub's output register
+DMA return               -118.0      1,121 um G5 to the hub's DMA read register
+======================== =========== ======== =============================================
+
+The worst DMA return ends at ``u_hub/u_return/dmar_rdata[60]``, which the placer put in the
+top logic row beside the movers, at (194.4, 455.8) um. The bit comes down the east column,
+turns west at its crossing row and climbs again to the logic row. It missed by
+193.8 ps already at placement, where run J had +0.9 ps over 787 um. The queue-to-stage path
+now runs along its crossing row through the repeater, and went from +17.3 ps at placement
+to +10.6 ps after the tree and -110.8 ps on the global route. Neither has been looked at
+yet, nor has the count of hold buffers by kind of end point been taken.
+
+Two earlier placements of J5 were stopped before the tree. Both stood the repeater under
+the west register and left the east merge's ORs under G3. In the first, the crossing nets
+were left to the placer's repair during global placement, whose buffers are free cells and
+gathered in the top 20 um of the strip. In the second, they were kept from it, and repair
+after placement buffered each net along its diagonal up to the groups' rows. Of about 2,600
+nets across x 268 um, 1,431 and 1,345 had no pin below 100 um, against 872 in J5's
+placement, which is about what an even spread over 58 to 120 um gives. We counted these on
+the placed databases.
+
+No detailed route, final stage, sign-off or own check was run on J5.

@@ -6,5 +6,5 @@ release_queue_control
 release_bus_registers
 release_notch_inputs
 release_hops
-release_hub_merge
+release_crossing
 source $::env(GLEN_FLOW)/chains.tcl

@@ -21,10 +21,15 @@ anchor_notch_inputs [dict get $plan notch_x]
 # SPINE HOPS AND RETURN CHAINS
 # The west merge is split before the north one, whose gates it finds its input by.
 build_hops u_group2 u_group6 BUFx4_ASAP7_75t_L
+build_crossing BUFx6f_ASAP7_75t_L
 # global_connect skips dont_touch cells, so the repeaters get their supplies before they are kept from repair.
 global_connect
 keep_spine_nets
 chain_returns u_merge_west {u_merge_north u_group2 u_group1} OR2x2_ASAP7_75t_L 18
 chain_returns u_merge_north {u_group7 u_group6} OR2x2_ASAP7_75t_L 18
 chain_returns u_merge_east {u_group5 u_group4 u_group3} OR2x2_ASAP7_75t_L 18
-anchor_hub_merge 18
+
+# CROSSING ROWS
+# From just above the two blocks to 1 um below the spine stage's rows.
+anchor_hub_merge
+place_crossing [expr {$block_top + 2.0}] [expr {$south_strip - 5.0}]

@@ -4,7 +4,7 @@
 # from a spine stage register to G0 or G3, which must carry no hold buffer. The one long hop, from G2 across the
 # strip under the notch and the logic row to G6, gets a repeater at its pin's x in the strip. Each column merge
 # OR is split into two-input ORs under the groups' pins, so a return bit comes down its column as one wire, and
-# the hub's three-input ORs sit under G0's pins, so that one net a bit goes on west to the hub.
+# the hub's three-input ORs sit at the x of G0's pins, so that one net a bit goes on west to the hub.
 
 # Rows of each channel in use, by the group above the channel, as the next free x of every row.
 set ::channel_rows [dict create]
@@ -222,37 +222,190 @@ proc chain_returns {merge sources master_name stage_rows} {
     puts "Chained [llength $gates] $merge bits with $count two-input ORs"
 }
 
-# HUB MERGE
-# Each of the hub's three-input ORs is held under G0's pin of its bit during global placement, below the rows of
-# the spine stage, and released for legalization. The east bundle then turns west there, not at the hub.
-proc anchor_hub_merge {stage_rows} {
+# CROSSING INTO THE EAST COLUMN
+# Each stage register sits in the same row as its twin under G3, 242 um east, and each east return OR sits in the
+# same row as the hub's OR that takes its output. Every such net then crosses as one straight wire along the rows
+# under the groups, and the router cannot spread 2,600 of them there. Both ends of every crossing are therefore
+# moved into one row of their own, spread over the free height of the strip, and repair then buffers each
+# crossing along its row. A spine net gets a repeater under the east register, and the west register's branch
+# leaves it at the west end of the row. A return keeps its two ORs at the x of G3's and G0's pins.
+# The repeaters are not kept from repair, because a dont_touch load stops the placer's repair of the hub's net
+# (RSZ-3006). Being FIRM keeps them from its remove_buffers. The crossing nets are kept from repair during global
+# placement only, since the placer's buffers on them are free cells and gathered in the top 20 um of the strip.
+set ::crossing_cells {}
+set ::crossing_nets {}
+
+proc build_crossing {master_name} {
     set block [ord::get_db_block]
-    set group [$block findInst u_group0]
-    set ::hub_merge_gates {}
-    foreach inst [$block getInsts] {
-        if {![string match u_hub/u_return/* [$inst getName]] || ![string match OR3* [[$inst getMaster] getName]]} continue
-        set x ""
-        foreach iterm [$inst getITerms] {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no $master_name for the crossing repeaters"
+    }
+    set crossings {}
+    foreach net [$block getNets] {
+        set west {}
+        set east {}
+        set other 0
+        foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            foreach other [[$iterm getNet] getITerms] {
-                if {[$other getInst] eq $group} {
-                    lassign [$other getAvgXY] found x y
-                }
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set register [expr {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"}]
+            if {[string match u_spine_west/* $name] && $register && [$inst getPlacementStatus] eq "FIRM"} {
+                lappend west $iterm
+            } elseif {[string match u_spine_east/* $name]} {
+                set other [expr {$other || !$register}]
+                lappend east $iterm
             }
         }
-        if {$x eq ""} {
-            error "[$inst getName] has no input from u_group0"
+        if {[llength $west] && [llength $east] && !$other} {
+            lassign [[lindex $west 0] getAvgXY] found west_x y
+            lassign [[lindex $east 0] getAvgXY] found east_x y
+            lappend crossings [list $net $east $west_x $east_x]
         }
-        lassign [channel_slot $group [[$inst getMaster] getWidth] $x $stage_rows] x y
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        lappend ::hub_merge_gates [$inst getName]
     }
-    puts "Held [llength $::hub_merge_gates] hub merge ORs under u_group0's pins"
+
+    set index 0
+    foreach crossing $crossings {
+        lassign $crossing net east west_x east_x
+        set buffer [odb::dbInst_create $block $master crossing_repeater_$index]
+        set branch [odb::dbNet_create $block crossing_net_$index]
+        [buffer_input $buffer] connect $net
+        [buffer_output $buffer] connect $branch
+        foreach iterm $east {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lappend ::crossing_cells [list $west_x full [$buffer getName] $east_x]
+        lappend ::crossing_nets [$net getName]
+        incr index
+    }
+    puts "Built $index crossing repeaters for u_spine_east"
 }
 
-proc release_hub_merge {} {
-    foreach name $::hub_merge_gates {
-        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+# HUB MERGE
+# Each of the hub's three-input ORs is held at the x of G0's pin of its bit during global placement, and released
+# for legalization. The east bundle then turns west there, not at the hub. The ORs of ports 4-7 and of DMA read
+# data keep to the upper half of the crossing rows, since their outputs turn north again to the west edge or the
+# movers.
+proc pin_x {inst group} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] eq $group} {
+                lassign [$other getAvgXY] found x y
+                return [list $x [[$other getMTerm] getName]]
+            }
+        }
+    }
+    error "[$inst getName] has no input from [$group getName]"
+}
+
+proc anchor_hub_merge {} {
+    set block [ord::get_db_block]
+    set west_group [$block findInst u_group0]
+    set east_group [$block findInst u_group3]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match u_hub/u_return/* [$inst getName]] || ![string match OR3* [[$inst getMaster] getName]]} continue
+        lassign [pin_x $inst $west_group] west_x pin
+        set east_or ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set driver [driver_iterm [$iterm getNet]]
+            if {$driver ne "NULL" && [string match chain_u_merge_east* [[$driver getInst] getName]]} {
+                set east_or [$driver getInst]
+                lappend ::crossing_nets [[$iterm getNet] getName]
+            }
+        }
+        if {$east_or eq ""} {
+            error "[$inst getName] has no input from the east merge"
+        }
+        set share upper
+        if {[regexp {^rsp_rdata\[(\d+)\]$} $pin -> bit] && ($bit / 64 < 4 || $bit / 64 >= 8)} {
+            set share full
+        }
+        lappend ::crossing_cells [list $west_x $share [$inst getName] $west_x [$east_or getName] \
+            [lindex [pin_x $east_or $east_group] 0]]
+        incr count
+    }
+    puts "Took $count hub merge ORs and the east merge's last ORs to the crossing rows"
+}
+
+# First free x in a row at or east of left, for a cell of the given width.
+proc row_slot {row left width} {
+    if {![dict exists $::crossing_rows $row]} {
+        dict set ::crossing_rows $row {}
+    }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span [dict get $::crossing_rows $row] {
+            lassign $span low high
+            if {$left < $high && $left + $width > $low} {
+                set left $high
+                set moved 1
+            }
+        }
+    }
+    dict lappend ::crossing_rows $row [list $left [expr {$left + $width}]]
+    return $left
+}
+
+# Crossings go in order of their west end, each to the row that the golden-ratio sequence gives, so that at every
+# cut the nets that cross are spread over all rows. The other crossings fill the lower half more, so that both
+# halves hold as many.
+proc place_crossing {low high} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+    set first [expr {int(ceil([ord::microns_to_dbu $low] / double($row_height)))}]
+    set last [expr {[ord::microns_to_dbu $high] / $row_height - 1}]
+    set middle [expr {($first + $last + 1) / 2}]
+    set upper [llength [lsearch -all -index 1 $::crossing_cells upper]]
+    set full [expr {[llength $::crossing_cells] - $upper}]
+    set lower_share [expr {min(1.0, [llength $::crossing_cells] / 2.0 / max($full, 1))}]
+
+    set ::crossing_rows [dict create]
+    set index 0
+    set cells 0
+    foreach entry [lsort -integer -index 0 $::crossing_cells] {
+        set share [lindex $entry 1]
+        set fraction [expr {fmod($index * 0.6180339887, 1.0)}]
+        if {$share eq "full" && $fraction < $lower_share} {
+            set row [expr {$first + int($fraction / $lower_share * ($middle - $first))}]
+        } else {
+            if {$share eq "full"} {
+                set fraction [expr {($fraction - $lower_share) / (1.0 - $lower_share)}]
+            }
+            set row [expr {$middle + int($fraction * ($last - $middle + 1))}]
+        }
+        foreach {name x} [lrange $entry 2 end] {
+            set inst [$block findInst $name]
+            set width [expr {[[$inst getMaster] getWidth] + $site_width}]
+            set left [row_slot $row [expr {($x - $width / 2) / $site_width * $site_width}] $width]
+            place_inst -name $name -origin [list [ord::dbu_to_microns $left] \
+                [ord::dbu_to_microns [expr {$row * $row_height}]]] -status FIRM
+            incr cells
+        }
+        incr index
+    }
+    foreach name $::crossing_nets {
+        [$block findNet $name] setDoNotTouch 1
+    }
+    puts "Placed $cells cells of $index crossings in rows $first to $last ($low to $high um), $upper in the upper\
+        half; [llength $::crossing_nets] nets kept from repair during global placement"
+}
+
+proc release_crossing {} {
+    set block [ord::get_db_block]
+    foreach entry $::crossing_cells {
+        foreach {name x} [lrange $entry 2 end] {
+            [$block findInst $name] setPlacementStatus PLACED
+        }
+    }
+    foreach name $::crossing_nets {
+        [$block findNet $name] setDoNotTouch 0
     }
 }
