@@ -25,8 +25,8 @@ set grid 0.432
 set width [expr {ceil($area / ($::env(GROUP_UTILIZATION) / 100.0) / $height / $grid) * $grid}]
 puts [format "Cells and macros %.0f um2, die %.3f x %.3f um" $area $width $height]
 
-# The rows stop one row short of the north edge and two short of the south edge. The 0.3 um M3 pins
-# along the south edge take the first row, and pdngen leaves out every rail via that would touch a pin,
-# so a ground rail there was fed only from its ends and dropped 17% in the middle.
+# The rows stop two rows short of both edges. pdngen leaves out every rail via that would touch a pin,
+# so a ground rail beside the south edge's M3 pins was fed only from its ends and dropped 17% in the
+# middle, and with the spine outputs on the north edge the last row's ground rail got no via at all.
 set ::env(DIE_AREA) "0 0 $width $height"
-set ::env(CORE_AREA) "0 0.54 $width [expr {$height - 0.27}]"
+set ::env(CORE_AREA) "0 0.54 $width [expr {$height - 0.54}]"

@@ -37,17 +37,22 @@ foreach name {VDD VSS} track_offset {1 3} {
   for {set index [expr {$::env(RESERVED_PHASE) + $track_offset}]} {$index < [llength $tracks]} {incr index $line_pitch} {
     set y [lindex $tracks $index]
     if {$y - $half_width < [$core yMin] || $y + $half_width > [$core yMax]} continue
-    odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
-    odb::dbBox_create $bpin $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
-    incr lines
     set joined {}
     foreach strap $straps {
       lassign $strap x low high
       if {$y - $half_width > $low && $y + $half_width < $high && $x ni $joined} {
-        odb::dbSBox_create $swire $via $x $y STRIPE
         lappend joined $x
       }
     }
+
+    # A line above the last rail of its net meets no strap and would be a floating pin.
+    if {![llength $joined]} continue
+    odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
+    odb::dbBox_create $bpin $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
+    foreach x $joined {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+    incr lines
     incr vias [llength $joined]
   }
   $bpin setPlacementStatus FIRM
