@@ -219,3 +219,13 @@ group view.
      - not run
      - 22,677 at global route
      - ``spm_group_feed.rst``
+   * - group N
+     - spm_group (revision 2)
+     - detailed route, final stage stopped in its report (VSS cut off), whole sign-off before the ECO
+     - -48.4 at global route; -64.1 at sign-off (routed)
+     - -1,767 at global route
+     - -9.1 at global route (FF); -8.4 at sign-off (FF)
+     - 0
+     - 0 router violations after 41 rounds; sign-off DRC pass
+     - 21,477 at global route
+     - ``spm_group_feed.rst``

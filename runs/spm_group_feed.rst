@@ -217,3 +217,49 @@ fanout of four, ``AND3`` 31), whose clock arrives 27.5 ps before the register th
 port budgets count from; then 37 feed-through ends and 15 return outputs. Global route
 used 49.6, 51.9, 49.6, 48.0 and 39.8% of M2 to M6. Run N went on to detailed route with
 twelve threads.
+
+Run N: detailed route and the first sign-off of a revision-2 layout
+--------------------------------------------------------------------
+
+Detailed route of run N (twelve threads) reached zero violations after 41 rounds in 2 h
+42 min (21,240 after the first pass, 182 after 16 rounds, 2 after 30). The last few dozen
+stood at the south-west corner (x 10 to 40 um, y under 10 um), where the return registers,
+port buffers and lane registers share the rows under the pins. Nothing else changed
+between global and detailed route.
+
+The final stage then stopped in its report with PSM-0069: VSS is not in one piece. We ran
+the GDS step by hand and the whole sign-off on this routed database, before any ECO
+(``signoff run signoff/spm_group.toml`` on ``base/6_final.odb``, 6_final.odb sha256
+dee8fc13..., in place of the ECO's database that the configuration names). It reads
+SIGNOFF FAIL, with 22 checks passed (``runs/spm_group/signoff_run_n_routed.txt``):
+
+=========== ========================================================================
+check       result on run N, routed, before the ECO
+=========== ========================================================================
+drc         pass
+routing     pass
+equiv       pass
+gatesim     pass
+power       pass, 60.7 mW
+slack       fail: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps (519
+            ends), feed-through -7.6 ps at TT (one end), hold -8.4 ps at FF (66 ends)
+electrical  open: 16 pins over 0.32 ns at SS (worst ``u_return/_6836_/A1``, 0.436 ns)
+grid        fail: 61 pins and shapes of VSS cut off
+lvs         fail: VSS open at ``PHY_EDGE_ROW_269_5_Right_374``
+ir          error: VSS not in one piece
+record      fail: the recorded figures are the previous layout's
+=========== ========================================================================
+
+The cut-off VSS is the last row. Its ground rail lies at y 73.44 um, 0.27 um under the
+north edge, and since revision 2 the spine outputs stand on that edge, so pdngen leaves out
+every rail via there, as it did on the south edge before the rows were kept two rows from
+it. Only the middle gap between the macro columns (x 84.9 to 145.3 um) has that row, and it
+held only fillers, taps and end caps. The VSS straps on M5 then end at 72.96 um, so the
+highest M6 VSS line (y 73.15 um), which ``flow/spm_group/post_pdn.tcl`` draws, meets no
+strap and floats as well. The floorplan now stops the rows two short of the north edge too,
+and draws no M6 line that meets no strap. On the new floorplan ``check_power_grid`` finds
+both nets in one piece (it fails VSS on run N's), with 56 VSS lines in place of 57 and the
+same 4,408 vias. The group has not been laid out again with this fix.
+
+Sign-off's setup figures are better than the flow's on the same database (-83.7 ps at SS,
+-25.3 ps hold at FF, read by ``flow/spm_group/eco.tcl`` from its own extraction).

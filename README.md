@@ -17,17 +17,18 @@ showed that the first floorplan cannot route: every group below another carried 
 over 2,563 free M7 tracks. Revision 2 feeds the spine through the groups (`spine_out_`
 outputs on each group's north edge), and the RTL is frozen again at commit 3c2e848
 (`doc/plan.rst`, RTL freeze). The group has been laid out again to global route without
-overflow, and a first detailed route was stopped after four rounds with 2,504 violations
-(`runs/spm_group_feed.rst`). The top has been placed and taken through its tree and global
-route on the new group, which still overflows in the south strip
-(`runs/glen_spm_revision2.rst`).
+overflow and detailed route without violations (run N), and its first whole sign-off reads
+SIGNOFF FAIL on timing and on a cut-off ground rail in the last row, which the floorplan
+now avoids (`runs/spm_group_feed.rst`). The top has been placed and taken through its tree
+and global route on the new group with 422 gcells of overflow left, after the crossings into
+the east column were given rows of their own (run J5, `runs/glen_spm_revision2.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
-from commit 611e699 (RTL of commit 3c2e848). The group's revision-2 figures are from run K
-(flow of commit 9be47dd); the top's from run J3 (flow of commit a74d70f with the
-group's run K views). Sign-off figures are from the last whole runs before revision 2: the
+from commit 611e699 (RTL of commit 3c2e848). The group's revision-2 figures are from run N
+(flow of commit c825ea8, routed, sign-off before the ECO); the top's from run J5 (flow of
+commit c57d120 with the group's run N views at global route). Sign-off figures are from the last whole runs before revision 2: the
 group's second layout (flow of commit 5534297) and the top's run I (RTL 4a5d206, flow
 1786485). Flow figures before detailed route rest on estimated parasitics, and at the top
 on the group's abstract views, so they are estimates; the macros have only a typical view.
@@ -42,40 +43,40 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | mutants, bank group (all / control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, with the feed-through bench | `make mutants` |
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
-| group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run K |
-| group global route | no overflow | 0 (63, 50, 18, 2 gcells after 5 to 20 rounds) | `runs/spm_group_feed.rst`, run K |
-| group detailed route | no violation | 56 violations after 26 rounds, stalled (run K rebuilt, flow of commit 3e061e2); run f: 8,152 after four | `runs/spm_group_feed.rst`, run K |
-| group setup and hold at global route | met | setup -127.4 ps (return outputs), hold +0.6 ps at FF | run K |
-| whole sign-off, bank group | SIGNOFF PASS | not run on the revision-2 RTL; the previous layout read SIGNOFF OPEN | `runs/spm_group_signoff.rst` |
+| group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
+| group global route | no overflow | 0 | `runs/spm_group_feed.rst`, run N |
+| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads) | `runs/spm_group_feed.rst`, run N |
+| group setup and hold, routed | met | sign-off: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps, hold -8.4 ps at FF (66 ends); at global route -48.4 ps and -9.1 ps | run N |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run N before the ECO: slack, grid, LVS and IR (VSS cut off in the last row), record; slew open; DRC, routing, equivalence and gate-level simulation pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_n_routed.txt` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 129,755 gcells with a 100 um south strip (run J3), 114,666 with 125 um (run J4), run I 399,695; M7 over the groups 41 to 81%, the worst cut of the south strip 99% and then 95.6% of M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, runs J3 and J4 |
-| clk_core skew through the hierarchy | 100 ps | 106.6 ps at SS and 41.4 ps at FF after the tree (placement parasitics), 231 ps on global-route parasitics | `runs/glen_spm_revision2.rst`, run J3 |
+| top global route | no overflow | 422 gcells (run J5, crossing rows in the south strip); 114,666 in run J4 and 399,695 in run I; M7 over the groups 41 to 77%, the worst cut of the south strip 97.2% of M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, run J5 |
+| clk_core skew through the hierarchy | 100 ps | 94.5 ps at SS and 40.2 ps at FF on global-route parasitics (90.7 and 43.7 after the tree) | `runs/glen_spm_revision2.rst`, run J5 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
 | flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
 | top channels | at most 12 um | 11.904 um between rows, 11.952 um between columns | `make partition-outline`, run I |
-| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 7.2% group (run K) | `make slvt-share` |
+| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 4.7% group at global route (run N), 10.0% top (run J5) | `make slvt-share` |
 | cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
 | cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
 | hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
 
 ## Open items
 
-- Group: detailed route of run K, then the routed ECO (which can now insert and resize
-  buffers, `flow/spm_group/eco.tcl`), the whole sign-off and the views. At global route
-  the return outputs miss by up to 127 ps, because their registers sit in the middle while
-  the pins span the whole edge, and the feed-throughs by up to 75 ps.
-- Top: global route still overflows by 129,755 gcells, nearly all on M2, M4 and M6 in the
-  south strip at the hub's east edge, in the hub and along G0's and G3's south edges; the
-  climb over the groups that run I could not route is gone (M7 over the groups 41 to 81%).
-  The west spine stage's inputs east of the hub cross that edge too, which the plan's cut
-  count left out. Hold repair after the tree still adds 16,319 buffers, and their count by
-  kind of end point is not yet taken.
+- Group: lay out again with the floorplan fix for the last row's ground rail (commit
+  9c4c60a), then the routed ECO (`flow/spm_group/eco.tcl`), the final stage and the whole
+  sign-off. On run N's routes the misses are the `req_bank` decode into `lane_req_q` and
+  the lane paths into the SRAM write data (-64 ps), the return outputs, whose registers
+  sit up to 50 um from their pins behind an `INVx1` (-61 ps), and hold on the lane data
+  registers (-8 ps). The routed ECO on run N was started and its detailed route did not
+  finish in the session.
+- Top: 422 gcells of overflow remain (M6 on the stage rows under G0 and G3, M7 in the hub,
+  the strip under the notch). On global-route parasitics the DMA read return misses by
+  118 ps and the queue-to-stage path by 111 ps (run J5). Hold repair after the tree adds
+  13,080 buffers, and their count by kind of end point is not yet taken.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
-- Everything in `signoff/pending` from run I and the group's second layout stands until
-  both levels are signed off again.
+- Everything else in `signoff/pending` stands until both levels are signed off again.
 
 ## Using the repository
 
