@@ -229,3 +229,13 @@ group view.
      - 0 router violations after 41 rounds; sign-off DRC pass
      - 21,477 at global route
      - ``spm_group_feed.rst``
+   * - group O
+     - spm_group (revision 2)
+     - global route (rows kept off the north edge, return drivers sized to ``INVx4``)
+     - -123.2
+     - -4,895
+     - +4.2 (FF)
+     - 0
+     - not run
+     - 21,590 at global route
+     - ``spm_group_feed.rst``

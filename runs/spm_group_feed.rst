@@ -263,3 +263,51 @@ same 4,408 vias. The group has not been laid out again with this fix.
 
 Sign-off's setup figures are better than the flow's on the same database (-83.7 ps at SS,
 -25.3 ps hold at FF, read by ``flow/spm_group/eco.tcl`` from its own extraction).
+
+The routed ECO (``make group-eco``, twelve threads) was started on run N's routed database.
+On its own extraction it read setup -83.7 ps and hold -25.3 ps before any change. Flavour
+swaps alone, which keep every wire, took setup to -41.5 ps (2,097 cells to SLVT). The
+repair that followed resized 343 cells and inserted buffers, for an estimate of -32.4 ps
+and -13.3 ps with no slew violation left, but it changed the pins of 2,783 nets, most of
+them in the crowded rows along the south edge. Detailed route of those nets went from
+22,032 violations to 2,737 in ten rounds, slower than the first route (553 after ten),
+and it was stopped there. Its database was not written.
+
+One return path read on run N's global route shows why the return outputs miss:
+``dma_rdata[117]`` is at -38.8 ps with its register's QN inverter still an ``INVx1``
+driving 16.5 fF (93 ps, 215 ps edge), and +24.1 ps once that inverter alone is an
+``INVx4``. Timing repair at global route left these at ``INVx1``, so the flow now sizes
+them before repair (``flow/spm_group/post_cts.tcl``, return drivers).
+
+Run O: the grid fix and the return drivers
+------------------------------------------
+
+Run O took both changes from the floorplan on (twelve threads, 26 minutes to global route
+with one restart). After the tree, 1,079 of the 1,152 return outputs were driven by an
+``INVx1``, and all of them became ``INVx4``. The first attempt swapped them after the
+parasitics estimate and stopped repair with EST-0104, so the swap now comes first.
+
+==================================== ============ ============
+figure at global route               run N        run O
+==================================== ============ ============
+setup at SS, worst                   -48.4        -123.2
+setup at SS, total                   -1,767       -4,895
+hold at FF, worst                    -9.1         +4.2
+setup ends under 0: return outputs   15           3
+setup ends under 0: feed-through     41           11
+setup ends under 0: lane data        54           13
+setup ends under 0: ``lane_req_q``   50           64
+placed wire length (legalized HPWL)  416,735 um   524,203 um
+M2, M3, M4 use at global route       50, 52, 50%  61, 67, 60%
+cells (tap cells left out)           21,477       21,590
+SLVT share                           4.7%         9.1%
+==================================== ============ ============
+
+The return outputs, feed-throughs and lane data paths gained as expected, and hold is
+met, but the ``req_bank`` decode into ``lane_req_q`` lost 75 ps. Its budget counts from
+the register nearest the mean clock arrival, which this tree put at 285.4 ps against
+237.2 ps in run N, while the lane registers at the south edge are still clocked near
+208 ps. The placement also came out with 26% more wire, although global placement ended
+at nearly the same HPWL in both runs. The macros sit 0.24 um lower with the shorter core,
+and nothing else in the placement inputs changed, so we have not found the cause of
+either difference. Run O was not routed.

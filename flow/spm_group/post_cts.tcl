@@ -97,6 +97,23 @@ foreach key [lsort -dictionary [dict keys $banks]] {
   incr bank
 }
 
+# RETURN DRIVERS
+# A return register's QN inverter drives the wire to its output buffer at the pin, up to 60 um away.
+# Timing repair left these at INVx1 (run N: dma_rdata[117] at -38.8 ps on the global route, +24.1 ps
+# with an INVx4), so they are sized before repair, ahead of the parasitics estimate, which an
+# odb swap would leave inconsistent (EST-0104).
+set sized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match spine_out_* [$bterm getName]]} continue
+  set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set driver [[[[$port_buffer findITerm A] getNet] getFirstOutput] getInst]
+  if {[regexp {^INVx1_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName] -> flavour]} {
+    $driver swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_$flavour]
+    incr sized
+  }
+}
+puts "Return drivers: $sized inverters sized to INVx4"
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which is known only now.
 set ::clock_tree_built 1
