@@ -68,8 +68,11 @@ on the group's abstract views, so they are estimates; the macros have only a typ
   sign-off. On run N's routes the misses are the `req_bank` decode into `lane_req_q` and
   the lane paths into the SRAM write data (-64 ps), the return outputs, whose registers
   sit up to 50 um from their pins behind an `INVx1` (-61 ps), and hold on the lane data
-  registers (-8 ps). The routed ECO on run N was started and its detailed route did not
-  finish in the session.
+  registers (-8 ps). The routed ECO on run N changed the pins of 2,783 nets, and its
+  detailed route was stopped at 2,737 violations after ten rounds. Run O sizes the return
+  drivers and meets hold at global route, but lost 75 ps on the `req_bank` decode to a
+  later reference clock, and placed with 26% more wire than run N for a reason not yet
+  found.
 - Top: 422 gcells of overflow remain (M6 on the stage rows under G0 and G3, M7 in the hub,
   the strip under the notch). On global-route parasitics the DMA read return misses by
   118 ps and the queue-to-stage path by 111 ps (run J5). Hold repair after the tree adds
