@@ -199,6 +199,16 @@ group view.
      - not run
      - 101,883 at global route
      - ``glen_spm_revision2.rst``
+   * - top J6
+     - glen_spm (revision 2)
+     - global route (DMA read return registers in their crossing rows, kept; head selects in one block by port, taken out)
+     - -322.0 at global route
+     - not taken
+     - -81.2 at global route (FF), 11,738 hold buffers after the tree
+     - 2,243 gcells
+     - not run
+     - 101,876 at global route
+     - ``glen_spm_revision2.rst``
    * - group K (rebuilt)
      - spm_group (revision 2)
      - detailed route, running when recorded (56 violations after 26 rounds, stalled)

@@ -249,3 +249,100 @@ placement, which is about what an even spread over 58 to 120 um gives. We counte
 the placed databases.
 
 No detailed route, final stage, sign-off or own check was run on J5.
+
+Run J6
+------
+
+Run J5's two worst budgets had different causes. We read them on J5's placed and routed
+databases:
+
+* The DMA return. All 128 of the hub's DMA read return registers (``dmar_rdata``) were
+  placed in the top logic row by the movers that they feed, none in the south strip. A bit
+  from the east column therefore came down its column, turned west along its crossing row to
+  the hub's OR under G0 and climbed the whole west column inside the cycle that ends at the
+  register (1,160 um at placement).
+* The queue-to-stage path. On the worst path (port 15, 466 um) the crossing row with its
+  repeater and five repair buffers took 271 ps, about what a repeated wire of 240 um costs.
+  From the head pointer's output to the select gate's output took 576 ps, through five
+  buffers and an inverter. The pointer sits in the queue control block at (128.6, 37.8) um,
+  while the select gate had been pulled to the x of its bit's west stage register, at
+  (253.4, 90.5) um, so the 79 loads of the select net spread over that span. The clocks cost
+  another 74 ps against ideal clocks (launch at 699.3 ps, capture at 601.5 ps, with 23.5 ps
+  of pessimism removed).
+
+Run J6 made two changes, both during global placement only:
+
+* ``trunks.tcl`` puts each DMA read return register beside its hub OR in the OR's crossing
+  row, in the upper half of the strip.
+* The 1,264 head selects (79 per port) were held in one block per port just above the queue
+  control, at y 54.4 to 58.2 um, so that the span would lie on the single-bit nets after the
+  selects.
+
+The run started from J5's synthesis and floorplan, with J5's group views and three threads.
+At placement both budgets improved as intended, but only the DMA return kept its gain on
+the global route:
+
+=============================== ============ ============ ============ ============
+figure                          J5 placed    J6 placed    J5 routed    J6 routed
+=============================== ============ ============ ============ ============
+replica loop (ps)               -4.7         -4.7         -61.6        -164.7
+DMA hold loop (ps)              +7.6         +1.9         -43.9        -171.8
+queue to spine stage (ps)       +17.3        +152.3       -110.8       -322.0
+DMA lanes to spine stage (ps)   +288.6       +231.1       +156.6       +66.4
+spine stage to G7 (ps)          +312.6       +198.9       +210.6       +90.5
+spine stage to G5 (ps)          +521.2       +390.5       +442.8       +319.0
+return from G7 (ps)             +61.5        +54.3        -61.1        -107.5
+DMA return (ps)                 -193.8       +176.9       -118.0       +165.8
+setup at SS (ps)                -193.8       -39.5        -118.0       -322.0
+hold at SS (ps)                 +18.5        +18.4        -19.5        -104.8
+hold at FF (ps)                 +3.8         +3.7         -21.5        -81.2
+skew through the hierarchy, SS  not judged   not judged   94.5 ps      139.4 ps
+=============================== ============ ============ ============ ============
+
+The DMA return now ends on a register in the strip (488 um from G7) and keeps +165.8 ps on
+the global route. The head selects did not work. Global route kept 2,243 gcells of overflow
+against J5's 422:
+
+====== ======= =======
+layer  run J5  run J6
+====== ======= =======
+M2     7       311
+M3     0       578
+M4     10      313
+M5     0       155
+M6     295     609
+M7     110     277
+====== ======= =======
+
+We summed the overflow of J6's database by region. 1,221 gcells lie in the select block's
+band (x below 160 um, y 53 to 62 um), 544 of them on M3 and 210 on M7, and 239 more in the
+rest of the hub. The stage rows under G0 and G3 fell from 195 to 56, and the logic row and
+the strip under the notch from 74 to 16. Another 615 (M6 382, M4 151) lie above the south
+strip outside the logic row, and we have not located them further. The worst
+queue-to-stage path now spends 384.7 ps in one AND2 of the select logic and its input wire
+from a BUFx5 that drives 63 loads. The latest top register's clock (a hub slot register)
+arrives at 767.0 ps at SS, against 708.8 ps for the latest after the tree, so the whole hub
+lost timing. In the project's report the south strip from the hub to G3 keeps
+M2, M4 and M6 at 76.1%, 70.5% and 75.0% (worst cuts 86.7%, 90.5% and 85.4% at x 162.45 um),
+M7 over G0 is at 75.2%, and 2,624 nets cross G3's west edge.
+
+The selects' block is therefore taken out of the scripts again. The register change in
+``trunks.tcl`` stays, but it has been run only together with the block. The
+queue-to-stage path still needs a shorter select net that does not pack 1,264 gates and
+their outputs into one band of the hub. J6's reports were not copied into
+``runs/glen_spm/revision2/``, since its overflow is worse.
+
+=============== ========== ========== ========== ========== =========== ======================
+stage           cells      setup SS   hold SS    hold FF    run time    note
+=============== ========== ========== ========== ========== =========== ======================
+placement       85,428     -39.5      +18.4      +3.7       12 min 4 s  ideal clocks
+clock tree      101,876    -93.3      +3.4       -4.8       39 min 24 s 11,738 hold buffers
+global route    101,876    -322.0     -104.8     -81.2      11 min 34 s overflow 2,243
+=============== ========== ========== ========== ========== =========== ======================
+
+The tree balanced at SS to 655.6 ps with 1,475 delay buffers in two rounds. Skew through the
+hierarchy was 109.6 ps at SS and 44.0 ps at FF before repair, against J5's 90.7 ps and
+43.7 ps. Setup repair after the tree took 1,412 s against J5's 515 s. The worst setup path
+at placement and after the tree is the AHB read word (``u_regs/u_core/read_word``), not a
+budget. No detailed route, final stage, sign-off or own check was run on J6, and the
+congestion map was not drawn again.

@@ -288,6 +288,21 @@ proc build_crossing {master_name} {
 # for legalization. The east bundle then turns west there, not at the hub. The ORs of ports 4-7 and of DMA read
 # data keep to the upper half of the crossing rows, since their outputs turn north again to the west edge or the
 # movers.
+# The DMA read return register goes beside its OR in the same row. Left free, the placer put all 128 of them by
+# the movers in the top logic row, and a bit from the east column then climbed the west column inside the cycle
+# that ends at the register (run J5, 1,160 um).
+proc return_register {inst} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" &&
+            [string match u_hub/u_return/dmar_rdata* [$load getName]] &&
+            [string match SDFH* [[$load getMaster] getName]]} {
+            return [$load getName]
+        }
+    }
+    return ""
+}
+
 proc pin_x {inst group} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -306,6 +321,7 @@ proc anchor_hub_merge {} {
     set west_group [$block findInst u_group0]
     set east_group [$block findInst u_group3]
     set count 0
+    set registers 0
     foreach inst [$block getInsts] {
         if {![string match u_hub/u_return/* [$inst getName]] || ![string match OR3* [[$inst getMaster] getName]]} continue
         lassign [pin_x $inst $west_group] west_x pin
@@ -325,11 +341,18 @@ proc anchor_hub_merge {} {
         if {[regexp {^rsp_rdata\[(\d+)\]$} $pin -> bit] && ($bit / 64 < 4 || $bit / 64 >= 8)} {
             set share full
         }
-        lappend ::crossing_cells [list $west_x $share [$inst getName] $west_x [$east_or getName] \
+        set entry [list $west_x $share [$inst getName] $west_x [$east_or getName] \
             [lindex [pin_x $east_or $east_group] 0]]
+        set register [return_register $inst]
+        if {$register ne ""} {
+            lappend entry $register $west_x
+            incr registers
+        }
+        lappend ::crossing_cells $entry
         incr count
     }
-    puts "Took $count hub merge ORs and the east merge's last ORs to the crossing rows"
+    puts "Took $count hub merge ORs and the east merge's last ORs to the crossing rows, with $registers DMA read\
+        return registers"
 }
 
 # First free x in a row at or east of left, for a cell of the given width.
