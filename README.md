@@ -74,8 +74,12 @@ on the group's abstract views, so they are estimates; the macros have only a typ
   later reference clock, and placed with 26% more wire than run N for a reason not yet
   found.
 - Top: 422 gcells of overflow remain (M6 on the stage rows under G0 and G3, M7 in the hub,
-  the strip under the notch). On global-route parasitics the DMA read return misses by
-  118 ps and the queue-to-stage path by 111 ps (run J5). Hold repair after the tree adds
+  the strip under the notch). On global-route parasitics the DMA read return missed by
+  118 ps and the queue-to-stage path by 111 ps (run J5). The DMA read return registers
+  now stand beside their ORs in the crossing rows (+165.8 ps in run J6, whose other
+  change, a block of head selects by port, raised the overflow to 2,243 and was taken out),
+  so the committed flow has not been run as a whole; the queue-to-stage path needs a
+  shorter select net. Hold repair after the tree adds
   13,080 buffers, and their count by kind of end point is not yet taken.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
