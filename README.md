@@ -10,9 +10,10 @@ is seen at the ports and registers is specified in `doc/interface.rst`.
 
 <img src="runs/glen_spm_place.png" width="300" alt="Top level placed in run J3, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
 
-The design is **not signed off**. The last whole sign-offs of both levels (the group's
-second layout, SIGNOFF OPEN, and the top's run I, SIGNOFF FAIL) were made before revision 2
-of the plan and stay the recorded figures in `runs/signoff.csv` and `signoff/pending`. Run I
+The design is **not signed off**. The group's last whole sign-off (run N, routed, before
+the ECO) reads SIGNOFF FAIL. The recorded figures in `runs/signoff.csv` are still those of
+the group's second layout (SIGNOFF OPEN) and the top's run I (SIGNOFF FAIL), both made
+before revision 2 of the plan, and `signoff/pending` lists every open item. Run I
 showed that the first floorplan cannot route: every group below another carried 2,990 nets
 over 2,563 free M7 tracks. Revision 2 feeds the spine through the groups (`spine_out_`
 outputs on each group's north edge), and the RTL is frozen again at commit 3c2e848
