@@ -36,6 +36,7 @@ bit          desc_invalid [256];
 bit          desc_expect_error [256];
 bit          desc_seen [256];            // desc_done_valid observed
 longint      desc_accept_cycle [256];
+longint      desc_visible_cycle [256];   // edge at which desc_done_valid was first seen
 bit          desc_finished [256];
 int          desc_order [$];
 int          desc_done_pct = 100;
@@ -94,6 +95,7 @@ longint       axi_write_beats = 0;
 longint       axi_read_bursts = 0;
 longint       axi_write_bursts = 0;
 longint       beats_compared = 0;
+bit           w_compare_on = 1'b1;            // off while a test checks W beats itself
 bit           ar_prev_waiting = 1'b0;
 bit           aw_prev_waiting = 1'b0;
 bit           w_prev_waiting = 1'b0;
@@ -283,6 +285,7 @@ task automatic desc_visible(int tag, bit error);
   descriptor_t d = desc_info[tag];
   bit          data_whole = desc_fault_piece[tag] == desc_pieces[tag].size();
   desc_seen[tag] = 1'b1;
+  desc_visible_cycle[tag] = cycle;
   if (error != desc_expect_error[tag])
     fail($sformatf("descriptor %0d completed with error %b, expected %b", tag, error, desc_expect_error[tag]));
   if (desc_open[tag] != 0)
@@ -307,6 +310,9 @@ task automatic desc_visible(int tag, bit error);
               shadow[b][word] = data[h*64 +: 64];
               shadow_known[b][word] = 1'b1;
               shadow_version[b][word]++;
+            end else begin
+              // a port write met the descriptor here, and either may have landed last
+              shadow_forget(b, word);
             end
             shadow_contested[b][word] = 1'b0;
           end
@@ -473,7 +479,7 @@ endtask
 task automatic axi_write_beat(logic [127:0] data, bit last);
   burst_t b = write_bursts[0];
   int     k = b.done;
-  if (b.tag >= 0) begin
+  if (b.tag >= 0 && w_compare_on) begin
     piece_t piece = desc_pieces[b.tag][b.piece];
     int even, odd, word;
     beat_banks(piece.spm_beat + k, even, odd, word);

@@ -39,6 +39,7 @@ port_request_t port_offer [PORTS];
 bit            port_offering [PORTS];
 int            port_idle_left [PORTS];
 bit            port_hold_in_reset [PORTS];
+bit            port_through_reset [PORTS];     // keep offering new requests while the core is in reset
 port_expect_t  port_expect [PORTS][$];
 longint        port_accepts [PORTS];
 longint        port_last_accept [PORTS];
@@ -93,6 +94,18 @@ longint        reads_zero = 0;
 bit            latency_window = 1'b0;
 int            latency_max = 0;
 longint        latency_reads = 0;
+
+// CAPTURED READS
+typedef struct {
+  int          port;
+  int          bank;
+  int          addr;
+  longint      accept_cycle;
+  logic [63:0] data;
+} capture_t;
+
+bit            capture_on = 1'b0;
+capture_t      captured [$];
 
 // RESPONSE LOG
 bit            response_log_on = 1'b0;
@@ -415,6 +428,15 @@ task automatic port_responses(logic [15:0] rsp_now);
       if (latency > latency_max)
         latency_max = latency;
     end
+    if (capture_on) begin
+      capture_t c;
+      c.port = p;
+      c.bank = e.bank;
+      c.addr = e.addr;
+      c.accept_cycle = e.accept_cycle;
+      c.data = data;
+      captured.push_back(c);
+    end
     if (response_log_on && e.bank == response_log_bank) begin
       response_log_cycle.push_back(cycle);
       response_log_port.push_back(p);
@@ -509,7 +531,7 @@ task automatic port_drive();
   logic [1023:0] wdata = acc_req_wdata;
 
   for (int p = 0; p < PORTS; p++) begin
-    if (!port_offering[p] && (!reset_active || port_hold_in_reset[p])) begin
+    if (!port_offering[p] && (!reset_active || port_hold_in_reset[p] || port_through_reset[p])) begin
       if (port_idle_left[p] > 0) begin
         port_idle_left[p]--;
       end else if (port_script[p].size() > 0) begin

@@ -8,6 +8,7 @@ function automatic void bench_init();
     port_offering[p] = 1'b0;
     port_idle_left[p] = 0;
     port_hold_in_reset[p] = 1'b0;
+    port_through_reset[p] = 1'b0;
     port_accepts[p] = 0;
     port_last_accept[p] = -1;
     traffic_on[p] = 1'b0;
@@ -29,6 +30,7 @@ function automatic void bench_init();
     desc_issued[t] = 0;
     desc_open[t] = 0;
     desc_accept_cycle[t] = -1;
+    desc_visible_cycle[t] = -1;
   end
   stream_count[0] = 0;
   stream_count[1] = 0;
@@ -136,6 +138,46 @@ task automatic verify_beats(int first_beat, int beats, int step = 1);
     n += 2;
   end
   wait_ports_idle();
+endtask
+
+// CAPTURED READS
+function automatic void capture_start();
+  captured.delete();
+  capture_on = 1'b1;
+endfunction
+
+// The last captured read of a word by one port.
+function automatic bit captured_word(int port, int bank, int addr, output logic [63:0] data);
+  data = '0;
+  for (int i = captured.size() - 1; i >= 0; i--)
+    if (captured[i].port == port && captured[i].bank == bank && captured[i].addr == addr) begin
+      data = captured[i].data;
+      return 1'b1;
+    end
+  return 1'b0;
+endfunction
+
+task automatic expect_word(int port, int bank, int addr, logic [63:0] expected, string what);
+  logic [63:0] data;
+  if (!captured_word(port, bank, addr, data))
+    fail($sformatf("bench: no read of bank %0d word %0d captured for %s", bank, addr, what));
+  else if (data !== expected)
+    fail($sformatf("%s: bank %0d word %0d read %h, expected %h", what, bank, addr, data, expected));
+endtask
+
+// Reads words into the capture, one port, in order.
+task automatic read_back(int port, int bank, int first, int count);
+  capture_start();
+  for (int w = first; w < first + count; w++)
+    port_script[port].push_back(request(1'b0, bank, w));
+  wait_ports_idle();
+  capture_on = 1'b0;
+endtask
+
+// A one-beat descriptor that leaves the page in the TLB.
+task automatic warm_page(logic [27:0] vpn, int tag, int scratch_beat);
+  submit(descriptor(1'b0, tag, {vpn, 12'hff0}, 1, 1, 24'h0, scratch_beat, 0));
+  wait_dma_idle();
 endtask
 
 // Banks in group-major order, so neighbours in the list sit in different groups.
@@ -373,10 +415,57 @@ task automatic check_round_robin(bit dma_slot);
   response_log_port.delete();
 endtask
 
+// ONE WORD FROM SEVERAL PORTS
+// Bank 10 has had no request since reset, so its pointer is at port 0 and every
+// grant order below follows from the round robin alone.
+task automatic one_word_races();
+  int          bank = 10;
+  int          word = 5;
+  logic [63:0] value [PORTS];
+  logic [63:0] later = {$urandom, $urandom};
+  logic [63:0] newer = {$urandom, $urandom};
+  logic [63:0] own = {$urandom, $urandom};
+
+  // ports 0 to 15 in that order, then port 0's read after all of them
+  capture_start();
+  for (int p = 0; p < PORTS; p++) begin
+    value[p] = {$urandom, $urandom};
+    port_script[p].push_back(request(1'b1, bank, word, value[p]));
+  end
+  port_script[0].push_back(request(1'b0, bank, word));
+  wait_ports_idle();
+  expect_word(0, bank, word, value[PORTS - 1], "sixteen writes of one word in one cycle");
+
+  // pointer at 1: port 2 reads before port 6 writes
+  capture_start();
+  port_script[2].push_back(request(1'b0, bank, word));
+  port_script[6].push_back(request(1'b1, bank, word, later));
+  wait_ports_idle();
+  expect_word(2, bank, word, value[PORTS - 1], "a read granted before a write of the same cycle");
+
+  // pointer at 7: port 9 writes before port 4 reads
+  capture_start();
+  port_script[4].push_back(request(1'b0, bank, word));
+  port_script[9].push_back(request(1'b1, bank, word, newer));
+  wait_ports_idle();
+  expect_word(4, bank, word, newer, "a read granted after a write of the same cycle");
+
+  // one port, write and then read in the next cycle
+  capture_start();
+  port_script[11].push_back(request(1'b1, bank, word, own));
+  port_script[11].push_back(request(1'b0, bank, word));
+  wait_ports_idle();
+  expect_word(11, bank, word, own, "a read in the cycle after the same port's write");
+  capture_on = 1'b0;
+endtask
+
 task automatic test_conflicts();
   int banks [$];
   cycle_limit = cycle + 20000;
   set_owners(0, 31, 16'hffff);
+
+  note("one word of bank 10 from several ports in one cycle");
+  one_word_races();
 
   note("every port reads one bank, one grant a cycle in port order");
   for (int p = 0; p < PORTS; p++)
@@ -559,10 +648,253 @@ task automatic test_ownership();
   traffic_span = 32;
 endtask
 
+// DMA AND PORTS ON ONE WORD
+int meet_port_last = 0;
+int meet_dma_last = 0;
+
+function automatic bit one_of(logic [63:0] data, logic [63:0] first, logic [63:0] second);
+  return data === first || data === second;
+endfunction
+
+// Port 0 writes the even bank and port 1 reads the odd bank, one word a cycle,
+// from the first R beat of a memory-to-bank descriptor on the same words, then
+// port 0 writes the even bank again under a bank-to-memory descriptor.
+task automatic meet_port_dma(int skew);
+  int          pair = 6;
+  int          first = 64;
+  int          beats = 64;
+  int          even = 2 * pair;
+  int          odd = 2 * pair + 1;
+  logic [27:0] source = 28'h00e0000;
+  logic [27:0] target = 28'h00e0001;
+  logic [63:0] old_odd [64];
+  logic [63:0] dma_even [64];
+  logic [63:0] dma_odd [64];
+  logic [63:0] port_even [64];
+  logic [63:0] bank_even [64];
+  logic [63:0] data;
+  int          old_reads = 0;
+  int          new_reads = 0;
+  int          old_halves = 0;
+  int          new_halves = 0;
+
+  preload_beats(pair * 512 + first, beats);
+  for (int k = 0; k < beats; k++) begin
+    logic [127:0] beat = memory_read({page_ppn[source], 8'(k)});
+    old_odd[k] = shadow[odd][first + k];
+    dma_even[k] = beat[63:0];
+    dma_odd[k] = beat[127:64];
+    port_even[k] = {$urandom, $urandom};
+  end
+
+  // port against memory to bank
+  submit(descriptor(1'b0, 162, {source, 12'h000}, beats, 1, 24'h0, pair * 512 + first, 0));
+  capture_start();
+  for (int k = 0; k < beats; k++) begin
+    port_script[0].push_back(request(1'b1, even, first + k, port_even[k], k == 0 ? skew : 0));
+    port_script[1].push_back(request(1'b0, odd, first + k, '0, k == 0 ? skew : 0));
+  end
+  wait_ports_idle();
+  wait_dma_idle();
+  capture_on = 1'b0;
+  for (int k = 0; k < beats; k++) begin
+    void'(captured_word(1, odd, first + k, data));
+    if (!one_of(data, old_odd[k], dma_odd[k]))
+      fail($sformatf("bank %0d word %0d read %h while DMA wrote it, neither the old %h nor the new %h",
+                     odd, first + k, data, old_odd[k], dma_odd[k]));
+    else if (data === dma_odd[k])
+      new_reads++;
+    else
+      old_reads++;
+  end
+  read_back(2, even, first, beats);
+  for (int k = 0; k < beats; k++) begin
+    void'(captured_word(2, even, first + k, data));
+    bank_even[k] = data;
+    if (!one_of(data, port_even[k], dma_even[k]))
+      fail($sformatf("bank %0d word %0d written by a port and by DMA holds %h, neither %h nor %h",
+                     even, first + k, data, port_even[k], dma_even[k]));
+    else if (data === port_even[k])
+      meet_port_last++;
+    else
+      meet_dma_last++;
+  end
+
+  // port against bank to memory
+  for (int k = 0; k < beats; k++)
+    port_even[k] = {$urandom, $urandom};
+  w_compare_on = 1'b0;
+  submit(descriptor(1'b1, 163, {target, 12'h000}, beats, 1, 24'h0, pair * 512 + first, 0));
+  for (int k = 0; k < beats; k++)
+    port_script[0].push_back(request(1'b1, even, first + k, port_even[k], k == 0 ? skew : 0));
+  wait_ports_idle();
+  wait_dma_idle();
+  w_compare_on = 1'b1;
+  for (int k = 0; k < beats; k++) begin
+    logic [127:0] beat = memory_read({page_ppn[target], 8'(k)});
+    if (!one_of(beat[63:0], bank_even[k], port_even[k]))
+      fail($sformatf("W beat %0d carries %h for bank %0d word %0d, neither the old %h nor the port's %h",
+                     k, beat[63:0], even, first + k, bank_even[k], port_even[k]));
+    else if (beat[63:0] === port_even[k])
+      new_halves++;
+    else
+      old_halves++;
+    if (beat[127:64] !== dma_odd[k])
+      fail($sformatf("W beat %0d carries %h for bank %0d word %0d, which holds %h", k, beat[127:64], odd, first + k, dma_odd[k]));
+  end
+  $display("dma: port and DMA on one word, port %0d cycles behind: reads during the DMA write %0d old and %0d new, W halves %0d old and %0d new",
+           skew, old_reads, new_reads, old_halves, new_halves);
+endtask
+
+// Both lanes on the same 256 beats of one bank pair, the read descriptor
+// submitted once the write one has taken delay R beats. While both run, each
+// lane must get about every other grant, so each keeps near half the beat rate.
+task automatic meet_dma_lanes(int delay);
+  int           pair = 7;
+  int           beats = 256;
+  logic [27:0]  source = 28'h00e0010;
+  logic [27:0]  target = 28'h00e0011;
+  logic [127:0] old_beat [256];
+  logic [127:0] new_beat [256];
+  longint       reads_start = axi_read_beats;
+  longint       writes_start = axi_write_beats;
+  longint       reads_last;
+  longint       writes_last;
+  int           window = 0;
+  int           window_reads = 0;
+  int           window_writes = 0;
+  int           old_halves = 0;
+  int           new_halves = 0;
+
+  preload_beats(pair * 512, beats);
+  for (int k = 0; k < beats; k++) begin
+    old_beat[k] = {shadow[2 * pair + 1][k], shadow[2 * pair][k]};
+    new_beat[k] = memory_read({page_ppn[source], 8'(k)});
+  end
+  w_compare_on = 1'b0;
+  reads_start = axi_read_beats;
+  writes_start = axi_write_beats;
+  reads_last = reads_start;
+  writes_last = writes_start;
+  submit(descriptor(1'b0, 164, {source, 12'h000}, beats, 1, 24'h0, pair * 512, 0));
+  while (axi_read_beats < reads_start + delay)
+    @(posedge clk_core);
+  submit(descriptor(1'b1, 165, {target, 12'h000}, beats, 1, 24'h0, pair * 512, 0));
+  while (!dma_idle()) begin
+    longint reads = axi_read_beats - reads_start;
+    longint writes = axi_write_beats - writes_start;
+    if (reads >= 16 && writes >= 16 && reads < beats - 16 && writes < beats - 16) begin
+      window++;
+      window_reads += int'(axi_read_beats - reads_last);
+      window_writes += int'(axi_write_beats - writes_last);
+    end
+    reads_last = axi_read_beats;
+    writes_last = axi_write_beats;
+    @(posedge clk_core);
+  end
+  w_compare_on = 1'b1;
+  $display("dma: both lanes on pair %0d, the read %0d beats behind, for %0d cycles: %0d R beats and %0d W beats",
+           pair, delay, window, window_reads, window_writes);
+  if (window < 64)
+    fail($sformatf("bench: the two directions ran together for only %0d cycles", window));
+  else if (window_reads * 5 < window * 2 || window_writes * 5 < window * 2)
+    fail($sformatf("DMA lanes on one bank pair moved %0d and %0d beats in %0d cycles, each must keep near half",
+                   window_reads, window_writes, window));
+  for (int k = 0; k < beats; k++) begin
+    logic [127:0] beat = memory_read({page_ppn[target], 8'(k)});
+    for (int h = 0; h < 2; h++) begin
+      if (!one_of(beat[h*64 +: 64], old_beat[k][h*64 +: 64], new_beat[k][h*64 +: 64]))
+        fail($sformatf("W beat %0d half %0d carries %h, neither the old %h nor the new %h", k, h, beat[h*64 +: 64],
+                       old_beat[k][h*64 +: 64], new_beat[k][h*64 +: 64]));
+      else if (beat[h*64 +: 64] === new_beat[k][h*64 +: 64])
+        new_halves++;
+      else
+        old_halves++;
+    end
+  end
+  $display("dma: W halves read while the write lane wrote them, %0d old and %0d new", old_halves, new_halves);
+  verify_beats(pair * 512, beats, 5);
+endtask
+
+// Two memory-to-bank descriptors on the same 64 beats.
+task automatic meet_dma_writes();
+  int           pair = 5;
+  int           first = 300;
+  int           beats = 64;
+  logic [27:0]  first_source = 28'h00e0020;
+  logic [27:0]  second_source = 28'h00e0021;
+  logic [63:0]  data;
+  int           firsts = 0;
+  int           seconds = 0;
+
+  submit(descriptor(1'b0, 166, {first_source, 12'h000}, beats, 1, 24'h0, pair * 512 + first, 0));
+  submit(descriptor(1'b0, 167, {second_source, 12'h000}, beats, 1, 24'h0, pair * 512 + first, 0));
+  wait_dma_idle();
+  for (int h = 0; h < 2; h++) begin
+    read_back(h, 2 * pair + h, first, beats);
+    for (int k = 0; k < beats; k++) begin
+      logic [127:0] one = memory_read({page_ppn[first_source], 8'(k)});
+      logic [127:0] other = memory_read({page_ppn[second_source], 8'(k)});
+      void'(captured_word(h, 2 * pair + h, first + k, data));
+      if (!one_of(data, one[h*64 +: 64], other[h*64 +: 64]))
+        fail($sformatf("bank %0d word %0d written by two descriptors holds %h, neither %h nor %h",
+                       2 * pair + h, first + k, data, one[h*64 +: 64], other[h*64 +: 64]));
+      else if (data === one[h*64 +: 64])
+        firsts++;
+      else
+        seconds++;
+    end
+  end
+  $display("dma: two descriptors on one word, %0d words hold the first one's data and %0d the second's", firsts, seconds);
+endtask
+
+// Two ports read the last beat's words of a memory-to-bank descriptor in every
+// cycle. Every read taken at or after the edge that first shows its completion
+// returns the new data.
+task automatic read_across_completion();
+  int           pair = 4;
+  int           beats = 64;
+  logic [27:0]  source = 28'h00e0030;
+  logic [127:0] last = memory_read({page_ppn[source], 8'(beats - 1)});
+  logic [127:0] before_last = memory_read({page_ppn[source], 8'(beats - 2)});
+  int           after = 0;
+  int           at_edge = 0;
+
+  capture_start();
+  for (int i = 0; i < 150; i++) begin
+    port_script[2].push_back(request(1'b0, 2 * pair + 1, beats - 1));
+    port_script[3].push_back(request(1'b0, 2 * pair + 1, beats - 2));
+  end
+  wait_cycles(10);
+  submit(descriptor(1'b0, 168, {source, 12'h000}, beats, 1, 24'h0, pair * 512, 0));
+  wait_descriptor(168);
+  wait_cycles(20);
+  port_script[2].delete();
+  port_script[3].delete();
+  wait_ports_idle();
+  capture_on = 1'b0;
+  foreach (captured[i])
+    if (captured[i].accept_cycle >= desc_visible_cycle[168]) begin
+      logic [63:0] expected = captured[i].addr == beats - 1 ? last[127:64] : before_last[127:64];
+      after++;
+      if (captured[i].accept_cycle == desc_visible_cycle[168])
+        at_edge++;
+      if (captured[i].data !== expected)
+        fail($sformatf("port %0d read taken %0d edges after the completion showed returned %h, expected %h",
+                       captured[i].port, captured[i].accept_cycle - desc_visible_cycle[168], captured[i].data, expected));
+    end
+  $display("dma: %0d reads taken once the completion showed, %0d of them at its first edge", after, at_edge);
+  if (after == 0)
+    fail("bench: no read was taken after the completion");
+endtask
+
 // DMA
+int          meet_lags [6] = '{0, 6, 7, 8, 9, 15};
+logic [27:0] meet_pages [7] = '{28'h00e0000, 28'h00e0001, 28'h00e0010, 28'h00e0011, 28'h00e0020, 28'h00e0021, 28'h00e0030};
+
 task automatic test_dma();
   logic [27:0] set_pages [5];
-  cycle_limit = cycle + 40000;
+  cycle_limit = cycle + 50000;
   set_exact_model(1'b0);
   set_owners(0, 31, 16'hffff);
   axi_random = 1'b1;
@@ -747,6 +1079,25 @@ task automatic test_dma();
   axi_ready_pct = 70;
   axi_valid_pct = 75;
   desc_done_pct = 100;
+
+  note("requests that meet on one word, with every page already in the TLB");
+  map_range(28'h00e0000, 2);
+  map_range(28'h00e0010, 2);
+  map_range(28'h00e0020, 2);
+  map_range(28'h00e0030, 1);
+  mmu_latency_min = 1;
+  mmu_latency_max = 4;
+  foreach (meet_pages[i])
+    warm_page(meet_pages[i], 160, 15 * 512 + 500);
+  foreach (meet_lags[i])
+    meet_port_dma(meet_lags[i]);
+  $display("dma: port and DMA writes of one word, %0d ended with the port's data and %0d with DMA's", meet_port_last, meet_dma_last);
+  if (meet_port_last == 0 || meet_dma_last == 0)
+    fail("bench: the port and DMA writes never met on a word in both orders");
+  meet_dma_lanes(0);
+  meet_dma_lanes(3);
+  meet_dma_writes();
+  read_across_completion();
 endtask
 
 // FLUSH
@@ -997,8 +1348,85 @@ task automatic test_double_buffer();
 endtask
 
 // CORE RESET ALONE
+int reset_written = 0;
+int reset_lost = 0;
+
+// Six ports write a fresh word of their own bank in every cycle while
+// rst_core_n falls, lead cycles after the stream starts. Edges count from the
+// first one that samples the pin low, as edge 1. A write taken at edge 2 or
+// earlier must land, one taken later must not, and every word keeps what it
+// held before.
+task automatic reset_edge_writes(int lead, int low_cycles);
+  int          first_bank = 24;
+  int          first_word = 256;
+  int          users = 6;
+  int          span = 16;
+  logic [63:0] old_value [6][16];
+  logic [63:0] new_value [6][16];
+  int          taken_edge [6][16];
+  int          count = 0;
+  int          low_count = -1;
+
+  set_owners(first_bank, first_bank + users - 1, 16'hffff);
+  for (int p = 0; p < users; p++)
+    for (int k = 0; k < span; k++) begin
+      old_value[p][k] = {$urandom, $urandom};
+      new_value[p][k] = {$urandom, $urandom};
+      taken_edge[p][k] = 1000;
+      port_script[p].push_back(request(1'b1, first_bank + p, first_word + k, old_value[p][k]));
+    end
+  wait_ports_idle();
+
+  // stream, reset and a monitor of the pins
+  for (int p = 0; p < users; p++) begin
+    port_through_reset[p] = 1'b1;
+    for (int k = 0; k < span; k++)
+      port_script[p].push_back(request(1'b1, first_bank + p, first_word + k, new_value[p][k]));
+  end
+  fork
+    begin
+      wait_cycles(lead);
+      core_reset(low_cycles);
+    end
+    while (low_count < 0 || count < low_count + 8) begin
+      @(posedge clk_core);
+      if (!rst_core_n && low_count < 0)
+        low_count = count;
+      for (int p = 0; p < users; p++)
+        if (acc_req_valid[p] && acc_req_ready[p]) begin
+          int k = int'(acc_req_addr[p*9 +: 9]) - first_word;
+          if (k >= 0 && k < span)
+            taken_edge[p][k] = low_count < 0 ? 0 : count - low_count + 1;
+        end
+      count++;
+    end
+  join
+  for (int p = 0; p < users; p++) begin
+    port_script[p].delete();
+    port_offering[p] = 1'b0;
+    port_through_reset[p] = 1'b0;
+  end
+  wait_core_up();
+
+  // read back
+  set_owners(first_bank, first_bank + users - 1, 16'hffff);
+  for (int p = 0; p < users; p++) begin
+    read_back(p, first_bank + p, first_word, span);
+    for (int k = 0; k < span; k++) begin
+      bit landed = taken_edge[p][k] <= 2;
+      if (taken_edge[p][k] >= 1 && taken_edge[p][k] <= 2)
+        reset_written++;
+      else if (taken_edge[p][k] >= 3 && taken_edge[p][k] < 1000)
+        reset_lost++;
+      expect_word(p, first_bank + p, first_word + k, landed ? new_value[p][k] : old_value[p][k],
+                  $sformatf("port %0d write taken at edge %0d of a core reset", p, taken_edge[p][k]));
+    end
+  end
+endtask
+
 task automatic test_core_reset();
   int port_banks [$];
+  int tlb_requests;
   cycle_limit = cycle + 16000;
   set_exact_model(1'b0);
   set_owners(0, 31, 16'hffff);
@@ -1026,6 +1454,9 @@ task automatic test_core_reset();
       @(posedge clk_core);
 
     note("offered from inside the reset, taken in the first cycle that ready is high");
+    if (mmu_request_count(28'h0010000) == 0)
+      fail("bench: page 0010000 was never translated before the reset");
+    tlb_requests = mmu_request_count(28'h0010000);
     desc_script.delete();
     exact_model = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
@@ -1059,8 +1490,19 @@ task automatic test_core_reset();
     reg_write(REG_DENIED, 32'hffff);
     set_exact_model(1'b0);
     wait_dma_idle();
+    if (mmu_request_count(28'h0010000) != tlb_requests + 1)
+      fail($sformatf("page 0010000 requested %0d times after the core reset, expected once since the reset empties the TLB",
+                     mmu_request_count(28'h0010000) - tlb_requests));
     verify_beats(12 * 512, 64);
   end
+
+  note("port writes around the reset edges, and the words written before it");
+  reset_edge_writes(5, 6);
+  reset_edge_writes(2, 4);
+  reset_edge_writes(7, 5);
+  if (reset_written == 0 || reset_lost == 0)
+    fail($sformatf("bench: %0d writes taken at edges 1 and 2, %0d at edge 3 or later", reset_written, reset_lost));
+  $display("core_reset: %0d writes taken at edges 1 and 2 landed, %0d taken at edge 3 or later were lost", reset_written, reset_lost);
 endtask
 
 // AHB RESET ALONE
@@ -1074,6 +1516,11 @@ task automatic test_ahb_reset();
     port_banks.push_back(b);
 
   ahb_foreign_pct = 20;
+
+  note("a page in the TLB that the AHB resets must keep");
+  map_range(28'h0090000, 2);
+  submit(descriptor(1'b0, 1, {28'h0090000, 12'h000}, 16, 1, 24'h0, 14 * 512, 0));
+  wait_dma_idle();
 
   note("a denial that the AHB reset must keep");
   port_script[3].push_back(request(1'b0, 25, 3));
@@ -1101,6 +1548,27 @@ task automatic test_ahb_reset();
   end
   check_owners();
   check_denied();
+  submit(descriptor(1'b0, 2, {28'h0090000, 12'h400}, 16, 1, 24'h0, 14 * 512 + 16, 0));
+  wait_dma_idle();
+  if (mmu_request_count(28'h0090000) != 1)
+    fail($sformatf("page 0090000 requested %0d times across AHB resets, the TLB must keep it", mmu_request_count(28'h0090000)));
+
+  note("flush busy through an AHB reset while a burst from before the flush waits");
+  axi_hold_b = 1'b1;
+  axi_b_budget = 0;
+  submit(descriptor(1'b1, 3, {28'h0090001, 12'h000}, 16, 1, 24'h0, 14 * 512, 0));
+  while (response_bursts.size() == 0)
+    @(posedge clk_core);
+  flush_tlb();
+  ahb_reset_request = 1'b1;
+  wait_hclk(3);
+  ahb_reset_request = 1'b0;
+  read_status(data);
+  if (!data[1])
+    fail("flush busy reads 0 after an AHB reset, with the marked burst still waiting for its response");
+  axi_hold_b = 1'b0;
+  wait_flush_idle(6);
+  wait_dma_idle();
 
   note("a DENIED clear and a flush caught by the AHB reset");
   begin
