@@ -734,50 +734,108 @@ transfer ends with ``OKAY``.
 Requests that meet
 ------------------
 
+The third column names the testbench run (``+test=`` name) and the step inside it that
+shows the row. Runs in which the cycle model of the port registers is on (see
+``tb/ports.svh``) also check every grant order and read value against it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 24 46 30
 
    * - Case
      - Outcome
+     - Bench
    * - Two ports, one bank, one cycle
      - The round robin orders them. After reset the lower-numbered port goes first. The
        other is granted in the next cycle unless other requesters come before it.
+     - ``conflicts``: every port reads one bank, one grant a cycle in port order; one
+       word of bank 10 from several ports in one cycle
    * - Two ports write one word in one cycle
      - The word ends with the data of the later grant.
+     - ``conflicts``: one word of bank 10 from several ports in one cycle (sixteen
+       writes, read after the last grant)
    * - A read and a write of one word from two ports in one cycle
      - The round robin orders them. The read returns the old word if it is granted first.
+     - ``conflicts``: one word of bank 10, the read granted first and then the write
+       granted first
    * - A write and then a read of one word from one port
      - The read returns the written word, even in the next cycle.
+     - ``conflicts``: one word of bank 10 (a read in the cycle after the write)
    * - A write of one port and a later read from another port
      - The read sees the write if it is accepted after the writing port has received
        the response of a later read of its own (to any bank). Otherwise the order is
        free.
+     - ``conflicts``: words of group 0 written by one port and read by another
    * - A port and a DMA half on one bank in one cycle
      - The round robin orders them with DMA at position 16. The arrival of a DMA half
-       is not visible at the ports, so the order is free. A word written by both ends
-       with one of the two values whole, and a read returns the old or the new word
-       whole.
+       is not visible at the ports, so the order is free.
+     - ``conflicts``: DMA against saturated ports on bank 8 takes the slot after port 15
+   * - A port and DMA on one word
+     - The order is free. A word written by both ends with one of the two values whole.
+       A port read while DMA writes the word, and a DMA read while a port writes it,
+       return the old or the new word whole.
+     - ``dma``: requests that meet on one word (six lags of the port, both orders seen)
    * - DMA read lane and DMA write lane on one bank
-     - They alternate, and each waits for at most one grant of the other. The order is
-       free, and a word read while it is written is returned old or new, whole.
+     - They alternate, and each waits for at most one grant of the other, so each keeps
+       half the bank's rate while both wait. The order is free, and a word read while
+       it is written is returned old or new, whole.
+     - ``dma``: both lanes on the same 256 beats of pair 7 (each lane at least 40% of
+       the cycles, W halves old or new); both DMA lanes on every bank pair at once
    * - Two DMA writes to one word (from two descriptors, or overlapping rows of one)
      - The order is free. The word ends with one of the two values whole.
+     - ``dma``: two descriptors on the same 64 beats of pair 5
    * - A port read after a memory-to-bank completion
      - A read accepted at any edge at which ``desc_done_valid`` is high for that
        descriptor, or later, returns the data the descriptor wrote.
+     - ``dma``: two ports read the last beat in every cycle across the completion;
+       ``double_buffer``
    * - A port write before a bank-to-memory descriptor
      - The descriptor reads the new word if it is accepted after the writing port has
        received the response of a later read of its own. Otherwise the order is free.
+     - ``dma``: strided rows that cross pages (W beats compared with the banks after the
+       ports' writes)
    * - A denied and an owned request on one bank in one cycle
      - The denied one takes no part and leaves the pointer alone.
+     - ``ownership``: random masks, traffic on every bank
    * - Ownership change during traffic
      - The bit is sampled at acceptance from the table register. The table takes the new
        mask at one edge. Requests accepted at that edge or before it keep the old mask
        and those accepted after it get the new one. That edge falls after the address
        phase of the AHB write and before the write completes.
+     - ``ownership``: writes held in the queue while their owner is removed; ownership
+       flips under continuous traffic
    * - Denial and a ``DENIED`` clear in the same core cycle
      - The bit stays set.
+     - ``crossing``: denials swept across a ``DENIED`` clear. The clear edge cannot be
+       seen at the ports, so the bench accepts either order and does not single out
+       the same-cycle case.
+   * - A TLB flush while a translated burst is in flight or waits to issue
+     - The burst runs to its end with the translation it was given, and flush busy
+       stays high until it has ended. A translation requested or answered before the
+       flush and not yet used is dropped, and the page is requested again (see
+       `TLB flush`_).
+     - ``flush``: flush busy holds while a write burst waits for its response, and while
+       a translated read burst waits for its address; a translation requested before the
+       flush is asked again. ``dispatch``: a flush between the MMU answer and the next
+       burst of its waiter
+   * - Core reset during port and DMA traffic
+     - Requests, descriptors and translations in flight are lost and the bank contents
+       are kept. Without contention a port write accepted at edge 2 or earlier is
+       written and one accepted later is lost. All readies rise at one edge, and a
+       request offered then is served (see `Core reset alone`_).
+     - ``core_reset``: reset in mid-traffic of the ports and of DMA both ways; port
+       writes around the reset edges; offered from inside the reset. The grant edge of
+       a DMA half is not seen at the ports, so the DMA part of the edge rule is not
+       checked.
+   * - AHB reset during port, DMA and register traffic
+     - Port and DMA traffic goes on. The ownership table, ``DENIED``, the TLB and flush
+       busy keep their values (see `AHB reset alone`_).
+     - ``ahb_reset``: a page in the TLB and a denial that the AHB resets must keep;
+       flush busy through an AHB reset
+   * - A reset of either domain during a register transfer
+     - As given under `Register transfers caught by a reset`_.
+     - ``crossing``: one-edge AHB resets at every point of a write handshake.
+       ``ahb_reset``: core reset while an ownership write is under way
 
 Throughput and latency figures
 ------------------------------
