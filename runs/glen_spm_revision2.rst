@@ -346,3 +346,40 @@ hierarchy was 109.6 ps at SS and 44.0 ps at FF before repair, against J5's 90.7 
 at placement and after the tree is the AHB read word (``u_regs/u_core/read_word``), not a
 budget. No detailed route, final stage, sign-off or own check was run on J6, and the
 congestion map was not drawn again.
+
+Run J7: the committed top flow as one
+-------------------------------------
+
+J7 ran the committed top flow from placement (flow of this commit's parent with J5's
+group views from run N, three threads, 65 minutes to global route): J5's crossing rows
+with the DMA read return registers beside their ORs, without J6's select block.
+
+=============== ========== ========== ========== ========== =========== ======================
+stage           cells      setup SS   hold SS    hold FF    run time    note
+=============== ========== ========== ========== ========== =========== ======================
+placement       84,268     -4.3       +18.3      +3.8                   ideal clocks
+clock tree      103,180    -92.3      -10.7      -9.4       43 min 19 s 14,070 hold buffers
+global route    103,180    -142.9     -39.5      -24.7      9 min 58 s  overflow 790
+=============== ========== ========== ========== ========== =========== ======================
+
+====================== ========== ==========
+budget at global route J5         J7
+====================== ========== ==========
+replica loop           -61.6      -39.6
+DMA hold loop          -43.9      -36.3
+queue to stage         -110.8     -71.8
+return from G7         -61.1      -67.0
+DMA read return        -118.0     +160.1
+====================== ========== ==========
+
+The DMA read return now meets with room, as J6 showed, and the other loops came out
+better with the placement that the moved registers gave. The overflow rose from 422 to
+790 gcells: M3 259, M6 306, M7 213. The M3 part is new and lies in one vertical column at
+x 198 um from y 124 to 290 um, one track over a capacity of four in each gcell, carrying
+the west return merge chain, ``column_rsp_rdata`` bits and a clock trunk. Skew through
+the hierarchy was 117.4 ps at SS and 51.0 ps at FF on global-route parasitics (110.5 and
+43.2 after the tree), over the 100 ps limit at SS. The latest top register (748.0 ps) is the lockup latch after
+``u_regs/u_core/u_request_sync/stage1``; the other latest registers are the hub's slot
+registers behind their clock gates, near 715 ps. Hold repair after the tree inserted 14,070 buffers. The column at x 198 um has
+not been traced to its cause, and no detailed route, sign-off or own check was run on J7.
+The report excerpts are in ``runs/glen_spm/revision2/5_1_grt_*_J7.rpt``.
