@@ -311,3 +311,58 @@ the register nearest the mean clock arrival, which this tree put at 285.4 ps aga
 at nearly the same HPWL in both runs. The macros sit 0.24 um lower with the shorter core,
 and nothing else in the placement inputs changed, so we have not found the cause of
 either difference. Run O was not routed.
+
+Runs P to U: placement without the routability rounds
+-----------------------------------------------------
+
+Run O's placement was not a fluke of the shorter core. Global placement ran nine
+routability rounds in both runs, each driven by the placer's own estimate (RUDY), which saw
+9% of its tiles overflowed while global route later found none. Each round inflates the
+cells in the tiles it calls congested and starts again from a snapshot, and the run ends on
+the round with the least estimated congestion. That choice swung the outcome: the same
+netlist ended with 401,000 um of wire in run N and 508,000 um in run O, with the bank
+nets 48% longer and the clock tree one level deeper.
+
+We tried four ways to leave the rounds out, each at placement or global route:
+
+============ ================================================ ==================================================
+run          placement settings                               outcome
+============ ================================================ ==================================================
+P            routability estimate from the global router     placement stopped, signal 8 in the timing-driven
+                                                               repair inside the placer
+P            no routability rounds, stock overflow 0.10       overflow stuck at 0.13 while the density penalty
+                                                               grew without end; 860,000 um of wire, GPL-0305
+S            no rounds, stop at overflow 0.13, density 0.62   350,000 um; global route 42 gcells over
+S2           as S, density 0.50, stop at 0.15                 357,000 um; 20 gcells over
+U            as S2, middle gap kept empty (soft blockage)     387,000 um; 0 gcells over with the M2 to M4
+                                                               derate at 0.20 in global route
+============ ================================================ ==================================================
+
+The overflow floor near 0.13 is the south edge: the port buffers and the lane registers
+held by their pins cannot spread, and ``global_place.tcl`` moves the port buffers onto
+their pins after placement anyway, so the placer now stops at 0.15. Without the rounds the
+cells stay in the south rows (45 to 63% of their area) and the middle gap above the
+macros' lower edge stays nearly empty. Global route then ran one or two tracks over
+capacity in about 20 gcells at the inner corners of the two macro blocks, in the halo
+strips under the macros and over their corners, carrying SRAM read data, return selects
+and feed-through wires horizontally. Keeping the middle gap empty did not move that.
+Those strips hold no rows and need no pin access, but a region adjustment for them alone
+gave M3 and M4 a capacity of 15 million tracks in the global router, so the derate of M2
+to M4 was lowered from 0.25 to 0.20 everywhere instead.
+
+The constraints are also read again on global-route parasitics before the flow's repair
+there (``flow/spm_group/route.tcl``). The tree stage's SDC named the register nearest the
+mean clock arrival on placement parasitics, and on run O's global route that register
+stood 42 ps after the mean (285 ps against 243 ps), which made input setup look 42 ps
+worse and input hold as much better. Run Q repeated run O's global route with this change
+and a setup margin of 20 ps: -102.2 ps, as bad as before, because run O's placement put
+the decode into ``lane_req_q`` 39 ps of wire from its input buffer. Run R (the stock
+rounds with the stop at 0.13) and run T (the same with the lane request clocks below)
+placed like run O, with 485,000 um of wire and -109.8 ps after the tree, and were
+stopped there.
+
+The lane request registers were clocked up to 58 ps before the mean in run S, and the
+tree stage now gives every leaf whose lane request registers sit more than 10 ps early a
+clock buffer of its own (``flow/spm_group/post_cts.tcl``). In runs S4 and U no leaf was
+that early on U's placement, and two in S4; the worst input path after the tree is still
+the decode into ``lane_req_q`` (-44.4 ps in run U, against -59.8 ps in run N).

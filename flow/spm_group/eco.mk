@@ -1,6 +1,4 @@
 # ECO ON THE ROUTED DATABASE
-# Slew gets a margin of its own here, because the flow's 35% would rebuffer hundreds of routed nets that
-# meet the limit. Capacitance takes the same margin. Setup keeps 5 ps for the difference between this
-# extraction and sign-off's.
-export ECO_SLEW_MARGIN = 15
+# The flavour swaps keep 5 ps of setup for the difference between this extraction and sign-off's. The
+# repair after them works at no margin (flow/spm_group/eco.tcl).
 export ECO_SETUP_MARGIN = 5

@@ -3,18 +3,25 @@ load_design 5_route_before_eco.odb 5_route_before_eco.sdc
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(GROUP_SDC)
-
 # ROUTED PARASITICS
 # The extraction runs in a session of its own (flow/spm_group/extract.tcl). extract_parasitics rewrites
 # every wire of the database in tree order, and detailed route then found about 700,000 violations in
 # its first iteration over those wires, although none of them had moved.
 # The SPEF is read into each corner, because a single read_spef annotates only the first one.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_before_eco.spef
+proc read_routed_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_before_eco.spef
+  }
 }
+read_routed_parasitics
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, which is measured when the constraints are read, so
+# they are read on the routed parasitics: read before them, the reference register was chosen on
+# arrivals without wires. The SPEF is read once more after them, for the loads that they set.
+set ::clock_tree_built 1
+read_sdc $::env(GROUP_SDC)
+read_routed_parasitics
 
 proc report_eco {title} {
   puts $title
@@ -140,146 +147,164 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The resizer estimates the nets that it changes from incremental global routes, so the source is set
-# by estimate_parasitics and the SPEF is read again over it for every other net. Flavour swaps are left
-# out here, since they were made above without losing wires.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_before_eco.spef
-}
+# Only what the swaps left failing is repaired, each kind only where it fails, at no margin: on run N the
+# repair changed the pins of 2,783 nets in the crowded south rows, and their detailed route had 2,737
+# violations left after ten rounds. With nothing left, the swapped database is written as it is.
+set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
+set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+puts "Left after the swaps: setup $setup_left, hold $hold_left, slew or capacitance $electrical_left"
+set repair [expr {$setup_left || $hold_left || $electrical_left}]
 
-set_dont_use $::env(DONT_USE_CELLS)
+if {$repair} {
+  # The resizer estimates the nets that it changes from incremental global routes, so the source is set
+  # by estimate_parasitics and the SPEF is read again over it for every other net. Flavour swaps are left
+  # out here, since they were made above without losing wires.
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_routed_parasitics
 
-# Pin swaps are left out as well. Judged on estimated wires, they moved the late input of two gates on a
-# lane request path to slower pins, and the routed path lost 5 ps.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-report_eco "After the repair, with estimates for the changed nets"
+  set_dont_use $::env(DONT_USE_CELLS)
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Unchanged cells are locked, so detailed placement moves only what the repair added or resized.
-set inserted 0
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_masters $name]} {
-    incr inserted
-  } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Pin swaps are left out as well. Judged on estimated wires, they moved the late input of two gates on a
+  # lane request path to slower pins, and the routed path lost 5 ps.
+  if {$electrical_left} {
+    repair_design -slew_margin 0 -cap_margin 0
   }
-}
-puts "Repair: $inserted cells inserted, $resized resized"
-
-source $::env(GROUP_ROOT)/flow/spm_group/padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# Every net whose pins changed or moved loses its wires. The global router has already removed those of
-# the nets that the resizer touched, and new nets have none. pin_access must not run here: it marks
-# every net changed, and global_route -end_incremental then removed all 21,128 routed wires.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
-  incr changed
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$setup_left} {
+    repair_timing -setup -setup_margin 0 -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
   }
-}
-
-# In its first iteration the router keeps every net that still has wires, and works in windows of
-# 7 x 7 gcells. A wire that ends on a pin exactly at a window border, with the pin's access point
-# across it, stops the router with DRT-1231 (an SE pin's M2 strap on a scan flop did). Those nets
-# are routed again too.
-set grid_x [[$block getGCellGrid] getGridX]
-set window [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-proc windows {coord window} {
-  set index [expr {$coord / $window}]
-  if {$coord % $window == 0 && $index > 0} {
-    return [list [expr {$index - 1}] $index]
+  if {$hold_left} {
+    repair_timing -hold -hold_margin 0
   }
-  return $index
-}
-set decoder [odb::dbWireDecoder]
-set border_nets 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} continue
-  set ends {}
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y extension
-      if {$extension == 0 && ($x % $window == 0 || $y % $window == 0)} {
-        lappend ends $x $y
-      }
+  report_eco "After the repair, with estimates for the changed nets"
+
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  # Unchanged cells are locked, so detailed placement moves only what the repair added or resized.
+  set inserted 0
+  set resized 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name]} {
+      incr inserted
+    } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  set stranded 0
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    foreach {x y} $ends {
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-      foreach column [windows $x $window] {
-        foreach row [windows $y $window] {
-          set reached 0
-          foreach access [$iterm getPrefAccessPoints] {
-            lassign [$access getPoint] access_x access_y
-            if {$column in [windows [expr {$inst_x + $access_x}] $window]
-                && $row in [windows [expr {$inst_y + $access_y}] $window]} {
-              set reached 1
+  puts "Repair: $inserted cells inserted, $resized resized"
+
+  source $::env(GROUP_ROOT)/flow/spm_group/padding.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES OF CHANGED NETS
+  # Every net whose pins changed or moved loses its wires. The global router has already removed those of
+  # the nets that the resizer touched, and new nets have none. pin_access must not run here: it marks
+  # every net changed, and global_route -end_incremental then removed all 21,128 routed wires.
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
+    incr changed
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # In its first iteration the router keeps every net that still has wires, and works in windows of
+  # 7 x 7 gcells. A wire that ends on a pin exactly at a window border, with the pin's access point
+  # across it, stops the router with DRT-1231 (an SE pin's M2 strap on a scan flop did). Those nets
+  # are routed again too.
+  set grid_x [[$block getGCellGrid] getGridX]
+  set window [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  proc windows {coord window} {
+    set index [expr {$coord / $window}]
+    if {$coord % $window == 0 && $index > 0} {
+      return [list [expr {$index - 1}] $index]
+    }
+    return $index
+  }
+  set decoder [odb::dbWireDecoder]
+  set border_nets 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set ends {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        if {$extension == 0 && ($x % $window == 0 || $y % $window == 0)} {
+          lappend ends $x $y
+        }
+      }
+    }
+    set stranded 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      foreach {x y} $ends {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        foreach column [windows $x $window] {
+          foreach row [windows $y $window] {
+            set reached 0
+            foreach access [$iterm getPrefAccessPoints] {
+              lassign [$access getPoint] access_x access_y
+              if {$column in [windows [expr {$inst_x + $access_x}] $window]
+                  && $row in [windows [expr {$inst_y + $access_y}] $window]} {
+                set reached 1
+              }
             }
-          }
-          if {!$reached} {
-            set stranded 1
+            if {!$reached} {
+              set stranded 1
+            }
           }
         }
       }
     }
+    if {$stranded} {
+      puts "Rerouting [$net getName] as well, for a wire end on a pin across a window border"
+      odb::dbWire_destroy $wire
+      incr border_nets
+    }
   }
-  if {$stranded} {
-    puts "Rerouting [$net getName] as well, for a wire end on a pin across a window border"
-    odb::dbWire_destroy $wire
-    incr border_nets
+  puts "Rerouting $changed changed or new nets and $border_nets at window borders"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      incr unrouted
+    }
   }
-}
-puts "Rerouting $changed changed or new nets and $border_nets at window borders"
+  puts "Nets without wires before detailed route: $unrouted"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    incr unrouted
+  # DETAILED ROUTE
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0 || ![design_is_routed]} {
+    error "Detailed route left $violations violations or unrouted nets"
   }
-}
-puts "Nets without wires before detailed route: $unrouted"
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0 || ![design_is_routed]} {
-  error "Detailed route left $violations violations or unrouted nets"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
+if {$repair} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement
 

@@ -1,5 +1,15 @@
 # GLOBAL PLACEMENT
-export PLACE_DENSITY = 0.62
+# The placer's routability rounds are off. Its estimate (RUDY) saw 9% of its tiles overflowed where the
+# global router found none (runs N and O), each round spread the cells further, and the outcome swung
+# with small changes: run O placed the same netlist with 24% more wire than run N and lost 50 ps at
+# the tree. Without the rounds, the overflow stops falling at about 0.13 (the port buffers and lane
+# registers by their pins, which global_place.tcl moves onto the pins anyway), so the placer stops at
+# 0.15. Chasing the stock 0.10, it raised its density penalty without end and diverged (GPL-0305).
+# At a density of 0.62 the south rows held 50 to 63% and global route overflowed 42 gcells at the
+# inner corners of the macro blocks (run S), and 0.50 halved that.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.50
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
 export PRE_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/pre_place.tcl
 export PADDED_MIN_PINS = 5
 export PADDED_SITES = 1

@@ -54,3 +54,28 @@ foreach entry [lsort -integer -index 1 [pin_registers]] {
 }
 puts [format "Held %d lane registers by their pins in %d rows, at most %.1f um off in x" \
   [llength $::held_registers] $rows [ord::dbu_to_microns $farthest]]
+
+# MIDDLE GAP
+# The rows between the two macro blocks are kept empty above the macros' lower edge. Bank read selects
+# placed there drew the SRAM read data over the inner macros on M6, the only free horizontal layer over
+# a macro, and global route overflowed 20 gcells at the blocks' inner corners (runs S and S2). The
+# blockage is soft: repair buffers on long nets may still land there, and a hard one left 42 of them
+# more than 100 rows from a legal site (DPL-0034).
+set macro_floor [[$block getCoreArea] yMax]
+set gap_left 0
+set gap_right [[$block getCoreArea] xMax]
+set middle [expr {[[$block getCoreArea] xMax] / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set macro_floor [expr {min($macro_floor, [$box yMin])}]
+  if {[$box xMax] <= $middle} {
+    set gap_left [expr {max($gap_left, [$box xMax])}]
+  } else {
+    set gap_right [expr {min($gap_right, [$box xMin])}]
+  }
+}
+set gap [odb::dbBlockage_create $block $gap_left $macro_floor $gap_right [[$block getCoreArea] yMax]]
+$gap setSoft
+puts [format "Middle gap kept empty from %.2f to %.2f um, above %.2f um" \
+  [ord::dbu_to_microns $gap_left] [ord::dbu_to_microns $gap_right] [ord::dbu_to_microns $macro_floor]]
