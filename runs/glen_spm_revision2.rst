@@ -375,11 +375,17 @@ DMA read return        -118.0     +160.1
 The DMA read return now meets with room, as J6 showed, and the other loops came out
 better with the placement that the moved registers gave. The overflow rose from 422 to
 790 gcells: M3 259, M6 306, M7 213. The M3 part is new and lies in one vertical column at
-x 198 um from y 124 to 290 um, one track over a capacity of four in each gcell, carrying
-the west return merge chain, ``column_rsp_rdata`` bits and a clock trunk. Skew through
-the hierarchy was 117.4 ps at SS and 51.0 ps at FF on global-route parasitics (110.5 and
-43.2 after the tree), over the 100 ps limit at SS. The latest top register (748.0 ps) is the lockup latch after
-``u_regs/u_core/u_request_sync/stage1``; the other latest registers are the hub's slot
-registers behind their clock gates, near 715 ps. Hold repair after the tree inserted 14,070 buffers. The column at x 198 um has
-not been traced to its cause, and no detailed route, sign-off or own check was run on J7.
+x 198 um from y 124 to 290 um, over G0 and G1, carrying the west return merge chain,
+``column_rsp_rdata`` bits and a clock trunk (``clock_trunk_h_0_0_1_1``). There the global
+router finds four free vertical tracks a gcell and needs five, and its layer assignment
+put the excess on M3, which the group's routing view obstructs: the guide of
+``chain_u_merge_west__0524__1_net`` runs on M3 from y 209.2 to 294.7 um at x 198.9 um,
+straight over G1. Why that column has so few free M7 tracks has not been found.
+
+Skew through the hierarchy was 117.4 ps at SS and 51.0 ps at FF on global-route parasitics
+(110.5 and 43.2 after the tree), over the 100 ps limit at SS. The latest top register
+(748.0 ps) is the lockup latch after ``u_regs/u_core/u_request_sync/stage1``, and the next
+latest are the hub's slot registers behind their clock gates, near 715 ps. Hold repair
+after the tree inserted 14,070 buffers. No detailed route, sign-off or own check was run
+on J7.
 The report excerpts are in ``runs/glen_spm/revision2/5_1_grt_*_J7.rpt``.

@@ -366,3 +366,12 @@ tree stage now gives every leaf whose lane request registers sit more than 10 ps
 clock buffer of its own (``flow/spm_group/post_cts.tcl``). In runs S4 and U no leaf was
 that early on U's placement, and two in S4; the worst input path after the tree is still
 the decode into ``lane_req_q`` (-44.4 ps in run U, against -59.8 ps in run N).
+
+The routed ECO now reads the routed parasitics before the constraints, so that the port
+budgets' reference register is chosen on routed clock arrivals, and reads them once more
+after. Its first part, run again on run N's routed database, then reads setup -64.1 ps
+and hold -8.6 ps before any change, the figures of run N's sign-off (-64.1 and -8.4),
+where the old order read -83.7 and -25.3 ps. Flavour swaps alone take setup to -42.8 ps
+there (3,365 cells to SLVT, 191 taken back for hold), so the repair after them is still
+needed on run N. The repair now runs only for the kinds of miss that the swaps leave, at
+no margin.

@@ -122,6 +122,10 @@ for {set round 0} {$round < 10} {incr round} {
 puts "[dict size $swapped] cells moved to SLVT"
 report_eco "After the flavour swaps"
 
+# The swapped database keeps every wire, so it is written before the repair, whose detailed route may
+# not finish in time.
+write_db $::env(RESULTS_DIR)/5_route_swapped.odb
+
 # STATE BEFORE REPAIR
 proc net_pins {net} {
   set pins {}
