@@ -191,8 +191,8 @@ hold at FF after global route (ps)          -122.8      not kept    -21.5
 =========================================== =========== =========== ===========
 
 The project's report by region is ``runs/glen_spm/revision2/5_1_grt_congestion_J5.rpt``,
-with the budgets and summary beside it. The map (``glen_spm_congestion.png``, yellow for up
-to one track a gcell over, red for more) shows what is left. Of the 422, M6 on the stage registers' rows under G0 and G3 holds
+with the budgets and summary beside it. The map of J5 (yellow for up to one track a gcell
+over, red for more) showed what was left; ``glen_spm_congestion.png`` now holds J7's. Of the 422, M6 on the stage registers' rows under G0 and G3 holds
 192, M7 in the hub 93, M6 and M7 in the strip under the notch 74, and 63 are scattered
 elsewhere. The worst cut of the project's report is still at the hub's east edge, at 97.2%
 of M4 at x 162.45 um, but the whole strip from the hub to G3 keeps only 10 of overflow on
@@ -380,7 +380,9 @@ x 198 um from y 124 to 290 um, over G0 and G1, carrying the west return merge ch
 router finds four free vertical tracks a gcell and needs five, and its layer assignment
 put the excess on M3, which the group's routing view obstructs: the guide of
 ``chain_u_merge_west__0524__1_net`` runs on M3 from y 209.2 to 294.7 um at x 198.9 um,
-straight over G1. Why that column has so few free M7 tracks has not been found.
+straight over G1. Why that column has so few free M7 tracks has not been found. The map
+(``glen_spm_congestion.png``, ``make top-images`` on J7) shows it as the vertical line over
+G0 and G1, and ``glen_spm_place.png`` is J7's placement.
 
 Skew through the hierarchy was 117.4 ps at SS and 51.0 ps at FF on global-route parasitics
 (110.5 and 43.2 after the tree), over the 100 ps limit at SS. The latest top register

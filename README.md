@@ -8,7 +8,7 @@ AHB-Lite registers and the translation unit with its TLB and DMA movers. The pro
 ASAP7 and the core clock 1,066 MHz (938 ps). The specification is `doc/plan.rst`, and what
 is seen at the ports and registers is specified in `doc/interface.rst`.
 
-<img src="runs/glen_spm_place.png" width="300" alt="Top level placed in run J3, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
+<img src="runs/glen_spm_place.png" width="300" alt="Top level placed in run J7, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
 
 The design is **not signed off**. The group's last whole sign-off (run N, routed, before
 the ECO) reads SIGNOFF FAIL. The recorded figures in `runs/signoff.csv` are still those of
