@@ -380,7 +380,13 @@ x 198 um from y 124 to 290 um, over G0 and G1, carrying the west return merge ch
 router finds four free vertical tracks a gcell and needs five, and its layer assignment
 put the excess on M3, which the group's routing view obstructs: the guide of
 ``chain_u_merge_west__0524__1_net`` runs on M3 from y 209.2 to 294.7 um at x 198.9 um,
-straight over G1. Why that column has so few free M7 tracks has not been found. The map
+straight over G1. Counted across G1 at y 247 um, the
+guides climbing on M3, M5 and M7 number 10 to 15 in each 2 um of x over most of the group,
+but 18 to 20 in every other 2 um between x 190 and 206 um, 71 of them merge chain nets,
+against about 8 free M7 tracks in 2 um after the withheld tracks, the straps and the 5%
+adjustment. The merge chain's climbs are denser there than the even spread of the
+group's return pins would give, and the cause in the pin order or the chain placement
+has not been found. The map
 (``glen_spm_congestion.png``, ``make top-images`` on J7) shows it as the vertical line over
 G0 and G1, and ``glen_spm_place.png`` is J7's placement.
 
