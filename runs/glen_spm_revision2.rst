@@ -383,7 +383,7 @@ put the excess on M3, which the group's routing view obstructs: the guide of
 straight over G1. Counted across G1 at y 247 um, the
 guides climbing on M3, M5 and M7 number 10 to 15 in each 2 um of x over most of the group,
 but 18 to 20 in every other 2 um between x 190 and 206 um, 71 of them merge chain nets,
-against about 8 free M7 tracks in 2 um after the withheld tracks, the straps and the 5%
+against about 14 free M7 tracks in 2 um (four a gcell) after the withheld tracks, the straps and the 5%
 adjustment. The merge chain's climbs are denser there than the even spread of the
 group's return pins would give, and the cause in the pin order or the chain placement
 has not been found. The map
