@@ -249,3 +249,53 @@ group view.
      - not run
      - 21,590 at global route
      - ``spm_group_feed.rst``
+   * - group Q
+     - spm_group (revision 2)
+     - global route on run O's tree, port budgets read again, 20 ps setup margin
+     - -102.2
+     - -3,192
+     - -13.1 (FF)
+     - 0
+     - not run
+     - 21,959 at global route
+     - ``spm_group_feed.rst``
+   * - group S
+     - spm_group (revision 2)
+     - global route stopped on overflow (no routability rounds, density 0.62)
+     - -40.6 after the tree
+     - -1,870 after the tree
+     - +3.0 after the tree
+     - 42 gcells
+     - not run
+     - not counted
+     - ``spm_group_feed.rst``
+   * - group S2
+     - spm_group (revision 2)
+     - global route stopped on overflow (density 0.50)
+     - -48.2 after the tree
+     - -2,465 after the tree
+     - +1.2 after the tree
+     - 20 gcells
+     - not run
+     - not counted
+     - ``spm_group_feed.rst``
+   * - group U
+     - spm_group (revision 2)
+     - global route (middle gap kept empty, M2 to M4 derate 0.20), then detailed route
+     - -52.5 at global route
+     - -1,317 at global route
+     - +5.1 at global route (FF)
+     - 0
+     - see the record
+     - 20,510 at global route
+     - ``spm_group_feed.rst``
+   * - top J7
+     - glen_spm (revision 2)
+     - global route (committed flow: crossing rows, DMA return registers in them)
+     - -142.9 at global route
+     - -21,159 at global route
+     - -24.7 at global route (FF), 14,070 hold buffers after the tree
+     - 790 gcells
+     - not run
+     - 103,180 at global route
+     - ``glen_spm_revision2.rst``
