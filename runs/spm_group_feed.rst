@@ -375,3 +375,35 @@ where the old order read -83.7 and -25.3 ps. Flavour swaps alone take setup to -
 there (3,365 cells to SLVT, 191 taken back for hold), so the repair after them is still
 needed on run N. The repair now runs only for the kinds of miss that the swaps leave, at
 no margin.
+
+Run U at global route
+~~~~~~~~~~~~~~~~~~~~~
+
+================================== ============ ============
+figure at global route             run N        run U
+================================== ============ ============
+setup at SS, worst                 -48.4        -52.5
+setup at SS, total                 -1,767       -1,317
+hold at FF, worst                  -9.1         +5.1
+hold at SS, worst                  not read     +19.0
+setup at FF, worst                 not read     +25.2
+overflow                           0            0
+M2, M3, M4 use                     50, 52, 50%  45, 58, 49%
+cells (tap cells left out)         21,477       20,510
+SLVT share                         4.7%         3.8%
+================================== ============ ============
+
+Of the 66 setup ends under 0, 57 are the decode into ``lane_req_q``, 4 feed-through
+outputs, 3 lane data or address registers and 2 address feed-throughs. No return output
+misses. For each of the 72 lane request registers we read both sides: the worst
+(``lane_req_q[30]``) has -52.5 ps on its input and +34.8 ps on the arbiter paths that it
+starts, and ``lane_req_q[62]`` and ``[63]`` have -44.1 and -42.8 ps against +68.8 and
++70.0 ps. The tree stage's clock buffers act only on leaves more than 10 ps before the
+mean, and none was, so a later clock for these registers, sized by the two slacks of
+each rather than by the mean, would gain up to 30 ps on most of them. That has not been
+tried.
+
+Detailed route of run U started at 00:23 on twelve threads and went from 30,054
+violations in its first round to 216 after sixteen (run N: 21,240 and 182), then rose to
+1,223 and fell again, with 338 left after twenty rounds at 02:53. The session's time ran
+out before it finished, so run U has no routed database, ECO, final stage or sign-off.
