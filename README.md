@@ -20,16 +20,19 @@ outputs on each group's north edge), and the RTL is frozen again at commit 3c2e8
 (`doc/plan.rst`, RTL freeze). The group has been laid out again to global route without
 overflow and detailed route without violations (run N), and its first whole sign-off reads
 SIGNOFF FAIL on timing and on a cut-off ground rail in the last row, which the floorplan
-now avoids (`runs/spm_group_feed.rst`). The top has been placed and taken through its tree
-and global route on the new group with 422 gcells of overflow left, after the crossings into
-the east column were given rows of their own (run J5, `runs/glen_spm_revision2.rst`).
+now avoids. Run U, on the fixed floorplan and with placement that no longer swings with the
+placer's routability rounds, reaches global route without overflow at -52.5 ps setup with
+hold met; its detailed route was not finished (`runs/spm_group_feed.rst`). The top has been
+taken through its tree and global route on the new group with 422 gcells of overflow left
+in run J5 and 790 in run J7, the committed flow as one (`runs/glen_spm_revision2.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
-from commit 611e699 (RTL of commit 3c2e848). The group's revision-2 figures are from run N
-(flow of commit c825ea8, routed, sign-off before the ECO); the top's from run J5 (flow of
-commit c57d120 with the group's run N views at global route). Sign-off figures are from the last whole runs before revision 2: the
+from commit dae617a (RTL of commit 3c2e848, bench with the directed cases of requests that meet). The group's revision-2 figures are from run N
+(flow of commit c825ea8, routed, sign-off before the ECO) and run U (flow of commit aae4d22,
+global route); the top's from runs J5 (flow of commit c57d120) and J7 (flow of commit
+3972916), both with the group's run N views at global route. Sign-off figures are from the last whole runs before revision 2: the
 group's second layout (flow of commit 5534297) and the top's run I (RTL 4a5d206, flow
 1786485). Flow figures before detailed route rest on estimated parasitics, and at the top
 on the group's abstract views, so they are estimates; the macros have only a typical view.
@@ -45,43 +48,38 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
-| group global route | no overflow | 0 | `runs/spm_group_feed.rst`, run N |
-| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads) | `runs/spm_group_feed.rst`, run N |
+| group global route | no overflow | 0 (run N); 0 on the fixed floorplan, setup -52.5 ps, hold +5.1 ps at FF (run U) | `runs/spm_group_feed.rst`, runs N and U |
+| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); run U not finished | `runs/spm_group_feed.rst`, runs N and U |
 | group setup and hold, routed | met | sign-off: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps, hold -8.4 ps at FF (66 ends); at global route -48.4 ps and -9.1 ps | run N |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run N before the ECO: slack, grid, LVS and IR (VSS cut off in the last row), record; slew open; DRC, routing, equivalence and gate-level simulation pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_n_routed.txt` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 422 gcells (run J5, crossing rows in the south strip); 114,666 in run J4 and 399,695 in run I; M7 over the groups 41 to 77%, the worst cut of the south strip 97.2% of M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, run J5 |
-| clk_core skew through the hierarchy | 100 ps | 94.5 ps at SS and 40.2 ps at FF on global-route parasitics (90.7 and 43.7 after the tree) | `runs/glen_spm_revision2.rst`, run J5 |
+| top global route | no overflow | 790 gcells (run J7, the committed flow), 422 (run J5, crossing rows in the south strip); 114,666 in run J4 and 399,695 in run I; M7 over the groups 41 to 77%, the worst cut of the south strip 97.2% of M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, run J5 |
+| clk_core skew through the hierarchy | 100 ps | 117.4 ps at SS and 51.0 ps at FF on global-route parasitics (run J7); 94.5 and 40.2 ps (run J5) | `runs/glen_spm_revision2.rst`, runs J5 and J7 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
 | flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
 | top channels | at most 12 um | 11.904 um between rows, 11.952 um between columns | `make partition-outline`, run I |
-| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 4.7% group at global route (run N), 10.0% top (run J5) | `make slvt-share` |
+| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 4.7% group at global route (run N), 3.8% (run U), 10.0% top (run J5) | `make slvt-share` |
 | cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
 | cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
 | hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
 
 ## Open items
 
-- Group: lay out again with the floorplan fix for the last row's ground rail (commit
-  9c4c60a), then the routed ECO (`flow/spm_group/eco.tcl`), the final stage and the whole
-  sign-off. On run N's routes the misses are the `req_bank` decode into `lane_req_q` and
-  the lane paths into the SRAM write data (-64 ps), the return outputs, whose registers
-  sit up to 50 um from their pins behind an `INVx1` (-61 ps), and hold on the lane data
-  registers (-8 ps). The routed ECO on run N changed the pins of 2,783 nets, and its
-  detailed route was stopped at 2,737 violations after ten rounds. Run O sizes the return
-  drivers and meets hold at global route, but lost 75 ps on the `req_bank` decode to a
-  later reference clock, and placed with 26% more wire than run N for a reason not yet
-  found.
-- Top: 422 gcells of overflow remain (M6 on the stage rows under G0 and G3, M7 in the hub,
-  the strip under the notch). On global-route parasitics the DMA read return missed by
-  118 ps and the queue-to-stage path by 111 ps (run J5). The DMA read return registers
-  now stand beside their ORs in the crossing rows (+165.8 ps in run J6, whose other
-  change, a block of head selects by port, raised the overflow to 2,243 and was taken out),
-  so the committed flow has not been run as a whole; the queue-to-stage path needs a
-  shorter select net. Hold repair after the tree adds
-  13,080 buffers, and their count by kind of end point is not yet taken.
+- Group: route run U to zero violations (its detailed route went from 30,054 violations to
+  a few hundred in twenty rounds and was not finished), then the routed ECO
+  (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off. At global route the
+  misses are the `req_bank` decode into `lane_req_q` (-52.5 ps, 57 of 66 ends), while the
+  arbiter paths that those registers start keep +5 to +70 ps: a later clock for each,
+  sized by its two slacks, has not been tried. On run N's routes the routed ECO now reads
+  what sign-off read (-64.1 ps), and flavour swaps alone reach -42.8 ps there.
+- Top: 790 gcells of overflow in run J7 (M3 259, M6 306, M7 213). The M3 part is one column
+  at x 198 um over G0 and G1, where the west merge chain's climbs need 18 to 20 tracks in
+  2 um against about 14 free on M7. Skew through the hierarchy is 117.4 ps at SS, set by
+  one lockup latch at 748 ps. On global-route parasitics the return from G7 misses by 67 ps,
+  the queue-to-stage path by 72 ps and the hub loops by 36 to 40 ps; the DMA read return
+  now meets (+160 ps). Hold repair after the tree adds 14,070 buffers.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
