@@ -407,3 +407,32 @@ Detailed route of run U started at 00:23 on twelve threads and went from 30,054
 violations in its first round to 216 after sixteen (run N: 21,240 and 182), then rose to
 1,223 and fell again, with 338 left after twenty rounds at 02:53. The session's time ran
 out before it finished, so run U has no routed database, ECO, final stage or sign-off.
+
+Run V: lane request clocks by their two slacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run V repeated run U from its placement, with the tree stage choosing the late lane request
+registers by their own slacks instead of by the mean arrival: after the port budgets are
+read on the built tree, every lane request register whose input misses while the arbiter
+paths that it starts keep more than 30 ps more slack is moved, with the others of its leaf
+that qualify, behind a ``BUFx4`` of their own (``flow/spm_group/post_cts.tcl``). Eight
+buffers moved 71 registers. Three threads, 14 minutes from the tree to global route.
+
+===================================== ============ ============
+figure                                run U        run V
+===================================== ============ ============
+setup at SS after the tree            -44.4        -11.5
+setup at SS, worst, global route      -52.5        -32.0
+setup at SS, total, global route      -1,317       -188
+hold at FF, worst, global route       +5.1         +3.1
+hold at SS, worst, global route       +19.0        +16.0
+overflow                              0            0
+setup ends under 0                    66           24
+of them into ``lane_req_q``           57           9
+cells (tap cells left out)            20,510       20,570
+===================================== ============ ============
+
+The remaining ends are 9 lane request registers (worst ``lane_req_q[3]``, -32.0 ps on its
+input and +29.0 ps on its arbiter paths), 7 feed-through outputs, 6 lane and DMA data
+registers and two SRAM write data pins. Run V was not routed: the session's time went to
+run U's detailed route, which it could not finish.

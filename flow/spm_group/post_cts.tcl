@@ -114,65 +114,55 @@ foreach bterm [$block getBTerms] {
 }
 puts "Return drivers: $sized inverters sized to INVx4"
 
-# LANE REQUEST CLOCKS
-# The bank decode ahead of the lane request registers leaves only about 20 ps of the port budget when
-# they are clocked at the mean arrival, and the tree builder put them up to 58 ps before it, near its
-# root at the south edge (run S). The registers of each early leaf get clock buffers of their own
-# until they stand within 10 ps of the mean. The arbiter paths that they start lose as much.
-set_propagated_clock [all_clocks]
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-set clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-set mean_arrival 0
-set request_pins {}
-foreach pin $clock_pins {
-  if {[regexp {^(lane_req_q|dma_wr_req_q|dma_rd_req_q)\[} [get_full_name $pin]]} {
-    lappend request_pins $pin
-  }
-}
-set delay_master BUFx4_ASAP7_75t_L
-set inserted 0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set total 0
-  foreach pin $clock_pins {
-    set total [expr {$total + [clock_arrival $pin]}]
-  }
-  set mean_arrival [expr {$total / [llength $clock_pins]}]
-  set leaves {}
-  foreach pin $request_pins {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  set early 0
-  dict for {leaf pins} $leaves {
-    set arrivals [lmap pin $pins {clock_arrival $pin}]
-    set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$leaf_arrival > $mean_arrival - 10} continue
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x / [llength $pins]}]
-      set y [expr {$y + $pin_y / [llength $pins]}]
-    }
-    insert_buffer -buffer_cell $delay_master -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name request_clkbuf_$inserted -net_name request_clk_$inserted
-    puts [format "Round %d: %d lane request registers on %s at %.1f ps, mean %.1f ps, buffered" \
-      $round [llength $pins] $leaf $leaf_arrival $mean_arrival]
-    incr inserted
-    incr early
-  }
-  if {!$early} break
-}
-puts "Lane request clocks: $inserted buffers"
-
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which is known only now.
 set ::clock_tree_built 1
 read_sdc $::env(GROUP_SDC)
 estimate_parasitics -placement
+
+# LANE REQUEST CLOCKS
+# The bank decode ahead of each lane request register misses its port budget while the arbiter paths
+# that the register starts keep slack (run U: -52.5 ps against +34.8 ps on lane_req_q[30], -44.1
+# against +68.8 on lane_req_q[62]). Where the two differ by more than 30 ps, the registers of a leaf
+# get a clock buffer of their own, which moves them about 35 ps later.
+proc arbiter_slack {pin} {
+  set slack 1e9
+  foreach path [find_timing_paths -from $pin -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+  }
+  return $slack
+}
+set late {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+  set name [get_full_name $pin]
+  if {![regexp {^(lane_req_q|dma_wr_req_q|dma_rd_req_q)\[} $name]} continue
+  set register [file dirname $name]
+  set input_slack [get_property [get_pins $register/D] slack_max]
+  set output_slack [arbiter_slack $pin]
+  if {$input_slack < 0 && $output_slack - $input_slack > 30} {
+    dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set inserted 0
+dict for {leaf pins} $late {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name request_clkbuf_$inserted -net_name request_clk_$inserted
+  puts "[llength $pins] lane request registers on $leaf clocked later"
+  incr inserted
+}
+puts "Lane request clocks: $inserted buffers"
+if {$inserted} {
+  read_sdc $::env(GROUP_SDC)
+  estimate_parasitics -placement
+}
 report_clock_skew
 
 # TIMING REPAIR
