@@ -400,8 +400,7 @@ misses. For each of the 72 lane request registers we read both sides: the worst
 starts, and ``lane_req_q[62]`` and ``[63]`` have -44.1 and -42.8 ps against +68.8 and
 +70.0 ps. The tree stage's clock buffers act only on leaves more than 10 ps before the
 mean, and none was, so a later clock for these registers, sized by the two slacks of
-each rather than by the mean, would gain up to 30 ps on most of them. That has not been
-tried.
+each rather than by the mean, would gain up to 30 ps on most of them. Run V below does that.
 
 Detailed route of run U started at 00:23 on twelve threads and went from 30,054
 violations in its first round to 216 after sixteen (run N: 21,240 and 182), then rose to

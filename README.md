@@ -22,7 +22,8 @@ overflow and detailed route without violations (run N), and its first whole sign
 SIGNOFF FAIL on timing and on a cut-off ground rail in the last row, which the floorplan
 now avoids. Run U, on the fixed floorplan and with placement that no longer swings with the
 placer's routability rounds, reaches global route without overflow at -52.5 ps setup with
-hold met; its detailed route was not finished (`runs/spm_group_feed.rst`). The top has been
+hold met, and run V, which clocks the lane request registers later by their own slacks,
+at -32.0 ps (-188 ps total). Neither has been routed to the end (`runs/spm_group_feed.rst`). The top has been
 taken through its tree and global route on the new group with 422 gcells of overflow left
 in run J5 and 790 in run J7, the committed flow as one (`runs/glen_spm_revision2.rst`).
 
@@ -30,8 +31,8 @@ in run J5 and 790 in run J7, the committed flow as one (`runs/glen_spm_revision2
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
 from commit dae617a (RTL of commit 3c2e848, bench with the directed cases of requests that meet). The group's revision-2 figures are from run N
-(flow of commit c825ea8, routed, sign-off before the ECO) and run U (flow of commit aae4d22,
-global route); the top's from runs J5 (flow of commit c57d120) and J7 (flow of commit
+(flow of commit c825ea8, routed, sign-off before the ECO) and runs U and V (flows of commits aae4d22
+and 94505c8, global route); the top's from runs J5 (flow of commit c57d120) and J7 (flow of commit
 3972916), both with the group's run N views at global route. Sign-off figures are from the last whole runs before revision 2: the
 group's second layout (flow of commit 5534297) and the top's run I (RTL 4a5d206, flow
 1786485). Flow figures before detailed route rest on estimated parasitics, and at the top
@@ -48,7 +49,7 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
-| group global route | no overflow | 0 (run N); 0 on the fixed floorplan, setup -52.5 ps, hold +5.1 ps at FF (run U) | `runs/spm_group_feed.rst`, runs N and U |
+| group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -52.5 ps, hold +5.1 ps at FF (run U); setup -32.0 ps, hold +3.1 ps (run V) | `runs/spm_group_feed.rst`, runs N, U and V |
 | group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); run U not finished | `runs/spm_group_feed.rst`, runs N and U |
 | group setup and hold, routed | met | sign-off: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps, hold -8.4 ps at FF (66 ends); at global route -48.4 ps and -9.1 ps | run N |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run N before the ECO: slack, grid, LVS and IR (VSS cut off in the last row), record; slew open; DRC, routing, equivalence and gate-level simulation pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_n_routed.txt` |
@@ -67,13 +68,13 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 
 ## Open items
 
-- Group: route run U to zero violations (its detailed route went from 30,054 violations to
-  a few hundred in twenty rounds and was not finished), then the routed ECO
-  (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off. At global route the
-  misses are the `req_bank` decode into `lane_req_q` (-52.5 ps, 57 of 66 ends), while the
-  arbiter paths that those registers start keep +5 to +70 ps: a later clock for each,
-  sized by its two slacks, has not been tried. On run N's routes the routed ECO now reads
-  what sign-off read (-64.1 ps), and flavour swaps alone reach -42.8 ps there.
+- Group: lay out run V's flow (the committed one) to detailed route, then the routed ECO
+  (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off. Run U's detailed
+  route, on the same placement without the later lane request clocks, went from 30,054
+  violations to a few hundred in twenty rounds and was not finished. At global route run V
+  misses by 32.0 ps on 24 ends: 9 lane request registers, 7 feed-through outputs, 6 lane
+  and DMA data registers and two SRAM write data pins. On run N's routes the routed ECO now
+  reads what sign-off read (-64.1 ps), and flavour swaps alone reach -42.8 ps there.
 - Top: 790 gcells of overflow in run J7 (M3 259, M6 306, M7 213). The M3 part is one column
   at x 198 um over G0 and G1, where the west merge chain's climbs need 18 to 20 tracks in
   2 um against about 14 free on M7. Skew through the hierarchy is 117.4 ps at SS, set by
