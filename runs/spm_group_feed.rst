@@ -404,8 +404,10 @@ each rather than by the mean, would gain up to 30 ps on most of them. Run V belo
 
 Detailed route of run U started at 00:23 on twelve threads and went from 30,054
 violations in its first round to 216 after sixteen (run N: 21,240 and 182), then rose to
-1,223 and fell again, with 338 left after twenty rounds at 02:53. The session's time ran
-out before it finished, so run U has no routed database, ECO, final stage or sign-off.
+1,223 and fell again, to 288 after twenty-two rounds. The twenty-third round then ran on
+one thread for over 40 minutes at 287 violations, one window holding up the rest, and the
+run was stopped there when the session's time ran out. Run U has no routed database, ECO,
+final stage or sign-off, and whether the compact south rows route clean is still open.
 
 Run V: lane request clocks by their two slacks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,7 +71,8 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 - Group: lay out run V's flow (the committed one) to detailed route, then the routed ECO
   (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off. Run U's detailed
   route, on the same placement without the later lane request clocks, went from 30,054
-  violations to a few hundred in twenty rounds and was not finished. At global route run V
+  violations to 287 in twenty-three rounds, the last of them stuck on one thread, and was
+  stopped. At global route run V
   misses by 32.0 ps on 24 ends: 9 lane request registers, 7 feed-through outputs, 6 lane
   and DMA data registers and two SRAM write data pins. On run N's routes the routed ECO now
   reads what sign-off read (-64.1 ps), and flavour swaps alone reach -42.8 ps there.
