@@ -73,15 +73,32 @@ $(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(GROUP_STAMPS)/grt.sha
 	$(GROUP_ORFS) do-grt
 
 # DETAILED ROUTE AND GDS
-$(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
-	$(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router stops after GROUP_DRT_ITERATIONS rounds and writes its database. Run U fell from 30,054
+# violations to 216 in seventeen rounds, then rose to 1,223 when the router widened its windows, came
+# back to 288 by the twenty-third and stalled there on one thread for over 40 minutes without a
+# database. route_clean.tcl then reroutes only the nets in the remaining violations, in rounds of its
+# own, each written to disk.
+# The flow's run target hides the tool's exit status behind tee, so the stage writes its count last.
+GROUP_DRT_ITERATIONS ?= 16
+GROUP_CLEAN_ROUNDS ?= 3
+GROUP_CLEAN_ITERATIONS ?= 12
+$(GROUP_STAMPS)/route.sha: group-stamps
+	@scripts/stamp $@ flow/spm_group/route_clean.tcl flow/spm_group/reroute.tcl
+
+$(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb $(GROUP_STAMPS)/route.sha
+	$(GROUP_ORFS) DETAILED_ROUTE_END_ITERATION=$(GROUP_DRT_ITERATIONS) do-5_2_route
+	rm -f $(GROUP_RESULTS)/5_2_route_clean.txt
+	$(GROUP_ORFS) run RUN_SCRIPT=$(abspath flow/spm_group/route_clean.tcl) RUN_LOG_NAME_STEM=5_2_route_clean \
+	  GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS)
+	test "$$(cat $(GROUP_RESULTS)/5_2_route_clean.txt)" = "violations 0"
+	$(GROUP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO
 # The last repairs run on the routed database with its extracted parasitics, in a flow variant of
 # their own, so that the base run's routed database stays as detailed route left it.
 GROUP_ECO_RESULTS = $(GROUP_WORK)/results/asap7/spm_group/eco
 include flow/spm_group/eco.mk
-GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl layers.tcl padding.tcl) flow/common/rules.tcl
+GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl reroute.tcl layers.tcl padding.tcl) flow/common/rules.tcl
 
 $(GROUP_STAMPS)/eco.sha: group-stamps
 	@scripts/stamp $@ $(GROUP_ECO_INPUTS)

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(GROUP_ROOT)/flow/spm_group/reroute.tcl
 load_design 5_route_before_eco.odb 5_route_before_eco.sdc
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -225,63 +226,7 @@ if {$repair} {
     }
   }
 
-  # In its first iteration the router keeps every net that still has wires, and works in windows of
-  # 7 x 7 gcells. A wire that ends on a pin exactly at a window border, with the pin's access point
-  # across it, stops the router with DRT-1231 (an SE pin's M2 strap on a scan flop did). Those nets
-  # are routed again too.
-  set grid_x [[$block getGCellGrid] getGridX]
-  set window [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-  proc windows {coord window} {
-    set index [expr {$coord / $window}]
-    if {$coord % $window == 0 && $index > 0} {
-      return [list [expr {$index - 1}] $index]
-    }
-    return $index
-  }
-  set decoder [odb::dbWireDecoder]
-  set border_nets 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set ends {}
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint_ext] x y extension
-        if {$extension == 0 && ($x % $window == 0 || $y % $window == 0)} {
-          lappend ends $x $y
-        }
-      }
-    }
-    set stranded 0
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      foreach {x y} $ends {
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-        foreach column [windows $x $window] {
-          foreach row [windows $y $window] {
-            set reached 0
-            foreach access [$iterm getPrefAccessPoints] {
-              lassign [$access getPoint] access_x access_y
-              if {$column in [windows [expr {$inst_x + $access_x}] $window]
-                  && $row in [windows [expr {$inst_y + $access_y}] $window]} {
-                set reached 1
-              }
-            }
-            if {!$reached} {
-              set stranded 1
-            }
-          }
-        }
-      }
-    }
-    if {$stranded} {
-      puts "Rerouting [$net getName] as well, for a wire end on a pin across a window border"
-      odb::dbWire_destroy $wire
-      incr border_nets
-    }
-  }
+  set border_nets [reroute_border_nets]
   puts "Rerouting $changed changed or new nets and $border_nets at window borders"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
