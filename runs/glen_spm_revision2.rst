@@ -385,8 +385,15 @@ guides climbing on M3, M5 and M7 number 10 to 15 in each 2 um of x over most of 
 but 18 to 20 in every other 2 um between x 190 and 206 um, 71 of them merge chain nets,
 against about 14 free M7 tracks in 2 um (four a gcell) after the withheld tracks, the straps and the 5%
 adjustment. The merge chain's climbs are denser there than the even spread of the
-group's return pins would give, and the cause in the pin order or the chain placement
-has not been found. The map
+group's return pins would give. The cause is the group's pin order: the slots of the
+south edge under the four macro pin channels go only to return and control pins
+(``flow/spm_group/floorplan.tcl``, so that no spine input's feed-through runs up a
+channel), and read from J7's placement, G1's south edge holds 22 to 24 return pins in
+each 2 um at x 198 to 206 um, against 8 or 9 elsewhere. The same columns stand at x 48 to
+56, 88 to 96 and 238 to 246 um; only the one at x 198 overflowed in J7, where a clock
+trunk climbs as well. The return chains climb straight above their pins, so the fix is
+either to spread the climbs sideways in the 12 um channels between the groups or to give
+the group's channel slots no more return pins than its other slots; neither was run. The map
 (``glen_spm_congestion.png``, ``make top-images`` on J7) shows it as the vertical line over
 G0 and G1, and ``glen_spm_place.png`` is J7's placement.
 

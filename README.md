@@ -78,7 +78,9 @@ on the group's abstract views, so they are estimates; the macros have only a typ
   reads what sign-off read (-64.1 ps), and flavour swaps alone reach -42.8 ps there.
 - Top: 790 gcells of overflow in run J7 (M3 259, M6 306, M7 213). The M3 part is one column
   at x 198 um over G0 and G1, where the west merge chain's climbs need 18 to 20 tracks in
-  2 um against about 14 free on M7. Skew through the hierarchy is 117.4 ps at SS, set by
+  2 um against about 14 free on M7. The group's pin order causes it: the south-edge slots
+  under its four macro pin channels take only return and control pins, 22 to 24 return pins
+  in 2 um against 8 or 9 elsewhere, and the chains climb straight above them. Skew through the hierarchy is 117.4 ps at SS, set by
   one lockup latch at 748 ps. On global-route parasitics the return from G7 misses by 67 ps,
   the queue-to-stage path by 72 ps and the hub loops by 36 to 40 ps; the DMA read return
   now meets (+160 ps). Hold repair after the tree adds 14,070 buffers.
