@@ -6,9 +6,13 @@
 # registers by their pins, which global_place.tcl moves onto the pins anyway), so the placer stops at
 # 0.15. Chasing the stock 0.10, it raised its density penalty without end and diverged (GPL-0305).
 # At a density of 0.62 the south rows held 50 to 63% and global route overflowed 42 gcells at the
-# inner corners of the macro blocks (run S), and 0.50 halved that.
+# inner corners of the macro blocks (run S), and 0.50 halved that. At 0.50 the banks' write data
+# selects, which gather sixteen lanes' bits from the whole south edge, still stood together in the
+# middle of the south rows at up to 19 signal pins a square um, and detailed route of runs U and V
+# kept its last 200 to 300 violations there. At 0.40 the worst 5 um square holds 396 pins instead
+# of 471, and global route reads -27.1 ps against -32.0 (run W).
 export GPL_ROUTABILITY_DRIVEN = 0
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.40
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
 export PRE_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/pre_place.tcl
 export PADDED_MIN_PINS = 5
