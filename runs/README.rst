@@ -289,6 +289,26 @@ group view.
      - see the record
      - 20,510 at global route
      - ``spm_group_feed.rst``
+   * - group V
+     - spm_group (revision 2)
+     - detailed route stopped after 16 rounds (226 violations); clean-up cut off when the machine was replaced
+     - -32.0 at global route
+     - -188 at global route
+     - +3.1 at global route (FF)
+     - 0
+     - 226 router violations after round 16
+     - 20,570 at global route
+     - ``spm_group_feed.rst``
+   * - group W
+     - spm_group (revision 2)
+     - global route at placement density 0.40; detailed route cut off in round 3 when the machine was replaced
+     - -27.1 at global route
+     - -263.2 at global route
+     - +1.3 at global route (FF)
+     - not recorded
+     - not finished
+     - 20,964 at global route
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

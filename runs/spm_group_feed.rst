@@ -328,7 +328,7 @@ We tried four ways to leave the rounds out, each at placement or global route:
 ============ ================================================ ==================================================
 run          placement settings                               outcome
 ============ ================================================ ==================================================
-P            routability estimate from the global router     placement stopped, signal 8 in the timing-driven
+P            routability estimate from the global router      placement stopped, signal 8 in the timing-driven
                                                                repair inside the placer
 P            no routability rounds, stock overflow 0.10       overflow stuck at 0.13 while the density penalty
                                                                grew without end; 860,000 um of wire, GPL-0305
@@ -437,3 +437,73 @@ The remaining ends are 9 lane request registers (worst ``lane_req_q[3]``, -32.0 
 input and +29.0 ps on its arbiter paths), 7 feed-through outputs, 6 lane and DMA data
 registers and two SRAM write data pins. Run V was not routed: the session's time went to
 run U's detailed route, which it could not finish.
+
+Run V: detailed route capped, and the clean-up stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run V's global route was detailed-routed on twelve threads with the router stopped after
+its sixteenth round (``DETAILED_ROUTE_END_ITERATION``, flow of commit 94505c8):
+
+========== ======= ======= ======= ====== ====== ====== ====== ====== ====== ====
+round      0       1       2       3      4      5      6      7      8      9
+violations 28,788  17,467  16,441  6,549  3,996  2,694  1,824  1,418  1,232  860
+========== ======= ======= ======= ====== ====== ====== ====== ====== ====== ====
+
+Rounds 10 to 16 left 670, 423, 334, 297, 235, 233 and 226; round 16 ran on one thread for
+about 40 minutes (detailed route 7,753 s in all). All 226 lay in x 80 to 160 um, y 0 to
+25 um: M2 and M3 end-of-line and spacing on the banks' write data selects (``lane_grant``
+and ``lane_wdata`` nets) in the middle of the south rows. Run U had stalled in the same
+place in its twenty-third round and run V in its seventeenth, so the flow now stops after
+round 13 and hands the rest to ``flow/spm_group/route_clean.tcl``: in up to three rounds it
+destroys the wires of every net in a violation (from the second round also of the nets
+with wires within 0.5 um per round of a violation box), reroutes them, writes the database
+and the count after each round, and the stage fails unless the count is 0. On a copy of
+run N's routes with 41 nets ripped in one 6 x 4 um spot it reached 0 violations in six
+iterations (25 minutes on three threads); it stopped once on a report line whose net name
+was escaped wrongly, which is now parsed with the odb escapes. Run V's own clean-up was
+started on the round-16 database, and the machine was replaced before it ended: run V has
+no routed database, ECO or sign-off.
+
+Run W: placement density 0.40
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The violations sit where placement packs the banks' write data selects most densely. Run W
+repeated run V from its floorplan with ``PLACE_DENSITY`` 0.40 in place of 0.50 (flow of
+commit 0ba0ec7). Signal pins in a 5 um square were counted on the legalized placement over
+the south rows in x 80 to 160 um:
+
+===================================== ============ ============
+figure                                run V        run W
+===================================== ============ ============
+placed wire length (HPWL)             387,400 um   392,700 um
+setup at SS after placement           -62.7        -87.6
+signal pins, worst 5 um square        471          396
+signal pins, mean over the hot area   336          304
+setup at SS, worst, global route      -32.0        -27.1
+setup at SS, total, global route      -188         -263.2
+hold at FF, worst, global route       +3.1         +1.3
+hold at SS, worst, global route       +16.0        +18.0
+setup at FF, worst, global route      not read     +0.3
+cells (tap cells left out)            20,570       20,964
+SLVT share at global route            not read     5.4%
+===================================== ============ ============
+
+Placement alone reads worse, since the wider spread lengthens the port-to-register wires,
+but the repair after it gains that back by global route. Run W's detailed route (twelve
+threads, stopped after round 13) read 26,798, 14,383 and 14,379 violations in its first
+three rounds when the machine was replaced; its global-route overflow was not written
+into this record before then. Padding of two sites on the 2,908 bank selects was tried
+on run W's placement and left out: detailed placement moved the cells about as far as
+without it (11,741 against 11,637 um in all) and global placement ignores the padding.
+
+Run X: the committed flow from a clean build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced with all build folders lost, and run X rebuilds the group with
+the flow of commit 0ba0ec7 from synthesis (``make group-final GROUP_THREADS=12``).
+Synthesis to global route took 35 minutes. Global route has no overflow (M2 to M9 at 47% of
+their resource in all, 532,588 um of wire), and the stage report
+(``5_1_grt_summary.rpt``) reads exactly run W's figures: setup -27.1 ps at SS (total
+-263.2 ps), hold +18.0 ps at SS and +1.3 ps at FF, setup +0.3 ps at FF, 20,964 cells and
+5.4% SLVT. The flow repeats itself at a fixed thread count, and run X stands for run W from
+here on.
