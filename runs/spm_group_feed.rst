@@ -507,3 +507,32 @@ their resource in all, 532,588 um of wire), and the stage report
 -263.2 ps), hold +18.0 ps at SS and +1.3 ps at FF, setup +0.3 ps at FF, 20,964 cells and
 5.4% SLVT. The flow repeats itself at a fixed thread count, and run X stands for run W from
 here on.
+
+Detailed route of run X (twelve threads, stopped after round 13) took 48 minutes and
+converged far better than runs U and V, with no stall:
+
+========== ======= ======= ======= ====== ====== ====== ====== ====== ====== ====== ==== ==== ====
+round      0       1       2       3      4      5      6      7      8      9      10   11   12   13
+violations 26,798  14,383  14,379  4,094  2,093  1,048  680    508    397    364    187  131  69   39
+========== ======= ======= ======= ====== ====== ====== ====== ====== ====== ====== ==== ==== ====
+
+The clean-up stage then rerouted the 26 nets in the 39 violations (1 left after 12
+iterations, each of 5 to 9 minutes) and, in its second round, the 39 nets within 0.5 um
+of it (2 left). What stayed was one M6 spacing violation between the net ``clk_core`` and
+a reserved track's obstruction at x 115.6 um, y 0.03 um, reported in both rounds
+(``5_2_route_clean_1.rpt``, ``_2.rpt``). The tree gives its root nets a non-default rule
+of double spacing, and that includes the port net from ``clk_core`` to the root buffer.
+Its pin lies on the second M6 track from the south edge, 0.032 um from the obstruction of
+the first, which is reserved, so no route into the pin can keep 0.064 um there. No
+rerouting of its neighbours could remove it, and run X was stopped in its third round.
+The global route stage now takes the port net off the rule (``flow/spm_group/route.tcl``);
+it runs 15 um from the pin to the root buffer.
+
+Run Y: the clock port net on the default rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run Y is run X from its tree with that change (``make group-final GROUP_THREADS=12``).
+Its global route has no overflow and reads setup -26.2 ps at SS (total -224.6 ps), hold
++13.7 ps at SS and -3.9 ps at FF (total -15.4 ps), setup +22.2 ps at FF, 20,955 cells and
+4.9% SLVT: the repair after the changed route came out slightly differently, and hold at
+FF is left to the routed ECO.

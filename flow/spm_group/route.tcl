@@ -1,6 +1,20 @@
 source $::env(GROUP_ROOT)/flow/spm_group/padding.tcl
 source $::env(GROUP_ROOT)/flow/spm_group/layers.tcl
 
+# CLOCK PORT NET
+# The tree gives its root nets a non-default rule of double spacing, the port net from clk_core to the root
+# buffer among them. That net's pin lies on the M6 track next to a reserved one (floorplan.tcl: the top's
+# trunk lands on it from M7), 0.032 um from the reserved track's obstruction, so every route into the pin
+# broke the rule's 0.064 um spacing there: in run X the one violation that three clean-up rounds of
+# detailed route could not remove. The net runs 15 um from the pin to the root buffer and keeps the
+# default rule.
+set clock_port_net [[ord::get_db_block] findNet clk_core]
+if {$clock_port_net eq "NULL"} {
+  error "net clk_core not found"
+}
+$clock_port_net setNonDefaultRule NULL
+puts "clk_core port net on the default rule"
+
 # ADJUSTMENT
 # With the cells kept in the south rows (flow/spm_group/place.mk), M2 to M4 are 47 to 55% used, but the
 # horizontal traffic round the inner corners of the macro blocks, in the halo strips that hold no rows
