@@ -319,3 +319,13 @@ group view.
      - not run
      - 103,180 at global route
      - ``glen_spm_revision2.rst``
+   * - top J8
+     - glen_spm (revision 2)
+     - global route (committed flow, group views from run X's global route; J7b the same to the byte)
+     - -153.1 at global route
+     - -22,435 at global route
+     - -14.2 at global route (FF), 12,012 hold buffers after the tree
+     - 327 gcells
+     - not run
+     - 100,503 at global route
+     - ``glen_spm_revision2.rst``

@@ -404,3 +404,55 @@ latest are the hub's slot registers behind their clock gates, near 715 ps. Hold 
 after the tree inserted 14,070 buffers. No detailed route, sign-off or own check was run
 on J7.
 The report excerpts are in ``runs/glen_spm/revision2/5_1_grt_*_J7.rpt``.
+
+Run J8: the committed top flow on the group's new floorplan
+-----------------------------------------------------------
+
+The machine was replaced and every build folder with it, so J8 ran the top from synthesis
+(three threads, about 80 minutes to global route) on views written from the group's run X
+at global route (``make group-abstract GROUP_ABSTRACT_STAGE=5_1_grt``): the group's fixed
+floorplan, whose pins J7's views from run N did not have, and a clock insertion of
+160.7 ps at SS against run N's routed 179.3 ps. The flow was the committed one with one
+change, which placed each return chain OR at its bit's rank in an even spread of the
+group's return pins (``flow/glen_spm/trunks.tcl``), to take the climbs away from the
+column at x 198 um. Run J7b repeated J8 from its floorplan without that change, and its
+global-route database is the same to the byte: the chain ORs are placed with status
+PLACED, and global placement's initial solve takes no account of where they stand, so
+the change did nothing and was dropped. What the chains do above the pins is decided by
+global placement alone.
+
+=============== ========== ========== ========== ========== ======================
+stage           cells      setup SS   hold SS    hold FF    note
+=============== ========== ========== ========== ========== ======================
+placement       84,127     -3.1       +18.8      +3.9       ideal clocks
+clock tree      100,503    -73.3      +2.7       -0.1       12,012 hold buffers
+global route    100,503    -153.1     -16.0      -14.2      overflow 327
+=============== ========== ========== ========== ========== ======================
+
+====================== ========== ==========
+budget at global route J7         J8
+====================== ========== ==========
+replica loop           -39.6      -46.9
+DMA hold loop          -36.3      -30.5
+queue to stage         -71.8      -114.8
+return from G7         -67.0      -112.0
+DMA read return        +160.1     +184.1
+====================== ========== ==========
+
+The overflow fell from 790 to 327 gcells: M2 1, M4 6, M6 192, M7 128, and none on M3.
+The column over G0 and G1 is gone; with the change above shown to do nothing, this comes
+from the group's new views, whose pins and timing both differ from run N's, and which of
+the two moved it was not found. M7 over the groups reads 41 to 76% in every gcell row,
+the west strip 41% of M7, the strip under the notch 50% of M7 with one M5 row at 99.9%,
+and the south strip's worst cut (x 162 um) 86.7%, 97.7% and 85.4% of M2, M4 and M6,
+against the plan's 80%. The map (``glen_spm_congestion.png``, ``make top-images`` on J8)
+shows the remaining overflow in the stage register rows under G0 and G3 and round the
+notch's corner, and ``glen_spm_place.png`` is J8's placement.
+
+Timing is worse than J7's on the paths to and from the groups: the queue to stage by
+43 ps and the return from G7 by 45 ps, and skew through the hierarchy reads 130.2 ps at
+SS (59.9 ps at FF) against 117.4 ps, with the same lockup latch latest (721.9 ps). The
+views from global route carry estimated parasitics and a shorter insertion, so these
+figures move again once the group's routed views exist. No detailed route, sign-off or
+own check was run on J8. The report excerpts are in
+``runs/glen_spm/revision2/5_1_grt_*_J8.rpt``.
