@@ -92,7 +92,32 @@ for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
   set border [reroute_border_nets]
   puts "Clean-up round $round: $ripped nets within $margin um of a violation and $border at window borders rerouted"
   set report $::env(REPORTS_DIR)/5_2_route_clean_$round.rpt
-  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+  # The router can stop with DRT-1231 on a pin that it finds no access point for, on a net that this
+  # round did not touch (run Y: a scan enable pin, in the twelfth iteration). That net loses its wires
+  # as well and the round starts again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output - pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "pin $pin_name of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "Clean-up round $round: [$net getName] rerouted too after DRT-1231 on $pin_name, attempt [expr {$attempt + 1}]"
+  }
   write_db $::env(RESULTS_DIR)/5_2_route.odb
   set count [detailed_route_num_drvs]
   if {$count > 0} {
