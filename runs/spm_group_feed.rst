@@ -536,3 +536,24 @@ Its global route has no overflow and reads setup -26.2 ps at SS (total -224.6 ps
 +13.7 ps at SS and -3.9 ps at FF (total -15.4 ps), setup +22.2 ps at FF, 20,955 cells and
 4.9% SLVT: the repair after the changed route came out slightly differently, and hold at
 FF is left to the routed ECO.
+
+Detailed route of run Y (twelve threads, 48 minutes, stopped after round 13) came out
+worse than run X's:
+
+========== ======= ======= ======= ====== ====== ====== ====== ====== ====== ====== ==== ==== ====
+round      0       1       2       3      4      5      6      7      8      9      10   11   12   13
+violations 26,648  14,309  14,102  3,993  1,914  1,155  807    636    545    440    250  210  186  143
+========== ======= ======= ======= ====== ====== ====== ====== ====== ====== ====== ==== ==== ====
+
+Of the 143, 125 lie in x 70 to 90 um, y 10 to 30 um, in the south rows left of the
+middle: M3 spacing (31), M2 end-of-line keep-out (27), shorts on M2 to M5 (38), mostly on
+the banks' write data selects (``lane_grant``, ``lane_wdata``, ``select_wdata``), and 40
+of them against VDD or VSS: M3 pads of the via stacks that join every row's rails to the
+straps, one stack a row at each strap (VDD at x 81.45 um, for one). Run X's 39 lay in the
+same rows. The first clean-up round rerouted the 101 nets in the violations and stood at
+115 after eleven iterations, when the router stopped with DRT-1231 (no access point) on
+``lane_wdata\[619\]$_DFF_P_/SE``, a scan enable pin on a net that the round had not
+touched; the stage then failed without writing the round's database. The clean-up now
+reroutes that pin's net too and starts the round again (``flow/spm_group/route_clean.tcl``),
+and runs again on run Y's capped database. Neither run Y's clean-up, ECO, final stage nor
+sign-off had ended when this record was written.

@@ -8,7 +8,7 @@ AHB-Lite registers and the translation unit with its TLB and DMA movers. The pro
 ASAP7 and the core clock 1,066 MHz (938 ps). The specification is `doc/plan.rst`, and what
 is seen at the ports and registers is specified in `doc/interface.rst`.
 
-<img src="runs/glen_spm_place.png" width="300" alt="Top level placed in run J7, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
+<img src="runs/glen_spm_place.png" width="300" alt="Top level placed in run J8, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
 
 The design is **not signed off**. The group's last whole sign-off (run N, routed, before
 the ECO) reads SIGNOFF FAIL. The recorded figures in `runs/signoff.csv` are still those of
@@ -20,20 +20,24 @@ outputs on each group's north edge), and the RTL is frozen again at commit 3c2e8
 (`doc/plan.rst`, RTL freeze). The group has been laid out again to global route without
 overflow and detailed route without violations (run N), and its first whole sign-off reads
 SIGNOFF FAIL on timing and on a cut-off ground rail in the last row, which the floorplan
-now avoids. Run U, on the fixed floorplan and with placement that no longer swings with the
-placer's routability rounds, reaches global route without overflow at -52.5 ps setup with
-hold met, and run V, which clocks the lane request registers later by their own slacks,
-at -32.0 ps (-188 ps total). Neither has been routed to the end (`runs/spm_group_feed.rst`). The top has been
-taken through its tree and global route on the new group with 422 gcells of overflow left
-in run J5 and 790 in run J7, the committed flow as one (`runs/glen_spm_revision2.rst`).
+now avoids. On the fixed floorplan the committed flow (placement density 0.40) reaches
+global route without overflow at -26.2 ps setup and -3.9 ps hold at FF (run Y), and
+detailed route, stopped after fourteen rounds, leaves 39 to 143 violations in the south
+rows (runs X and Y), which a clean-up stage reroutes. In run X it left one, which the
+flow now avoids; run Y's clean-up had not ended when these figures were written, and no
+layout on the fixed floorplan has been through the routed ECO, the final stage or a
+sign-off (`runs/spm_group_feed.rst`). The top has been taken through its tree and global
+route on the group's new floorplan with 327 gcells of overflow left (run J8, the
+committed flow, on views from run X's global route; `runs/glen_spm_revision2.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
 from commit dae617a (RTL of commit 3c2e848, bench with the directed cases of requests that meet). The group's revision-2 figures are from run N
-(flow of commit c825ea8, routed, sign-off before the ECO) and runs U and V (flows of commits aae4d22
-and 94505c8, global route); the top's from runs J5 (flow of commit c57d120) and J7 (flow of commit
-3972916), both with the group's run N views at global route. Sign-off figures are from the last whole runs before revision 2: the
+(flow of commit c825ea8, routed, sign-off before the ECO) and runs X and Y (flows of commits 0ba0ec7
+and 6e3694a, global and detailed route); the top's from runs J5 (flow of commit c57d120) and J7 (flow of commit
+3972916), both with the group's run N views, and J8 (flow of commit 0ba0ec7) with views from run X's
+global route. Sign-off figures are from the last whole runs before revision 2: the
 group's second layout (flow of commit 5534297) and the top's run I (RTL 4a5d206, flow
 1786485). Flow figures before detailed route rest on estimated parasitics, and at the top
 on the group's abstract views, so they are estimates; the macros have only a typical view.
@@ -49,41 +53,40 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
-| group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -52.5 ps, hold +5.1 ps at FF (run U); setup -32.0 ps, hold +3.1 ps (run V) | `runs/spm_group_feed.rst`, runs N, U and V |
-| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); run U not finished | `runs/spm_group_feed.rst`, runs N and U |
+| group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -27.1 ps, hold +1.3 ps at FF (run X); setup -26.2 ps, hold -3.9 ps at FF (run Y) | `runs/spm_group_feed.rst`, runs N, X and Y |
+| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); on the fixed floorplan 39 (run X) and 143 (run Y) after 14 rounds, run X 1 after its first clean-up round, run Y's clean-up not ended | `runs/spm_group_feed.rst`, runs N, X and Y |
 | group setup and hold, routed | met | sign-off: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps, hold -8.4 ps at FF (66 ends); at global route -48.4 ps and -9.1 ps | run N |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run N before the ECO: slack, grid, LVS and IR (VSS cut off in the last row), record; slew open; DRC, routing, equivalence and gate-level simulation pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_n_routed.txt` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 790 gcells (run J7, the committed flow), 422 (run J5, crossing rows in the south strip); 114,666 in run J4 and 399,695 in run I; M7 over the groups 41 to 77%, the worst cut of the south strip 97.2% of M4 at the hub's east edge | `runs/glen_spm_revision2.rst`, run J5 |
-| clk_core skew through the hierarchy | 100 ps | 117.4 ps at SS and 51.0 ps at FF on global-route parasitics (run J7); 94.5 and 40.2 ps (run J5) | `runs/glen_spm_revision2.rst`, runs J5 and J7 |
+| top global route | no overflow | 327 gcells (run J8, the committed flow on the group's new floorplan), 790 (run J7), 422 (run J5); 399,695 in run I; M7 over the groups 41 to 76% in every gcell row, the worst cut of the south strip 97.7% of M4 (run J8) | `runs/glen_spm_revision2.rst`, run J8 |
+| clk_core skew through the hierarchy | 100 ps | 130.2 ps at SS and 59.9 ps at FF on global-route parasitics (run J8); 117.4 and 51.0 ps (run J7) | `runs/glen_spm_revision2.rst`, runs J7 and J8 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
 | flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
 | top channels | at most 12 um | 11.904 um between rows, 11.952 um between columns | `make partition-outline`, run I |
-| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 4.7% group at global route (run N), 3.8% (run U), 10.0% top (run J5) | `make slvt-share` |
+| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 4.7% group at global route (run N), 4.9% (run Y), 9.3% top (run J8) | `make slvt-share` |
 | cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
 | cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
 | hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
 
 ## Open items
 
-- Group: lay out run V's flow (the committed one) to detailed route, then the routed ECO
-  (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off. Run U's detailed
-  route, on the same placement without the later lane request clocks, went from 30,054
-  violations to 287 in twenty-three rounds, the last of them stuck on one thread, and was
-  stopped. At global route run V
-  misses by 32.0 ps on 24 ends: 9 lane request registers, 7 feed-through outputs, 6 lane
-  and DMA data registers and two SRAM write data pins. On run N's routes the routed ECO now
-  reads what sign-off read (-64.1 ps), and flavour swaps alone reach -42.8 ps there.
-- Top: 790 gcells of overflow in run J7 (M3 259, M6 306, M7 213). The M3 part is one column
-  at x 198 um over G0 and G1, where the west merge chain's climbs need 18 to 20 tracks in
-  2 um against about 14 free on M7. The group's pin order causes it: the south-edge slots
-  under its four macro pin channels take only return and control pins, 22 to 24 return pins
-  in 2 um against 8 or 9 elsewhere, and the chains climb straight above them. Skew through the hierarchy is 117.4 ps at SS, set by
-  one lockup latch at 748 ps. On global-route parasitics the return from G7 misses by 67 ps,
-  the queue-to-stage path by 72 ps and the hub loops by 36 to 40 ps; the DMA read return
-  now meets (+160 ps). Hold repair after the tree adds 14,070 buffers.
+- Group: a detailed route without violations on the fixed floorplan, then the routed ECO
+  (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off; none has run on the
+  fixed floorplan. The violations that detailed route leaves sit in the south rows at x 70
+  to 90 um (run Y: 125 of 143), on the banks' write data selects and against the M3 pads of
+  the rail-to-strap via stacks. The clean-up stage (`flow/spm_group/route_clean.tcl`) took
+  run X from 39 to 1 in one round; in run Y it stood at 115 when the router stopped on a
+  pin without access point, which the stage now handles. Run N's ECO figures (flavour
+  swaps alone -42.8 ps from -64.1 ps) are the only routed ECO figures so far.
+- Top: 327 gcells of overflow in run J8 (M6 192, M7 128, M4 6, M2 1, none on M3), in the
+  stage register rows under G0 and G3 and round the notch's corner; the south strip's
+  worst cut uses 97.7% of M4 against the plan's 80%. On global-route parasitics the return
+  from G7 misses by 112 ps, the queue-to-stage path by 115 ps and the hub loops by 31 to
+  47 ps; skew through the hierarchy is 130.2 ps at SS, set by one lockup latch at 722 ps.
+  Hold repair after the tree adds 12,012 buffers. J8 ran on the group's global-route
+  views, so its timing moves again with routed ones.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
