@@ -554,6 +554,19 @@ same rows. The first clean-up round rerouted the 101 nets in the violations and 
 115 after eleven iterations, when the router stopped with DRT-1231 (no access point) on
 ``lane_wdata\[619\]$_DFF_P_/SE``, a scan enable pin on a net that the round had not
 touched; the stage then failed without writing the round's database. The clean-up now
-reroutes that pin's net too and starts the round again (``flow/spm_group/route_clean.tcl``),
-and runs again on run Y's capped database. Neither run Y's clean-up, ECO, final stage nor
-sign-off had ended when this record was written.
+reroutes that pin's net too and starts the round again (``flow/spm_group/route_clean.tcl``).
+
+Run again on run Y's capped database, the round met the same stop in its twelfth
+iteration, rerouted ``net9321`` (the scan enable net of that pin) and started again, and
+ended at 164 violations, more than the 143 it began with. The second round took the wires
+off the 1,128 nets within 0.5 um of a violation and stood at 15,894, 4,790 and 3,623 in
+its first three iterations; it was stopped there as not converging. Rerouting a few nets
+served run X's 39 scattered violations but not run Y's 143 packed into one 20 um square:
+the cause there is the density of the write data selects beside the rail-to-strap via
+stacks, which a later run has to remove at placement or in the grid.
+
+To judge the fixed floorplan's grid and timing on routed wires all the same, the final
+stage was run straight on run Y's capped database (143 router violations, no clean-up, no
+ECO) in a build folder of its own, and ``signoff run`` on it with
+``-D layout=build/spm_group_Yfinal/results/asap7/spm_group/base``. The final stage's own
+check reads both supplies in one piece (PSM-0040 for VDD and VSS), which run N's could not.

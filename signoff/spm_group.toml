@@ -1,10 +1,15 @@
 include = "signoff/spm_group.limits.toml"
 design = "designs/spm_group.json"
 
+# The signed layout is the ECO variant's. A run's other layouts are judged with -D layout=FOLDER, as
+# for a final stage run straight on the routed base variant.
+[vars]
+layout = "build/spm_group/results/asap7/spm_group/eco"
+
 [files]
 synth = "build/spm_group/results/asap7/spm_group/base/1_2_yosys.v"
-odb = "build/spm_group/results/asap7/spm_group/eco/6_final.odb"
-gds = "build/spm_group/results/asap7/spm_group/eco/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
