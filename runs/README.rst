@@ -309,6 +309,16 @@ group view.
      - not finished
      - 20,964 at global route
      - ``spm_group_feed.rst``
+   * - group Y
+     - spm_group (revision 2)
+     - detailed route stopped after 14 rounds (143 violations), clean-up stopped as not converging, final stage and sign-off on the capped routes without ECO
+     - -68.2 at sign-off (SS)
+     - -8,054 at sign-off
+     - -3.1 at sign-off (FF)
+     - 0
+     - 143 router violations; SIGNOFF FAIL (grid, IR and LVS opens pass)
+     - 12,265 counted by sign-off; 20,955 at global route
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

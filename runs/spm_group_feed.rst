@@ -570,3 +570,14 @@ stage was run straight on run Y's capped database (143 router violations, no cle
 ECO) in a build folder of its own, and ``signoff run`` on it with
 ``-D layout=build/spm_group_Yfinal/results/asap7/spm_group/base``. The final stage's own
 check reads both supplies in one piece (PSM-0040 for VDD and VSS), which run N's could not.
+
+The whole sign-off of that layout reads SIGNOFF FAIL with 20 checks passed
+(``runs/spm_group/signoff_run_y_final.txt``, 6 minutes on fourteen cores). What run N
+failed on the cut-off ground rail now passes: grid, IR and LVS opens find nothing, and
+their pending rows are removed. What fails follows from the 143 router violations left in
+the south rows (routing, DRC, LVS with 24 shorts) or waits for the routed ECO: setup
+-68.2 ps at SS on 465 ends (``lane_req_q`` to the SRAM write data, as in run N), spine
+outputs -26.6 ps, hold -3.1 ps at FF on two return scan hops, 30 pins over the 0.32 ns
+slew limit at SS (the same ``u_return`` select pins as run N, worst 0.582 ns), and a
+clock slew of 101 ps at TT on four return registers' clock pins against 60 ps, which is
+new and not yet traced.

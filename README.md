@@ -24,9 +24,10 @@ now avoids. On the fixed floorplan the committed flow (placement density 0.40) r
 global route without overflow at -26.2 ps setup and -3.9 ps hold at FF (run Y), and
 detailed route, stopped after fourteen rounds, leaves 39 to 143 violations in the south
 rows (runs X and Y), which a clean-up stage reroutes. In run X it left one, which the
-flow now avoids; run Y's clean-up had not ended when these figures were written, and no
-layout on the fixed floorplan has been through the routed ECO, the final stage or a
-sign-off (`runs/spm_group_feed.rst`). The top has been taken through its tree and global
+flow now avoids; in run Y it did not converge and was stopped. Run Y's capped routes, taken
+through the final stage without clean-up or ECO, read SIGNOFF FAIL: grid, IR and LVS opens
+now pass, and routing, DRC, LVS shorts, slack, slew and clock slew fail
+(`runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_y_final.txt`). The top has been taken through its tree and global
 route on the group's new floorplan with 327 gcells of overflow left (run J8, the
 committed flow, on views from run X's global route; `runs/glen_spm_revision2.rst`).
 
@@ -56,7 +57,7 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -27.1 ps, hold +1.3 ps at FF (run X); setup -26.2 ps, hold -3.9 ps at FF (run Y) | `runs/spm_group_feed.rst`, runs N, X and Y |
 | group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); on the fixed floorplan 39 (run X) and 143 (run Y) after 14 rounds, run X 1 after its first clean-up round, run Y's clean-up not ended | `runs/spm_group_feed.rst`, runs N, X and Y |
 | group setup and hold, routed | met | sign-off: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps, hold -8.4 ps at FF (66 ends); at global route -48.4 ps and -9.1 ps | run N |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run N before the ECO: slack, grid, LVS and IR (VSS cut off in the last row), record; slew open; DRC, routing, equivalence and gate-level simulation pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_n_routed.txt` |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Y's capped routes without clean-up or ECO (flow of commit ddfc6a5): routing, DRC and LVS shorts from 143 router violations, clock slew 101 ps at TT on four pins; slack (-68.2 ps setup, -3.1 ps hold), slew and record open; grid, IR, LVS opens, equivalence and gate-level simulation pass. Run N before it failed on its cut-off ground rail | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_y_final.txt` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
 | top global route | no overflow | 327 gcells (run J8, the committed flow on the group's new floorplan), 790 (run J7), 422 (run J5); 399,695 in run I; M7 over the groups 41 to 76% in every gcell row, the worst cut of the south strip 97.7% of M4 (run J8) | `runs/glen_spm_revision2.rst`, run J8 |
 | clk_core skew through the hierarchy | 100 ps | 130.2 ps at SS and 59.9 ps at FF on global-route parasitics (run J8); 117.4 and 51.0 ps (run J7) | `runs/glen_spm_revision2.rst`, runs J7 and J8 |
