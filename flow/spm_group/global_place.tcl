@@ -7,6 +7,10 @@ foreach name $::held_registers {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+# WEST MOUTH
+# The partial blockage of pre_place.tcl served global placement only.
+odb::dbBlockage_destroy $::mouth_blockage
+
 # SCAN CHAINS
 # Bands of 5 um, about eighteen rows, keep each serpentine pass short.
 stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out 5.0
