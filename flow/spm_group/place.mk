@@ -15,9 +15,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Run Y's detailed route still stalled in one 20 um square under the west macro block's inner
 # corner, where the rows carry the wires between the west rows and the middle. A partial blockage of
 # 65% there during global placement (pre_place.tcl) takes that square from about 1,220 to 650 to 840
-# signal pins in 10 um squares on run Y's netlist, and a density of 0.36 keeps the cells that it moves
-# from raising the squares beside it over run Y's worst (1,409 to 1,327), for 3% more placed wire.
-export PLACE_DENSITY = 0.36
+# signal pins in 10 um squares on run Y's netlist, for 3% more placed wire. With the density lowered
+# to 0.36 as well (run Z), the wire grew 5% and global route kept 25 gcells of overflow round both
+# inner corners, so the density stays at 0.40 (run Z2).
+export PLACE_DENSITY = 0.40
 export GROUP_MOUTH_REGION = 65 0 100 29
 export GROUP_MOUTH_DENSITY = 65
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
