@@ -7,9 +7,11 @@ foreach name $::held_registers {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
-# WEST MOUTH
-# The partial blockage of pre_place.tcl served global placement only.
-odb::dbBlockage_destroy $::mouth_blockage
+# MOUTHS
+# The partial blockages of pre_place.tcl served global placement only.
+foreach mouth $::mouth_blockages {
+  odb::dbBlockage_destroy $mouth
+}
 
 # SCAN CHAINS
 # Bands of 5 um, about eighteen rows, keep each serpentine pass short.

@@ -12,14 +12,14 @@
 # kept its last 200 to 300 violations there. At 0.40 the worst 5 um square holds 396 pins instead
 # of 471, and global route reads -27.1 ps against -32.0 (run W).
 export GPL_ROUTABILITY_DRIVEN = 0
-# Run Y's detailed route still stalled in one 20 um square under the west macro block's inner
-# corner, where the rows carry the wires between the west rows and the middle. A partial blockage of
-# 65% there during global placement (pre_place.tcl) takes that square from about 1,220 to 650 to 840
-# signal pins in 10 um squares on run Y's netlist, for 3% more placed wire. With the density lowered
-# to 0.36 as well (run Z), the wire grew 5% and global route kept 25 gcells of overflow round both
-# inner corners, so the density stays at 0.40 (run Z2).
+# Detailed route stalled in the south rows under a macro block's inner edge (runs X and Y under the
+# west one). Partial blockages of 65% there during global placement (pre_place.tcl) take the west one
+# from about 1,220 to 650 to 840 signal pins in 10 um squares. With the density lowered to 0.36 as
+# well (run Z), the placed wire grew 5% and global route kept 25 gcells of overflow, so it stays at
+# 0.40. Run Z2 capped the west one alone, and its violations moved to the east one. The two are
+# symmetric about the die's middle.
 export PLACE_DENSITY = 0.40
-export GROUP_MOUTH_REGION = 65 0 100 29
+export GROUP_MOUTH_REGIONS = 65 0 100 29 130.256 0 165.256 29
 export GROUP_MOUTH_DENSITY = 65
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
 export PRE_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/pre_place.tcl

@@ -80,17 +80,19 @@ $gap setSoft
 puts [format "Middle gap kept empty from %.2f to %.2f um, above %.2f um" \
   [ord::dbu_to_microns $gap_left] [ord::dbu_to_microns $gap_right] [ord::dbu_to_microns $macro_floor]]
 
-# WEST MOUTH
-# The south rows under the west macro block's inner corner carry every wire between the west rows and
-# the middle of the die, since the macros obstruct M1 to M4 above them. Detailed route of runs X and Y
-# left its last violations there (125 of run Y's 143 in x 70 to 90 um, y 10 to 30 um), where global
-# route used more of M2, M3 and M5 than anywhere else. A partial blockage caps the cells there during
-# global placement, which then puts about a third fewer signal pins in it, and global_place.tcl removes
-# it before legalization.
-lassign $::env(GROUP_MOUTH_REGION) mouth_x0 mouth_y0 mouth_x1 mouth_y1
+# MOUTHS
+# The south rows under each macro block's inner edge carry every wire between the outer rows and the
+# middle of the die, since the macros obstruct M1 to M4 above them. Detailed route left its last
+# violations there (run Y: 125 of 143 in x 70 to 90 um). With the west one capped, they moved to the
+# east one (run Z2: 136 of 147 in x 150 to 160 um). A partial blockage caps the cells in each during
+# global placement, and global_place.tcl removes them before legalization.
 set microns [$block getDbUnitsPerMicron]
-set ::mouth_blockage [odb::dbBlockage_create $block [expr {round($mouth_x0 * $microns)}] \
-  [expr {round($mouth_y0 * $microns)}] [expr {round($mouth_x1 * $microns)}] [expr {round($mouth_y1 * $microns)}]]
-$::mouth_blockage setMaxDensity $::env(GROUP_MOUTH_DENSITY)
-puts [format "West mouth from %.1f to %.1f um, %.1f to %.1f um, at most %s%% cells during global placement" \
-  $mouth_x0 $mouth_x1 $mouth_y0 $mouth_y1 [$::mouth_blockage getMaxDensity]]
+set ::mouth_blockages {}
+foreach {mouth_x0 mouth_y0 mouth_x1 mouth_y1} $::env(GROUP_MOUTH_REGIONS) {
+  set mouth [odb::dbBlockage_create $block [expr {round($mouth_x0 * $microns)}] \
+    [expr {round($mouth_y0 * $microns)}] [expr {round($mouth_x1 * $microns)}] [expr {round($mouth_y1 * $microns)}]]
+  $mouth setMaxDensity $::env(GROUP_MOUTH_DENSITY)
+  lappend ::mouth_blockages $mouth
+  puts [format "Mouth from %.1f to %.1f um, %.1f to %.1f um, at most %s%% cells during global placement" \
+    $mouth_x0 $mouth_x1 $mouth_y0 $mouth_y1 [$mouth getMaxDensity]]
+}
