@@ -13,13 +13,13 @@
 # of 471, and global route reads -27.1 ps against -32.0 (run W).
 export GPL_ROUTABILITY_DRIVEN = 0
 # Detailed route stalled in the south rows under a macro block's inner edge (runs X and Y under the
-# west one). Partial blockages of 65% there during global placement (pre_place.tcl) take the west one
-# from about 1,220 to 650 to 840 signal pins in 10 um squares. With the density lowered to 0.36 as
-# well (run Z), the placed wire grew 5% and global route kept 25 gcells of overflow, so it stays at
-# 0.40. Run Z2 capped the west one alone, and its violations moved to the east one. The two are
-# symmetric about the die's middle.
+# west one). A partial blockage of 65% there during global placement (pre_place.tcl) takes the west one
+# from about 1,220 to 650 to 840 signal pins in 10 um squares (run Z2), and its violations moved to
+# the east one. With the density lowered to 0.36 as well (run Z), or with the east one capped too
+# (run Z3), the placed wire grew 5 to 6% and global route kept 25 and 55 gcells of overflow, so the
+# west one alone is capped, at a density of 0.40.
 export PLACE_DENSITY = 0.40
-export GROUP_MOUTH_REGIONS = 65 0 100 29 130.256 0 165.256 29
+export GROUP_MOUTH_REGIONS = 65 0 100 29
 export GROUP_MOUTH_DENSITY = 65
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
 export PRE_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/pre_place.tcl

@@ -83,9 +83,8 @@ puts [format "Middle gap kept empty from %.2f to %.2f um, above %.2f um" \
 # MOUTHS
 # The south rows under each macro block's inner edge carry every wire between the outer rows and the
 # middle of the die, since the macros obstruct M1 to M4 above them. Detailed route left its last
-# violations there (run Y: 125 of 143 in x 70 to 90 um). With the west one capped, they moved to the
-# east one (run Z2: 136 of 147 in x 150 to 160 um). A partial blockage caps the cells in each during
-# global placement, and global_place.tcl removes them before legalization.
+# violations there (run Y: 125 of 143 in x 70 to 90 um). A partial blockage caps the cells in each
+# listed one during global placement, and global_place.tcl removes them before legalization.
 set microns [$block getDbUnitsPerMicron]
 set ::mouth_blockages {}
 foreach {mouth_x0 mouth_y0 mouth_x1 mouth_y1} $::env(GROUP_MOUTH_REGIONS) {
