@@ -16,8 +16,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # west one). A partial blockage of 65% there during global placement (pre_place.tcl) takes the west one
 # from about 1,220 to 650 to 840 signal pins in 10 um squares (run Z2), and its violations moved to
 # the east one. With the density lowered to 0.36 as well (run Z), or with the east one capped too
-# (run Z3), the placed wire grew 5 to 6% and global route kept 25 and 55 gcells of overflow, so the
-# west one alone is capped, at a density of 0.40.
+# (run Z3), global route's wire came out 5 and 10% over run X's, against 4% in run Z2, and it kept 25
+# and 55 gcells of overflow, so the west one alone is capped, at a density of 0.40.
 export PLACE_DENSITY = 0.40
 export GROUP_MOUTH_REGIONS = 65 0 100 29
 export GROUP_MOUTH_DENSITY = 65
