@@ -319,6 +319,36 @@ group view.
      - 143 router violations; SIGNOFF FAIL (grid, IR and LVS opens pass)
      - 12,265 counted by sign-off; 20,955 at global route
      - ``spm_group_feed.rst``
+   * - group Z
+     - spm_group (revision 2)
+     - global route failed (GRT-0116): west mouth capped at 65%, density 0.36
+     - not reached
+     - not reached
+     - not reached
+     - 25 gcells
+     - not run
+     - 20,507 placed
+     - ``spm_group_feed.rst``
+   * - group Z2
+     - spm_group (revision 2)
+     - west mouth capped at 65%, density 0.40; detailed route stopped after 14 rounds (147 violations, 136 in the east mouth), clean-up stopped as not converging
+     - -88.3 at global route
+     - -770.0 at global route
+     - -14.8 at global route (FF)
+     - 0
+     - 147 router violations after round 13
+     - 21,184 at global route
+     - ``spm_group_feed.rst``
+   * - group Z3
+     - spm_group (revision 2)
+     - global route failed (GRT-0116): both mouths capped at 65%, density 0.40
+     - not reached
+     - not reached
+     - not reached
+     - 55 gcells
+     - not run
+     - not reached
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

@@ -581,3 +581,87 @@ outputs -26.6 ps, hold -3.1 ps at FF on two return scan hops, 30 pins over the 0
 slew limit at SS (the same ``u_return`` select pins as run N, worst 0.582 ns), and a
 clock slew of 101 ps at TT on four return registers' clock pins against 60 ps, which is
 new and not yet traced.
+
+Runs Z, Z2 and Z3: the mouths under the macro blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run Y's last violations were not where the pins are densest. Its worst 5 um square
+(x 80 to 85 um, y 20 to 25 um) held 378 signal pins, fewer than squares in the middle of
+the south rows that had no violation (up to 402). What sets it apart is the traffic. The
+macros obstruct M1 to M4 above y 31 um, so every wire between the outer rows and the
+middle of the die passes through the rows under a block's inner edge. Run Y's route guides
+used the most M2 there, 4,900 to 5,000 pieces in a 10 um square at x 80 and x 150 um
+against 3,000 to 4,600 elsewhere in the south rows, and the most M3 and M5 at x 80 um. We
+call these squares the mouths.
+
+Global placement honours a partial blockage (``create_blockage -max_density``), which
+takes part of a region's area away from the cells. Trial global placements of run Y's
+netlist counted the signal pins in 10 um squares of the south rows:
+
+========================================= ============= ============== ===============
+trial global placement                    x 70 to 100   x 100 to 140   placed HPWL
+========================================= ============= ============== ===============
+run Y, density 0.40                       965 to 1,326  1,013 to 1,367 393,400 um
+west mouth capped at 25%                  187 to 724    960 to 1,428   not read
+west mouth capped at 65%, density 0.40    665 to 905    1,010 to 1,432 not read
+west mouth capped at 65%, density 0.36    645 to 839    938 to 1,324   405,100 um
+density 0.36 alone                        878 to 1,231  927 to 1,250   411,500 um
+========================================= ============= ============== ===============
+
+``pre_place.tcl`` now creates the partial blockages that ``GROUP_MOUTH_REGIONS`` lists,
+and ``global_place.tcl`` removes them before legalization. Three runs followed, each from
+placement with eight threads and the flow otherwise as in run Y:
+
+========================= ============== ============== ============== ==============
+figure                    run Y          run Z          run Z2         run Z3
+========================= ============== ============== ============== ==============
+density                   0.40           0.36           0.40           0.40
+mouths capped at 65%      none           west           west           west and east
+legalized HPWL            not kept       409,637 um     409,555 um     421,472 um
+global route wire         532,588 um (X) 561,866 um     553,270 um     587,131 um
+global route overflow     0              25, failed     0              55, failed
+setup at SS, worst        -26.2          not reached    -88.3          not reached
+setup at SS, total        -224.6         not reached    -770.0         not reached
+hold at FF, worst         -3.9           not reached    -14.8          not reached
+cells (taps left out)     20,955         20,507 placed  21,184         not reached
+SLVT share                4.9%           not reached    6.1%           not reached
+========================= ============== ============== ============== ==============
+
+Run Z kept one gcell of overflow in each of 25 gcells after the global router's thirty
+extra rounds, at both blocks' inner corners (x 148 to 150 um and x 79.8 um, y 26 to 33 um)
+and in the pin channels, and the flow stopped there (GRT-0116). Run Z2, at the old
+density, routed with no overflow. In its legalized placement the west mouth's squares
+hold 644 to 915 signal pins against run Y's 957 to 1,317.
+
+Run Z2's global-route setup is worse than run Y's in a handful of paths: a return output
+whose register sits far from its pin (``rsp_rdata[544]``, -88.3 ps, an ``INVx4`` into
+43.8 fF), two ``lane_req_q`` paths to bank 2's SRAMs (-69.2 ps) and the first scan hop
+from ``scan_in[0]`` (-61.5 ps, a ``BUFx2`` into 25.2 fF). After them the worst is
+-34.1 ps. These are the routed ECO's kind of miss.
+
+Detailed route of run Z2 (twelve threads, stopped after round 13) went the way of run Y:
+
+========== ======= ======= ======= ====== ====== ====== ==== ==== ==== ==== ==== ==== ==== ====
+round      0       1       2       3      4      5      6    7    8    9    10   11   12   13
+violations 27,365  14,055  13,345  3,481  1,674  1,226  689  613  423  351  202  160  152  147
+========== ======= ======= ======= ====== ====== ====== ==== ==== ==== ==== ==== ==== ==== ====
+
+The violations moved to the east mouth: 136 of the 147 lie in x 150 to 160 um, y 5 to
+20 um, and 30 of them name VDD or VSS (M2 76, M3 48, M4 12; end-of-line keep-out 57,
+spacing 36, shorts 33). The west mouth keeps one. The clean-up's first round ended at 159
+and its second took the wires off 1,012 nets, as in run Y, so it was stopped.
+
+Run Z3 capped both mouths. The cells that left them went to the middle and to the outer
+rows, global route's wire grew 10% over run X's, and 55 gcells stayed one track over, most
+of them in the halo strip under the outer pin channels (18 at x 170 um, 11 at x 50 um).
+It failed at global route like run Z, and the flow was set back to run Z2's settings.
+
+Three placements (run Y's density, run Z2's capped west mouth, run Z3's two) have now
+missed a clean detailed route in thirteen rounds or at global route. Each relief of one
+mouth shifts the load to the other or to global route, so the south rows are near their
+limit with this netlist and floorplan. What was not tried: thinning the rail-to-strap
+via stacks in the mouths, where a fifth of the violations touch a supply (run Y's IR drop
+is 0.31% against 0.75%, worst at x 77 um in the west mouth). A global-route derate of
+0.5 on M2 to M4 over the west mouth alone was tried as a bare global route of run Y's tree
+(no repair, three threads): it left 5,528 gcells of overflow where the same route without
+it left 36, so the router has nowhere else to put that traffic.
