@@ -632,6 +632,12 @@ extra rounds, at both blocks' inner corners (x 148 to 150 um and x 79.8 um, y 26
 and in the pin channels, and the flow stopped there (GRT-0116). Run Z2, at the old
 density, routed with no overflow. In its legalized placement the west mouth's squares
 hold 644 to 915 signal pins against run Y's 957 to 1,317.
+The picture below is run Z2 at global route (``flow/spm_group/image.tcl`` and
+``flow/common/layout_image.py`` on its ``5_1_grt.odb``). The thinner band in the south rows
+under the west block's inner edge is the capped mouth.
+
+.. image:: spm_group/place_z2.png
+   :width: 600
 
 Run Z2's global-route setup is worse than run Y's in a handful of paths: a return output
 whose register sits far from its pin (``rsp_rdata[544]``, -88.3 ps, an ``INVx4`` into
