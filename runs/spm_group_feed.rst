@@ -671,3 +671,12 @@ is 0.31% against 0.75%, worst at x 77 um in the west mouth). A global-route dera
 0.5 on M2 to M4 over the west mouth alone was tried as a bare global route of run Y's tree
 (no repair, three threads): it left 5,528 gcells of overflow where the same route without
 it left 36, so the router has nowhere else to put that traffic.
+
+The clock slew of run Y's sign-off (101 ps at TT against 60 ps on four ``rsp_rdata[520]``
+to ``[527]`` return registers) comes from the tree as built. Their leaf net
+``clknet_leaf_76_clk_core`` already joined them to 14 DMA return registers and a dummy load
+in the tree stage's database, with the four 40 um east of the leaf buffer (x 165 um against
+125.7 um) and the others within 22 um of it. Twelve of run Y's leaves reach more than 40 um
+from their buffer. A tree built with ``CTS_CLUSTER_DIAMETER`` at 25 um on run Z's
+placement did not bound them (91 leaves against 100, the widest with 30 sinks over 80 um),
+so it was not kept, and the cause in the tree builder's clustering was not found.
