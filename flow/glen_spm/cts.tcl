@@ -300,18 +300,52 @@ foreach leaf $::clock_leaves {
 }
 puts "Clock trunk: [llength $::clock_leaves] taps on an H-tree of five levels"
 
+# LEAF GATES
+# A gate on a gate tap with at most 20 registers within 60 um drives them itself, without a tree. Given a tree,
+# each such gate got three BUFx24 at its registers' centroid, and the 32 ownership bank gates, whose registers
+# share one block, stacked about 96 clock nets in one M7 column (run J7b). On run J8's placement ICGx1 would
+# reach 348 ps of slew at SS on such a net, so the gate is sized up to ICGx5 (50 ps on average).
+set ::leaf_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set ::leaf_gate_span [expr {60 * $dbu}]
+proc leaf_gate {gate} {
+    set clock [[$gate findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![string match clock_tap_gate* [$clock getName]]} {
+        return 0
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x_min y_min
+    set x_max $x_min
+    set y_max $y_min
+    set count 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+        incr count
+    }
+    return [expr {$count <= 20 && $x_max - $x_min + $y_max - $y_min <= $::leaf_gate_span}]
+}
+
 # LEAF TREES
-# The tree builder gets the tap nets and every gated net, and leaves the trunk as it is. hclk keeps its own tree.
-# Its repair of long clock wires stays off, because it buffers the trunk's nets again and clones the taps.
+# The tree builder gets the tap nets and the other gated nets, and leaves the trunk as it is. hclk keeps its own
+# tree. Its repair of long clock wires stays off, because it buffers the trunk's nets again and clones the taps.
 # It splits the names at spaces and takes them as written in the database, so they go in as one plain string.
 set gated_nets {}
+set leaf_gates 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL"} {
-            lappend gated_nets [$net getName]
-        }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    if {[leaf_gate $inst]} {
+        $inst swapMaster $::leaf_gate_master
+        incr leaf_gates
+    } else {
+        lappend gated_nets [$net getName]
     }
 }
+puts "Clock gates: $leaf_gates drive their registers directly as [$::leaf_gate_master getName]"
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
     -clk_nets [join [concat $tap_nets $gated_nets [[[$block findBTerm hclk] getNet] getName]]]]
