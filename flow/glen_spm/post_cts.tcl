@@ -7,10 +7,67 @@ source $::env(GLEN_FLOW)/balance.tcl
 set ::group_slow_insertion [group_insertion $::env(GROUP_LIB_SLOW)]
 set ::group_insertion [dict create slow $::group_slow_insertion fast [group_insertion $::env(GROUP_LIB_FAST)]]
 
+# CLOCK CELLS OFF THE M6 SUPPLY LINES
+# Non-leaf clock nets route on M6 and M7 only, and an M6 supply line takes most of the M6 tracks of the gcell row
+# under it, so a clock cell whose pins lie in that row leaves its horizontal leg nothing to run on. On run J7b
+# about 380 clock cells stood within 0.3 um of a line, and their rows held most of the M6 overflow. Each line,
+# widened by 0.3 um, becomes a placement blockage while every other cell is held, the clock cells are legalized,
+# and the blockages go again. Moving the cells alone does not work, since the legalizer puts them back.
+proc is_clock_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [string match ICG* [$master getName]]
+}
+
+proc clock_cells_off_supply_lines {} {
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu 0.3]
+    set blockages {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDX] < [ord::microns_to_dbu 5.0]} {
+                    continue
+                }
+                lappend blockages [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $margin}] \
+                    [$box xMax] [expr {[$box yMax] + $margin}]]
+            }
+        }
+    }
+    set held {}
+    set clock_cells 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[is_clock_cell $inst]} {
+            incr clock_cells
+            continue
+        }
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    puts "Clock cells: $clock_cells legalized clear of [llength $blockages] M6 supply lines"
+}
+
 # TAP BALANCING
 set_propagated_clock [all_clocks]
 balance_taps 10.0
 detailed_placement
+clock_cells_off_supply_lines
 estimate_parasitics -placement
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -27,6 +84,7 @@ report_stage 4_cts_tree 10
 repair_timing_helper -setup -max_iterations 1000
 repair_timing_helper -hold
 detailed_placement
+clock_cells_off_supply_lines
 check_placement -verbose
 estimate_parasitics -placement
 
