@@ -16,7 +16,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# VDD and VSS alternate on M6 every 5.4 um. Drawn as a pair, they blocked all M6 of one gcell row every 10.8 um,
+# and the clock nets in those rows, which route on M6 and M7 only, made about 160 of run J7b's 327 gcells of
+# overflow.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513
 # One net on track 2 and the other on track 6 of every 68, midway between reserved tracks, which pdngen needs to keep both
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.224 -pitch 4.352 -offset 0.144
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
