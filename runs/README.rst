@@ -369,3 +369,13 @@ group view.
      - not run
      - 100,503 at global route
      - ``glen_spm_revision2.rst``
+   * - top J9
+     - glen_spm (revision 2)
+     - global route (leaf clock gates, clock cells off the M6 supply lines, VDD and VSS alternating on M6; group views from run X's global route)
+     - -157.0 at global route
+     - -18,839 at global route
+     - -14.4 at global route (FF), 12,282 hold buffers after the tree
+     - 70 gcells
+     - not run
+     - 100,649 at global route
+     - ``glen_spm_revision2.rst``

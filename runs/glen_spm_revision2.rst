@@ -456,3 +456,40 @@ views from global route carry estimated parasitics and a shorter insertion, so t
 figures move again once the group's routed views exist. No detailed route, sign-off or
 own check was run on J8. The report excerpts are in
 ``runs/glen_spm/revision2/5_1_grt_*_J8.rpt``.
+
+Run J9: clock cells and M6 supply lines
+---------------------------------------
+
+About 300 of J8's 327 gcells of overflow were clock nets, which the top routes on M6 and M7
+only. The M6 supply pair (VSS and VDD 0.096 um apart every 10.8 um) blocked one whole gcell
+row, and the stage gates, their delay chains and taps stood in those rows under G0 and G3,
+at the top of the logic row and in the strip under the notch. The 32 ownership bank gates
+each got three BUFx24 at one centroid, which stacked about 96 clock nets in one M7 column in
+the hub. J9 makes three changes, run from J7b's synthesis with three threads on the same group views as J8 (75 minutes
+from floorplan to global route):
+
+* ``flow/glen_spm/cts.tcl``: a gate with at most 20 registers within 60 um drives them itself as ICGx5
+  (119 gates); the tree builder added 1,553 buffers against 1,910.
+* ``flow/glen_spm/post_cts.tcl``: after balancing and after repair, the clock cells are legalized with
+  each M6 supply line, widened by 0.3 um, as a blockage (3,427 cells, largest move 16.6 um).
+* ``flow/glen_spm/pdn.tcl``: VDD and VSS alternate on M6, 5.4 um apart; the grid check still reports
+  every shape of both nets connected.
+
+=================================== ================== ==================
+figure at global route              J8                 J9
+=================================== ================== ==================
+overflow, gcells                    327                70
+overflow on M2, M4, M6, M7          1, 6, 192, 128     1, 7, 42, 20
+setup at SS (ps)                    -153.1             -157.0
+hold at SS / FF (ps)                -16.0 / -14.2      -8.5 / -14.4
+skew through the hierarchy, SS (ps) 130.2              121.0
+cells                               100,503            100,649
+hold buffers                        12,012             12,282
+queue to stage / return G7 (ps)     -114.8 / -112.0    -85.0 / -95.0
+=================================== ================== ==================
+
+The stage rows, the logic row and the strip under the notch have no overflow left. What
+remains is the row under G6's south edge (20 on M6, G7's return bits), a cluster in the hub
+at x 107 to 111 um (20), the hub's east edge (6) and single gcells. The M7 adjustment was
+kept at 5%, since only detailed route can show that M7 needs no margin. IR drop, detailed
+route and the rule report were not run on J9.
