@@ -73,14 +73,14 @@ $(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(GROUP_STAMPS)/grt.sha
 	$(GROUP_ORFS) do-grt
 
 # DETAILED ROUTE AND GDS
-# The router stops after round GROUP_DRT_ITERATIONS (counted from 0) and writes its database. Run U
-# fell from 30,054 violations to 216 in seventeen rounds, then rose to 1,223 when the router widened
-# its windows, came back to 288 by the twenty-third and stalled there on one thread for over 40
-# minutes without a database. Run V stalled the same way in its seventeenth round, at 233. Both had
-# about 300 left after fourteen. route_clean.tcl then reroutes only the nets in the remaining
-# violations, in rounds of its own, each written to disk.
+# The router stops after round GROUP_DRT_ITERATIONS (counted from 0) and writes its database. On run
+# Z2's global route it had 147 violations after round 13, 38 after 25 and 4 after 40 (2 h 22 min on
+# twelve threads), all four against the supply pads of rail-to-strap via stacks, while route_clean.tcl
+# on the round-13 database ended its first round at 159 and ripped up 1,012 nets in its second.
+# Runs U and V, on an older floorplan, stalled near 230 to 290 after round 16. route_clean.tcl then
+# reroutes only the nets in the remaining violations, in rounds of its own, each written to disk.
 # The flow's run target hides the tool's exit status behind tee, so the stage writes its count last.
-GROUP_DRT_ITERATIONS ?= 13
+GROUP_DRT_ITERATIONS ?= 40
 GROUP_CLEAN_ROUNDS ?= 3
 GROUP_CLEAN_ITERATIONS ?= 12
 $(GROUP_STAMPS)/route.sha: group-stamps

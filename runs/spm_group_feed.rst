@@ -680,3 +680,24 @@ in the tree stage's database, with the four 40 um east of the leaf buffer (x 165
 from their buffer. A tree built with ``CTS_CLUSTER_DIAMETER`` at 25 um on run Z's
 placement did not bound them (91 leaves against 100, the widest with 30 sinks over 80 um),
 so it was not kept, and the cause in the tree builder's clustering was not found.
+
+Run Z2: forty rounds of detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run Z2's global route was detailed-routed once more with the router's own rounds up to
+round 40 in place of the cap at 13 and the clean-up (``DETAILED_ROUTE_END_ITERATION=40``,
+twelve threads, 2 h 22 min). The first fourteen rounds repeated the capped run exactly,
+and the router's later rounds kept going down where the clean-up had not:
+
+========== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+round      13   14   16   18   19   20   22   25   29   31   35   36   39   40
+violations 147  133  128  112  76   70   39   38   22   20   18   13   6    4
+========== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+The four left are M3 spacing or shorts between a signal and the supply pad of a
+rail-to-strap via stack, all in the east mouth (x 148.9 to 159.7 um, y 4.6 to 14.1 um):
+``g_bank[1].u_bank/lane_grant[40]``, ``g_bank[3].u_bank/lane_grant[35]`` and
+``bank_rdata[204]`` against VSS, ``net383`` against VDD. The flow now stops the router
+after round 40 (``flow/spm_group.mk``) and hands the rest to the clean-up. A clean-up round
+on this database was started at the end of the session and is recorded in the README if
+it finished. No ECO, final stage or sign-off has run on run Z2.
