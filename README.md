@@ -20,25 +20,28 @@ outputs on each group's north edge), and the RTL is frozen again at commit 3c2e8
 (`doc/plan.rst`, RTL freeze). The group has been laid out again to global route without
 overflow and detailed route without violations (run N), and its first whole sign-off reads
 SIGNOFF FAIL on timing and on a cut-off ground rail in the last row, which the floorplan
-now avoids. On the fixed floorplan the committed flow (placement density 0.40) reaches
-global route without overflow at -26.2 ps setup and -3.9 ps hold at FF (run Y), and
-detailed route, stopped after fourteen rounds, leaves 39 to 143 violations in the south
-rows (runs X and Y), which a clean-up stage reroutes. In run X it left one, which the
-flow now avoids; in run Y it did not converge and was stopped. Run Y's capped routes, taken
-through the final stage without clean-up or ECO, read SIGNOFF FAIL: grid, IR and LVS opens
-now pass, and routing, DRC, LVS shorts, slack, slew and clock slew fail
-(`runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_y_final.txt`). The top has been taken through its tree and global
-route on the group's new floorplan with 327 gcells of overflow left (run J8, the
-committed flow, on views from run X's global route; `runs/glen_spm_revision2.rst`).
+now avoids. On the fixed floorplan detailed route kept its last violations in the
+south rows under a macro block's inner edge, where the wires between the outer rows and the
+middle pass under the macros. The committed flow caps the cells under the west one during
+global placement (run Z2): global route has no overflow, at -88.3 ps setup and -14.8 ps
+hold at FF, and detailed route, now run to round 40, leaves 4 violations, all against the
+supply pads of rail-to-strap via stacks in the east one (`runs/spm_group_feed.rst`). The
+clean-up, ECO, final stage and sign-off have not run on that database. The last whole
+sign-off of the group is on run Y's capped routes (143 violations, no ECO): SIGNOFF FAIL,
+with grid, IR and LVS opens passing and routing, DRC, LVS shorts, slack, slew and clock
+slew failing (`runs/spm_group/signoff_run_y_final.txt`). The top has been taken through its tree and global
+route on the group's new floorplan with 70 gcells of overflow left (run J9, the committed
+flow, on views from run X's global route; `runs/glen_spm_revision2.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
 from commit dae617a (RTL of commit 3c2e848, bench with the directed cases of requests that meet). The group's revision-2 figures are from run N
-(flow of commit c825ea8, routed, sign-off before the ECO) and runs X and Y (flows of commits 0ba0ec7
-and 6e3694a, global and detailed route); the top's from runs J5 (flow of commit c57d120) and J7 (flow of commit
-3972916), both with the group's run N views, and J8 (flow of commit 0ba0ec7) with views from run X's
-global route. Sign-off figures are from the last whole runs before revision 2: the
+(flow of commit c825ea8, routed, sign-off before the ECO), runs X and Y (flows of commits 0ba0ec7
+and 6e3694a, global and detailed route) and run Z2 (flow of commit 5a9deb4, global route, and
+detailed route to round 40 as the flow now sets it); the top's from runs J5 (flow of commit
+c57d120) and J7 (flow of commit 3972916), both with the group's run N views, J8 (flow of commit
+0ba0ec7) and J9 (flow of commit 49a8a9e) with views from run X's global route. Sign-off figures are from the last whole runs before revision 2: the
 group's second layout (flow of commit 5534297) and the top's run I (RTL 4a5d206, flow
 1786485). Flow figures before detailed route rest on estimated parasitics, and at the top
 on the group's abstract views, so they are estimates; the macros have only a typical view.
@@ -54,13 +57,13 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
-| group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -27.1 ps, hold +1.3 ps at FF (run X); setup -26.2 ps, hold -3.9 ps at FF (run Y) | `runs/spm_group_feed.rst`, runs N, X and Y |
-| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); on the fixed floorplan 39 (run X) and 143 (run Y) after 14 rounds, run X 1 after its first clean-up round, run Y's clean-up not ended | `runs/spm_group_feed.rst`, runs N, X and Y |
+| group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3 |
+| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); on the fixed floorplan 4 after 41 rounds (2 h 22 min, run Z2), against 39, 143 and 147 after 14 rounds (runs X, Y, Z2) | `runs/spm_group_feed.rst`, runs N, X, Y, Z2 |
 | group setup and hold, routed | met | sign-off: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps, hold -8.4 ps at FF (66 ends); at global route -48.4 ps and -9.1 ps | run N |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Y's capped routes without clean-up or ECO (flow of commit ddfc6a5): routing, DRC and LVS shorts from 143 router violations, clock slew 101 ps at TT on four pins; slack (-68.2 ps setup, -3.1 ps hold), slew and record open; grid, IR, LVS opens, equivalence and gate-level simulation pass. Run N before it failed on its cut-off ground rail | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_y_final.txt` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 327 gcells (run J8, the committed flow on the group's new floorplan), 790 (run J7), 422 (run J5); 399,695 in run I; M7 over the groups 41 to 76% in every gcell row, the worst cut of the south strip 97.7% of M4 (run J8) | `runs/glen_spm_revision2.rst`, run J8 |
-| clk_core skew through the hierarchy | 100 ps | 130.2 ps at SS and 59.9 ps at FF on global-route parasitics (run J8); 117.4 and 51.0 ps (run J7) | `runs/glen_spm_revision2.rst`, runs J7 and J8 |
+| top global route | no overflow | 70 gcells (run J9, the committed flow), 327 (run J8), 790 (run J7), 422 (run J5); 399,695 in run I; M7 over the groups 41 to 76% in every gcell row (J9), the worst cut of the south strip 98.1% of M4 (run J9) | `runs/glen_spm_revision2.rst`, runs J8 and J9 |
+| clk_core skew through the hierarchy | 100 ps | 121.0 ps at SS and 60.1 ps at FF on global-route parasitics (run J9); 130.2 and 59.9 ps (run J8) | `runs/glen_spm_revision2.rst`, runs J8 and J9 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
@@ -73,21 +76,22 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 
 ## Open items
 
-- Group: a detailed route without violations on the fixed floorplan, then the routed ECO
+- Group: the last 4 detailed-route violations of run Z2 (M3 against the supply pads of
+  rail-to-strap via stacks in the east mouth), then the routed ECO
   (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off; none has run on the
-  fixed floorplan. The violations that detailed route leaves sit in the south rows at x 70
-  to 90 um (run Y: 125 of 143), on the banks' write data selects and against the M3 pads of
-  the rail-to-strap via stacks. The clean-up stage (`flow/spm_group/route_clean.tcl`) took
-  run X from 39 to 1 in one round; in run Y it stood at 115 when the router stopped on a
-  pin without access point, which the stage now handles. Run N's ECO figures (flavour
-  swaps alone -42.8 ps from -64.1 ps) are the only routed ECO figures so far.
-- Top: 327 gcells of overflow in run J8 (M6 192, M7 128, M4 6, M2 1, none on M3), in the
-  stage register rows under G0 and G3 and round the notch's corner; the south strip's
-  worst cut uses 97.7% of M4 against the plan's 80%. On global-route parasitics the return
-  from G7 misses by 112 ps, the queue-to-stage path by 115 ps and the hub loops by 31 to
-  47 ps; skew through the hierarchy is 130.2 ps at SS, set by one lockup latch at 722 ps.
-  Hold repair after the tree adds 12,012 buffers. J8 ran on the group's global-route
-  views, so its timing moves again with routed ones.
+  fixed floorplan with clean routes. Run Z2 misses setup by 88.3 ps at global route on a
+  few return, lane request and scan paths, which the ECO has to take. Placement alone has
+  not removed the load on the mouths: capping one moves the violations to the other, and
+  capping both or lowering the density overflows global route (runs Z, Z2, Z3). Thinning
+  the via stacks in the mouths was not tried. One clock leaf joins return registers 40 um
+  from its buffer, which broke the clock slew limit at TT in run Y's sign-off.
+- Top: 70 gcells of overflow in run J9 (M6 42, M7 20, M4 7, M2 1), under G6's south edge
+  (G7's return bits), in a hub cluster at x 107 to 111 um and at the hub's east edge; the
+  south strip's worst cut uses 98.1% of M4 against the plan's 80%. On global-route
+  parasitics the return from G7 misses by 95 ps and the queue-to-stage path by 85 ps; skew
+  through the hierarchy is 121.0 ps at SS. Hold repair after the tree adds 12,282 buffers.
+  IR drop with VDD and VSS alternating on M6, the rule report and detailed route were not
+  run on J9, which ran on the group's global-route views.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
