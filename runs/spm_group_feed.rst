@@ -698,6 +698,11 @@ The four left are M3 spacing or shorts between a signal and the supply pad of a
 rail-to-strap via stack, all in the east mouth (x 148.9 to 159.7 um, y 4.6 to 14.1 um):
 ``g_bank[1].u_bank/lane_grant[40]``, ``g_bank[3].u_bank/lane_grant[35]`` and
 ``bank_rdata[204]`` against VSS, ``net383`` against VDD. The flow now stops the router
-after round 40 (``flow/spm_group.mk``) and hands the rest to the clean-up. A clean-up round
-on this database was started at the end of the session and is recorded in the README if
-it finished. No ECO, final stage or sign-off has run on run Z2.
+after round 40 (``flow/spm_group.mk``) and hands the rest to the clean-up.
+
+One clean-up round (eight iterations, twelve threads) rerouted the four nets and stood at
+226, 71, 26, 17, 17, 5, 5 and 3 violations. The three left are at the same three places,
+M3 against the pads of the via stacks at x 148.947, 151.545 and 159.645 um (VDD with
+``net383``, VSS with ``g_bank[3].u_bank/lane_grant[35]`` and with ``lane_wdata[307]``), so
+rerouting the signals does not remove them, and the stage failed as it should. No ECO,
+final stage or sign-off has run on run Z2.

@@ -25,8 +25,9 @@ south rows under a macro block's inner edge, where the wires between the outer r
 middle pass under the macros. The committed flow caps the cells under the west one during
 global placement (run Z2): global route has no overflow, at -88.3 ps setup and -14.8 ps
 hold at FF, and detailed route, now run to round 40, leaves 4 violations, all against the
-supply pads of rail-to-strap via stacks in the east one (`runs/spm_group_feed.rst`). The
-clean-up, ECO, final stage and sign-off have not run on that database. The last whole
+supply pads of rail-to-strap via stacks in the east one, and one clean-up round leaves 3 of
+them at the same pads (`runs/spm_group_feed.rst`). The ECO, final stage and sign-off have
+not run on that database. The last whole
 sign-off of the group is on run Y's capped routes (143 violations, no ECO): SIGNOFF FAIL,
 with grid, IR and LVS opens passing and routing, DRC, LVS shorts, slack, slew and clock
 slew failing (`runs/spm_group/signoff_run_y_final.txt`). The top has been taken through its tree and global
@@ -76,8 +77,8 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 
 ## Open items
 
-- Group: the last 4 detailed-route violations of run Z2 (M3 against the supply pads of
-  rail-to-strap via stacks in the east mouth), then the routed ECO
+- Group: the last 3 detailed-route violations of run Z2 after a clean-up round (M3 against
+  the supply pads of rail-to-strap via stacks in the east mouth), then the routed ECO
   (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off; none has run on the
   fixed floorplan with clean routes. Run Z2 misses setup by 88.3 ps at global route on a
   few return, lane request and scan paths, which the ECO has to take. Placement alone has
