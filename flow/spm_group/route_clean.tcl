@@ -2,7 +2,8 @@
 # Detailed route stops after GROUP_DRT_ITERATIONS rounds (flow/spm_group.mk) and writes its database
 # with what violations remain. Each round here takes the wires off the nets named in the last report,
 # and in later rounds off every net with a wire near a violation, and routes them again with the rest
-# of the layout fixed. The database is written after every round, so a round that stalls loses only
+# of the layout fixed. A violation between a signal and the pad of a rail-to-strap via stack first
+# takes that stack out (remove_supply_pad_stacks in flow/spm_group/reroute.tcl). The database is written after every round, so a round that stalls loses only
 # itself. Violations left after the last round stop the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(GROUP_ROOT)/flow/spm_group/reroute.tcl
@@ -77,6 +78,7 @@ for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
   if {$margin > 0} {
     lappend names {*}[nets_near $boxes $margin]
   }
+  set stacks [remove_supply_pad_stacks [supply_pad_violations $report]]
   set ripped 0
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
@@ -90,7 +92,7 @@ for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
     }
   }
   set border [reroute_border_nets]
-  puts "Clean-up round $round: $ripped nets within $margin um of a violation and $border at window borders rerouted"
+  puts "Clean-up round $round: $stacks rail-to-strap via stacks taken out, $ripped nets within $margin um of a violation and $border at window borders rerouted"
   set report $::env(REPORTS_DIR)/5_2_route_clean_$round.rpt
   # The router can stop with DRT-1231 on a pin that it finds no access point for, on a net that this
   # round did not touch (run Y: a scan enable pin, in the twelfth iteration). That net loses its wires
