@@ -112,7 +112,8 @@ $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/e
 	cp $(GROUP_RESULTS)/5_route.sdc $(GROUP_ECO_RESULTS)/5_route.sdc
 	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
 	test -s $(GROUP_ECO_RESULTS)/5_route_before_eco.spef
-	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS)
 	test -s $@
 
 $(GROUP_ECO_RESULTS)/6_final.gds: $(GROUP_ECO_RESULTS)/5_route.odb

@@ -240,9 +240,15 @@ if {$repair} {
   puts "Nets without wires before detailed route: $unrouted"
 
   # DETAILED ROUTE
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # Violations that the router leaves go to the same clean-up rounds as those of the first detailed route
+  # (clean_up in flow/spm_group/reroute.tcl), each round written to 5_4_eco_route.odb.
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  route_with_retries $report $::env(DETAILED_ROUTE_END_ITERATION) "ECO route"
   set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    set violations [clean_up $report $::env(GROUP_CLEAN_ROUNDS) $::env(GROUP_CLEAN_ITERATIONS) \
+      $::env(RESULTS_DIR)/5_4_eco_route.odb $::env(REPORTS_DIR)/5_4_eco_clean]
+  }
   if {$violations > 0 || ![design_is_routed]} {
     error "Detailed route left $violations violations or unrouted nets"
   }

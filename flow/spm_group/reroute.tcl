@@ -237,3 +237,134 @@ proc remove_supply_pad_stacks {violations} {
   }
   return $removed
 }
+
+# Nets with a wire within margin um of a violation's box.
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set regions {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend regions [list [expr {round(($x0 - $margin) * $microns)}] [expr {round(($y0 - $margin) * $microns)}] \
+      [expr {round(($x1 + $margin) * $microns)}] [expr {round(($y1 + $margin) * $microns)}]]
+  }
+  set near {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    $decoder begin $wire
+    set found 0
+    set previous {}
+    while {!$found && [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+        if {$previous eq ""} {
+          set previous [list $x $y]
+        }
+        lassign $previous px py
+        foreach region $regions {
+          lassign $region rx0 ry0 rx1 ry1
+          if {min($x, $px) <= $rx1 && max($x, $px) >= $rx0 && min($y, $py) <= $ry1 && max($y, $py) >= $ry0} {
+            set found 1
+            break
+          }
+        }
+        set previous [list $x $y]
+      } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                            $::odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+      }
+    }
+    if {$found} {
+      lappend near [$net getName]
+    }
+  }
+  return $near
+}
+
+
+# DETAILED ROUTE WITH RETRIES
+# The router can stop with DRT-1231 on a pin that it finds no access point for, on a net that this
+# round did not touch (run Y: a scan enable pin, in the twelfth iteration). That net loses its wires
+# as well and the route starts again, at most three times.
+proc route_with_retries {report iterations label} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output - pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "pin $pin_name of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "$label: [$net getName] rerouted too after DRT-1231 on $pin_name, attempt [expr {$attempt + 1}]"
+  }
+}
+
+# CLEAN-UP ROUNDS
+# Each round takes the wires off the nets named in the last detailed route report, and in later rounds
+# off every net with a wire near a violation, and routes them again with the rest of the layout fixed.
+# A violation between a signal and the pad of a rail-to-strap via stack first takes that stack out
+# (remove_supply_pad_stacks). The database is written to db_file after every round, so a round that
+# stalls loses only itself. Each round's report is report_stem_ROUND.rpt. Returns the violations left.
+proc clean_up {report rounds iterations db_file report_stem} {
+  set block [ord::get_db_block]
+  lassign [report_violations $report] count nets insts boxes
+  puts "Detailed route left $count violations on [llength $nets] nets and [llength $insts] instances"
+  for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
+    set margin [expr {($round - 1) * 0.5}]
+    set names $nets
+    foreach name $insts {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "instance $name of $report not found"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+    if {$margin > 0} {
+      lappend names {*}[nets_near $boxes $margin]
+    }
+    set stacks [remove_supply_pad_stacks [supply_pad_violations $report]]
+    set ripped 0
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "net $name of $report not found"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    set border [reroute_border_nets]
+    puts "Clean-up round $round: $stacks rail-to-strap via stacks taken out, $ripped nets within $margin um of a violation and $border at window borders rerouted"
+    set report ${report_stem}_$round.rpt
+    route_with_retries $report $iterations "Clean-up round $round"
+    write_db $db_file
+    set count [detailed_route_num_drvs]
+    if {$count > 0} {
+      lassign [report_violations $report] count nets insts boxes
+    }
+    puts "Clean-up round $round: $count violations left"
+  }
+  return $count
+}
