@@ -704,5 +704,27 @@ One clean-up round (eight iterations, twelve threads) rerouted the four nets and
 226, 71, 26, 17, 17, 5, 5 and 3 violations. The three left are at the same three places,
 M3 against the pads of the via stacks at x 148.947, 151.545 and 159.645 um (VDD with
 ``net383``, VSS with ``g_bank[3].u_bank/lane_grant[35]`` and with ``lane_wdata[307]``), so
-rerouting the signals does not remove them, and the stage failed as it should. No ECO,
-final stage or sign-off has run on run Z2.
+rerouting the signals does not remove them, and the stage failed as it should.
+
+Run Z2: the pad stacks taken out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four last violations lies 15 nm or less from the M3 pad of one rail-to-strap
+via stack (VIA23, VIA34 and VIA45 with a 90 x 34 nm patch on M3 and M4), next to a pin
+that the signal must reach there. The clean-up round now takes such a stack out before it
+reroutes the signal (``remove_supply_pad_stacks`` in ``flow/spm_group/reroute.tcl``), and
+only where the rail keeps another stack to a strap of its net. On run Z2's forty-round
+routes (flow of commit 441897d, twelve threads) it took out four of the 170 stacks on
+those rails, each of which keeps 85:
+
+.. code-block:: text
+
+   Supply pad: the stack of VSS at 159.6 6.48 (4 shapes) taken out; its rail keeps 85
+   Supply pad: the stack of VSS at 151.5 8.64 (4 shapes) taken out; its rail keeps 85
+   Supply pad: the stack of VSS at 151.5 14.04 (4 shapes) taken out; its rail keeps 85
+   Supply pad: the stack of VDD at 148.992 4.59 (4 shapes) taken out; its rail keeps 85
+   Clean-up round 1: 0 violations left
+
+The round's iterations stood at 223, 77, 23, 22, 22 and 0 violations (16 min 52 s). The
+static drop with those stacks gone is judged again at sign-off. The same rounds now also
+follow the routed ECO's detailed route (commit 2e1568d).

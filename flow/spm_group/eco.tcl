@@ -178,8 +178,10 @@ if {$repair} {
   if {$electrical_left} {
     repair_design -slew_margin 0 -cap_margin 0
   }
+  # Buffer removal is left out: it merges two nets, which the incremental global router does not follow
+  # (GRT-0013 on run Z2's routes, in the first move).
   if {$setup_left} {
-    repair_timing -setup -setup_margin 0 -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
+    repair_timing -setup -setup_margin 0 -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap -skip_buffer_removal
   }
   if {$hold_left} {
     repair_timing -hold -hold_margin 0
