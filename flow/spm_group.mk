@@ -104,17 +104,26 @@ GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl rerout
 $(GROUP_STAMPS)/eco.sha: group-stamps
 	@scripts/stamp $@ $(GROUP_ECO_INPUTS)
 
+# Each round reads the last one's routes, with parasitics extracted in a session of their own. A round
+# that repaired nothing, or left nothing to repair, is the last.
+GROUP_ECO_ROUNDS ?= 3
 $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/eco.sha
 	mkdir -p $(GROUP_ECO_RESULTS)
-	rm -f $@ $(GROUP_ECO_RESULTS)/5_route_before_eco.spef
+	rm -f $@ $(GROUP_ECO_RESULTS)/5_4_eco.txt
 	cp $(GROUP_RESULTS)/5_route.odb $(GROUP_ECO_RESULTS)/5_route_before_eco.odb
 	cp $(GROUP_RESULTS)/5_route.sdc $(GROUP_ECO_RESULTS)/5_route_before_eco.sdc
 	cp $(GROUP_RESULTS)/5_route.sdc $(GROUP_ECO_RESULTS)/5_route.sdc
-	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
-	test -s $(GROUP_ECO_RESULTS)/5_route_before_eco.spef
-	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS)
-	test -s $@
+	for round in $$(seq 1 $(GROUP_ECO_ROUNDS)); do \
+	  if [ $$round -gt 1 ]; then mv $@ $(GROUP_ECO_RESULTS)/5_route_before_eco.odb || exit 1; fi; \
+	  rm -f $(GROUP_ECO_RESULTS)/5_route_before_eco.spef $(GROUP_ECO_RESULTS)/5_4_eco.txt; \
+	  $(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract_$$round; \
+	  test -s $(GROUP_ECO_RESULTS)/5_route_before_eco.spef || exit 1; \
+	  $(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS); \
+	  test -s $@ && test -s $(GROUP_ECO_RESULTS)/5_4_eco.txt || exit 1; \
+	  echo "ECO round $$round: $$(cat $(GROUP_ECO_RESULTS)/5_4_eco.txt)"; \
+	  grep -q "repaired 1 left 1" $(GROUP_ECO_RESULTS)/5_4_eco.txt || break; \
+	done
 
 $(GROUP_ECO_RESULTS)/6_final.gds: $(GROUP_ECO_RESULTS)/5_route.odb
 	$(GROUP_ORFS) FLOW_VARIANT=eco do-finish do-gds

@@ -280,4 +280,9 @@ foreach corner $::env(CORNERS) {
 
 report_eco "After the ECO"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+set left [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+  || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set file [open $::env(RESULTS_DIR)/5_4_eco.txt w]
+puts $file "repaired $repair left $left"
+close $file
 puts "ECO took [expr {([clock seconds] - $start) / 60}] minutes"
