@@ -32,13 +32,16 @@ proc inside_group {x y} {
     return ""
 }
 
-# A point over a group moves to the nearest edge of it.
+# A point over a group moves to the nearest edge of it, 6 um clear, which is the middle of a channel. Placed 1 um
+# clear, a trunk node put its M6 leg along the row beside the group's pin edge, where the return and spine nets
+# turn into the pins: under G6, that leg took one M6 track in each of the 17 gcells of G7's return detours that
+# overflowed (run J9).
 proc clear_of_groups {x y} {
     set box [inside_group $x $y]
     if {$box eq ""} {
         return [list $x $y]
     }
-    set margin [ord::microns_to_dbu 1.0]
+    set margin [ord::microns_to_dbu 6.0]
     set moves [list \
         [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
         [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
