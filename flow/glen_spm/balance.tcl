@@ -141,6 +141,31 @@ proc delay_unit {unit master_name count} {
     }
 }
 
+# The gate tap that a clock gate unit hangs on, through any delay chain ahead of the gate, or "" for other units.
+proc unit_gate_tap {unit} {
+    set input [lindex $unit 1 0]
+    if {![string match ICG* [[[$input getInst] getMaster] getName]]} {
+        return ""
+    }
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![string match clock_delay_* [$driver getName]]} {
+            return [expr {[regexp {^clock_tap_gate\d+$} [$driver getName]] ? [$driver getName] : ""}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc measure_units {} {
     detailed_placement
     estimate_parasitics -placement
@@ -175,6 +200,8 @@ proc arrival_quantile {arrivals index share} {
 # Delay buffers scale more between corners than the trunk, so each unit takes the count that splits its error
 # evenly between the slow and the fast corner. A second round corrects with the steps measured in the first.
 # Nothing is taken back, so a delay that overshoots stays.
+# The buffers that every gate of a gate tap needs go once ahead of the tap. Each chain link is a trunk net on M6
+# and M7, and one chain a gate put about 160 of them round the ownership table's gates (run J9).
 proc balance_taps {tolerance} {
     set buffer BUFx2_ASAP7_75t_L
     set arrivals [measure_units]
@@ -195,6 +222,7 @@ proc balance_taps {tolerance} {
     set added {}
     for {set round 1} {$round <= 2} {incr round} {
         set total 0
+        set counts [dict create]
         foreach entry $arrivals {
             lassign $entry unit slow fast
             set name [lindex $unit 0]
@@ -216,10 +244,43 @@ proc balance_taps {tolerance} {
                     set best_error $error
                 }
             }
-            if {$best < 1 || $best_error > max(abs($gap_slow), abs($gap_fast)) - $tolerance} continue
-            delay_unit $unit $buffer $best
-            dict set added $name [list $best $slow $fast]
-            incr total $best
+            if {$best < 1 || $best_error > max(abs($gap_slow), abs($gap_fast)) - $tolerance} {
+                set best 0
+            }
+            dict set counts $name [list $unit $best]
+            if {$best} {
+                dict set added $name [list $best $slow $fast]
+            }
+        }
+
+        # SHARED DELAY
+        set tap_counts [dict create]
+        dict for {name entry} $counts {
+            set tap [unit_gate_tap [lindex $entry 0]]
+            if {$tap ne ""} {
+                dict lappend tap_counts $tap [lindex $entry 1]
+            }
+        }
+        set shared [dict create]
+        dict for {tap needs} $tap_counts {
+            set common [tcl::mathfunc::min {*}$needs]
+            if {$common} {
+                set tap_input [[[ord::get_db_block] findInst $tap] findITerm A]
+                delay_unit [list $tap [list $tap_input] {}] $buffer $common
+                dict set shared $tap $common
+                incr total $common
+            }
+        }
+        dict for {name entry} $counts {
+            lassign $entry unit best
+            set tap [unit_gate_tap $unit]
+            if {[dict exists $shared $tap]} {
+                set best [expr {$best - [dict get $shared $tap]}]
+            }
+            if {$best} {
+                delay_unit $unit $buffer $best
+                incr total $best
+            }
         }
         set times [lmap entry $arrivals {lindex $entry 1}]
         puts [format "Clock balance round %d: %d units from %.1f to %.1f ps at SS, target %.1f ps (%.1f at FF), %d delay buffers" \

@@ -149,10 +149,41 @@ foreach gate [$block getInsts] {
 }
 puts "Clock gates: $gate_copies copies placed by their registers"
 
+# LEAF GATES
+# A gate on a gate tap with at most 20 registers within 60 um drives them itself, without a tree. Given a tree,
+# each such gate got three BUFx24 at its registers' centroid, and the 32 ownership bank gates, whose registers
+# share one block, stacked about 96 clock nets in one M7 column (run J7b). On run J8's placement ICGx1 would reach
+# 348 ps of slew at SS on such a net, so the gate is sized up to ICGx5 (50 ps on average).
+set ::leaf_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set ::leaf_gate_span [expr {60 * $dbu}]
+proc leaf_gate {gate} {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    lassign [$gate getLocation] x_min y_min
+    set x_max $x_min
+    set y_max $y_min
+    set count 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+        incr count
+    }
+    return [expr {$count <= 20 && $x_max - $x_min + $y_max - $y_min <= $::leaf_gate_span}]
+}
+
 # SINK POINTS
 # Registers and clock gates are gathered by tiles, each kind on taps of its own, so that a gated branch and a
 # free one can be delayed apart. A tile with few sinks joins the nearest tap of its kind. Clock gates hang on
-# their tap directly, and their tiles are small, because the gate's input slew sets much of its delay.
+# their tap directly, and their tiles are small, because the gate's input slew sets much of its delay. Leaf gates
+# and gates with a tree below them get taps of their own too, since a leaf gate reaches its registers about
+# 60 ps sooner and needs three more delay buffers, and the delay that all gates of a tap share goes ahead of the
+# tap (balance.tcl).
 set clock_net [[$block findBTerm clk_core] getNet]
 set sinks [$clock_net getITerms]
 set tiles [dict create]
@@ -164,8 +195,9 @@ foreach iterm $sinks {
     }
     set kind [expr {[string match ICG* $master] ? "gate" : "register"}]
     set size [expr {($kind eq "gate" ? 40 : 50) * $dbu}]
+    set leaf [expr {$kind eq "gate" && [leaf_gate $inst]}]
     lassign [$inst getLocation] x y
-    dict lappend tiles [list $kind [expr {$x / $size}] [expr {$y / $size}]] [list $iterm $x $y]
+    dict lappend tiles [list $kind [expr {$x / $size}] [expr {$y / $size}] $leaf] [list $iterm $x $y]
 }
 set taps {}
 set strays {}
@@ -303,35 +335,6 @@ foreach leaf $::clock_leaves {
 }
 puts "Clock trunk: [llength $::clock_leaves] taps on an H-tree of five levels"
 
-# LEAF GATES
-# A gate on a gate tap with at most 20 registers within 60 um drives them itself, without a tree. Given a tree,
-# each such gate got three BUFx24 at its registers' centroid, and the 32 ownership bank gates, whose registers
-# share one block, stacked about 96 clock nets in one M7 column (run J7b). On run J8's placement ICGx1 would
-# reach 348 ps of slew at SS on such a net, so the gate is sized up to ICGx5 (50 ps on average).
-set ::leaf_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-set ::leaf_gate_span [expr {60 * $dbu}]
-proc leaf_gate {gate} {
-    set clock [[$gate findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match clock_tap_gate* [$clock getName]]} {
-        return 0
-    }
-    set output [[$gate findITerm GCLK] getNet]
-    lassign [$gate getLocation] x_min y_min
-    set x_max $x_min
-    set y_max $y_min
-    set count 0
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $gate} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set x_min [expr {min($x_min, $x)}]
-        set x_max [expr {max($x_max, $x)}]
-        set y_min [expr {min($y_min, $y)}]
-        set y_max [expr {max($y_max, $y)}]
-        incr count
-    }
-    return [expr {$count <= 20 && $x_max - $x_min + $y_max - $y_min <= $::leaf_gate_span}]
-}
-
 # LEAF TREES
 # The tree builder gets the tap nets and the other gated nets, and leaves the trunk as it is. hclk keeps its own
 # tree. Its repair of long clock wires stays off, because it buffers the trunk's nets again and clones the taps.
@@ -342,7 +345,8 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    if {[leaf_gate $inst]} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match clock_tap_gate* [$clock getName]] && [leaf_gate $inst]} {
         $inst swapMaster $::leaf_gate_master
         incr leaf_gates
     } else {
