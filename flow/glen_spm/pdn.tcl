@@ -15,7 +15,10 @@ reserve_tracks M7 4 0
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# VDD and VSS alternate on M5 every 5.4 um too. As a pair, their M2 to M5 via stacks left two M4 pads in every
+# 0.54 um of one gcell column, and those columns were the worst cuts of the south strip (98% of M4 against 85% beside
+# them) and held its M4 overflow (run J9).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.3
 # VDD and VSS alternate on M6 every 5.4 um. Drawn as a pair, they blocked all M6 of one gcell row every 10.8 um,
 # and the clock nets in those rows, which route on M6 and M7 only, made about 160 of run J7b's 327 gcells of
 # overflow.
