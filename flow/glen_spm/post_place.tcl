@@ -7,4 +7,5 @@ release_bus_registers
 release_notch_inputs
 release_hops
 release_crossing
+release_chains
 source $::env(GLEN_FLOW)/chains.tcl

@@ -163,6 +163,46 @@ proc return_source {net} {
     return {}
 }
 
+# The group gives the south-edge slots under its four macro pin channels only to return and control pins, so there
+# it has 22 to 24 return pins in 2 um against 8 or 9 elsewhere. Chains that climb straight above their pins then
+# fill M7 over the groups at x 194 to 212 um, where the DMA read data climbs as well, and in run J10 one chain net
+# fell to M3 over G1 and G2 (129 gcells of overflow). Each OR therefore stands at its bit's place in an even spread
+# of the group's return pins over their span, the same in every group of a column, and the jog from the pin to
+# that place runs in the channel under the group. The ORs are held there during global placement, which would
+# otherwise pull them back to the pins. Those under G0 and G3 go on to the crossing rows.
+set ::return_spread {}
+set ::chain_cells {}
+
+proc spread_return_x {group x} {
+    set name [$group getName]
+    if {![dict exists $::return_spread $name]} {
+        set xs {}
+        foreach iterm [$group getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(rsp_rdata|dma_rdata)\[} [[$iterm getMTerm] getName]]} {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                lappend xs $pin_x
+            }
+        }
+        set xs [lsort -integer -unique $xs]
+        if {[llength $xs] < 2} {
+            error "$name has [llength $xs] return pins"
+        }
+        set ranks {}
+        set first [lindex $xs 0]
+        set step [expr {double([lindex $xs end] - $first) / ([llength $xs] - 1)}]
+        set rank 0
+        foreach pin_x $xs {
+            dict set ranks $pin_x [expr {round($first + $rank * $step)}]
+            incr rank
+        }
+        dict set ::return_spread $name $ranks
+    }
+    if {![dict exists $::return_spread $name $x]} {
+        error "no return pin of $name at x $x"
+    }
+    return [dict get $::return_spread $name $x]
+}
+
 # Sources are named from the top of the column down, and the ORs are placed under each group after the first.
 # Under G0 and G3 they keep below the rows that the spine stage takes.
 proc chain_returns {merge sources master_name stage_rows} {
@@ -211,7 +251,11 @@ proc chain_returns {merge sources master_name stage_rows} {
             lassign [return_source $lower] - driver
             lassign [$driver getAvgXY] found x y
             set skip [expr {[$group getName] in {u_group0 u_group3} ? $stage_rows : 6}]
-            place_in_channel $or $group $x $skip
+            place_in_channel $or $group [spread_return_x $group $x] $skip
+            if {[$group getName] ni {u_group0 u_group3}} {
+                $or setPlacementStatus FIRM
+                lappend ::chain_cells [$or getName]
+            }
             incr count
         }
         foreach iterm [$gate getITerms] {
@@ -220,6 +264,13 @@ proc chain_returns {merge sources master_name stage_rows} {
         odb::dbInst_destroy $gate
     }
     puts "Chained [llength $gates] $merge bits with $count two-input ORs"
+}
+
+proc release_chains {} {
+    set block [ord::get_db_block]
+    foreach name $::chain_cells {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
 }
 
 # CROSSING INTO THE EAST COLUMN
