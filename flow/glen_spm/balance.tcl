@@ -114,12 +114,15 @@ proc unit_arrival {unit {corner slow}} {
 }
 
 # Delay buffers in series ahead of a unit's inputs. insert_buffer crashes on this hierarchical database, so
-# they are built directly.
+# they are built directly. They stand in a line west of the unit, in chain order, because each link is a trunk net
+# on M6 and M7: stacked on one spot and spread by the legalizer, the 12 links of one register tap crossed one
+# another and overflowed M7 (run J10).
 proc delay_unit {unit master_name count} {
     lassign $unit name inputs pins
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     lassign [[[lindex $inputs 0] getInst] getLocation] x y
+    set step [$master getWidth]
     set base [regsub -all {[^A-Za-z0-9_]} $name _]
     for {set i 0} {$i < $count} {incr i} {
         set net [[lindex $inputs 0] getNet]
@@ -136,7 +139,7 @@ proc delay_unit {unit master_name count} {
             $input connect $output
         }
         [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
+        $buffer setLocation [expr {max(0, $x - ($count - $i) * $step)}] $y
         $buffer setPlacementStatus PLACED
     }
 }
