@@ -339,6 +339,16 @@ group view.
      - 147 router violations after round 13
      - 21,184 at global route
      - ``spm_group_feed.rst``
+   * - group Z2, routed
+     - spm_group (revision 2)
+     - detailed route to round 40 (4 violations), one clean-up round with four via stacks taken out (0), one routed ECO round (67 cells inserted, 66 resized, 2,748 swaps to SLVT), final stage, whole sign-off: SIGNOFF FAIL on port register skew, slack open
+     - -36.9 at sign-off (-104.9 before the ECO)
+     - -620.1 at sign-off
+     - -4.1 at sign-off (FF)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 21,251 placed
+     - ``spm_group_feed.rst``, ``spm_group/signoff_run_z2_eco1.txt``
    * - group Z3
      - spm_group (revision 2)
      - global route failed (GRT-0116): both mouths capped at 65%, density 0.40
@@ -378,4 +388,24 @@ group view.
      - 70 gcells
      - not run
      - 100,649 at global route
+     - ``glen_spm_revision2.rst``
+   * - top J10
+     - glen_spm (revision 2)
+     - global route from J9's placement: trunk nodes 6 um off the groups, gate taps for leaf gates with their common delay ahead of the tap
+     - -156.3 at global route
+     - not recorded
+     - -15.3 at global route (FF), 11,636 hold buffers after the tree
+     - 161 gcells (130 on M3 over G1 and G2)
+     - not run
+     - 99,049 at global route
+     - ``glen_spm_revision2.rst``
+   * - top J11
+     - glen_spm (revision 2)
+     - global route from the grid: as J10, with VDD and VSS alternating on M5, return chain ORs held at a spread of the return pins, delay chains lined up
+     - -191.0 at global route
+     - not recorded
+     - -31.3 at global route (FF), 11,505 hold buffers after the tree
+     - 35 gcells
+     - not run
+     - 99,267 at global route
      - ``glen_spm_revision2.rst``

@@ -493,3 +493,66 @@ remains is the row under G6's south edge (20 on M6, G7's return bits), a cluster
 at x 107 to 111 um (20), the hub's east edge (6) and single gcells. The M7 adjustment was
 kept at 5%, since only detailed route can show that M7 needs no margin. IR drop, detailed
 route and the rule report were not run on J9.
+
+Runs J10 and J11: trunk nodes, gate taps, M5 pairs and return chains
+--------------------------------------------------------------------
+
+We read J9's overflowed gcells against the nets in them. Five causes were found, and each
+fix went into the flow (three threads, J9's group views, ``/var/cache`` build folder):
+
+* ``flow/glen_spm/cts.tcl``: an H-tree node that fell on a group was placed 1 um off its
+  edge, and its M6 leg then ran along the row that the return legs need. Nodes now sit 6 um
+  off the edge, in the middle of the channel. On a copy of J9's tree this alone took
+  overflow from 70 to 55 gcells, with none left under G6 or in the G3/G4 channel.
+* ``flow/glen_spm/cts.tcl`` and ``balance.tcl``: the hub cluster was the balance delay
+  chains ahead of the gates, not the gate trees. Gates that drive their registers as ICGx5
+  needed about three buffers more than gates with a tree. They now get gate taps of their
+  own, and the delay that every gate of a tap needs is placed once ahead of the tap (J10).
+* ``flow/glen_spm/trunks.tcl`` and ``post_place.tcl``: J10 put a return chain net on M3 over
+  G1 and G2 (129 gcells at x 199 um), where M7 was already full. The chain ORs are now held
+  at an even spread of the group's return pins during global placement.
+* ``flow/glen_spm/pdn.tcl``: every overflowed gcell at the hub's east edge, and the south
+  strip's worst cut, was a column under an M5 VDD/VSS pair, whose via stacks block M4 (98%
+  against 81 to 82% beside it). VDD and VSS now alternate on M5 every 5.4 um.
+* ``flow/glen_spm/balance.tcl``: the 12 links of one register tap's delay chain were stacked
+  on one spot and crossed one another on M7. They are now lined up west of their unit.
+
+J10 ran the first two from J9's placement, and J11 all five from the floorplan's grid, so
+the last three were not judged apart.
+
+=================================== ================== ================== ==================
+figure at global route              J9                 J10                J11
+=================================== ================== ================== ==================
+overflow, gcells                    70                 161                35
+overflow on M2, M3, M4, M6, M7      1, 0, 7, 42, 20    4, 130, 7, 8, 12   4, 0, 9, 13, 9
+setup at SS / FF (ps)               -157.0 / -32.9     -156.3 / -31.6     -191.0 / -62.5
+hold at SS / FF (ps)                -8.5 / -14.4       -11.1 / -15.3      -27.0 / -31.3
+skew through the hierarchy, SS (ps) 121.0              118.2              143.6
+cells                               100,649            99,049             99,267
+delay / hold buffers                1,458 / 12,282     503 / 11,636       575 / 11,505
+south strip worst cut, M4 / M6      98.1% / 84.3%      97.7% / 84.7%      93.8% / 79.0%
+return from G7 (ps)                 -95.0              -104.3             -75.3
+=================================== ================== ================== ==================
+
+J11's congestion by region is in ``runs/glen_spm/5_1_grt_congestion.rpt`` and its map in
+``runs/glen_spm_congestion_j11.png`` (``flow/glen_spm/congestion_map.tcl``). M7 over every
+group stays between 41 and 77% in every gcell row. Three spots are left:
+
+* G0's south-east corner (15 gcells): DMA read and return nets cross the fully blocked M6
+  of G0's east-edge gcells while M7 there is only 4 to 6 of 9 tracks used. The cause was
+  not found.
+* One VDD stripe column at x 232.6 um (10 gcells) and one M2 gcell at (259.9, 107.7) um.
+  Halving the blocking pads was not enough where the crossing band is fullest. The band
+  also holds 1,198 cells of the AXI read buffer (``u_xlat/u_read``), which the placer put
+  in the south strip.
+* The logic row at x 253.7 um (9 on M7), where the clock trees of four translation-unit
+  slot gates climb in one column.
+
+Timing went back in J11. The worst setup path (-191.0 ps) runs from ``axi_rdata`` into the
+read buffer cells in the strip, hold misses by 27 to 31 ps at the accelerator inputs, and
+skew through the hierarchy rose to 143.6 ps; which change moved the skew was not found. The
+south strip's worst cut is still 93.8% of M4 against 80%. IR drop with VDD and VSS
+alternating on M5 and M6, detailed route, the rule report and the clock slew of the new taps
+were not checked. J11's first start stopped in global placement (ODB-0359, the east merge's
+last ORs cannot be held once moved onto the crossing rows) and was restarted from placement
+after the fix.

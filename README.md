@@ -10,42 +10,40 @@ is seen at the ports and registers is specified in `doc/interface.rst`.
 
 <img src="runs/glen_spm_place.png" width="300" alt="Top level placed in run J8, the eight bank groups as abstracts, the hub at the south-west corner and the translation unit beside the notch">
 
-The design is **not signed off**. The group's last whole sign-off (run N, routed, before
-the ECO) reads SIGNOFF FAIL. The recorded figures in `runs/signoff.csv` are still those of
-the group's second layout (SIGNOFF OPEN) and the top's run I (SIGNOFF FAIL), both made
-before revision 2 of the plan, and `signoff/pending` lists every open item. Run I
-showed that the first floorplan cannot route: every group below another carried 2,990 nets
-over 2,563 free M7 tracks. Revision 2 feeds the spine through the groups (`spine_out_`
-outputs on each group's north edge), and the RTL is frozen again at commit 3c2e848
-(`doc/plan.rst`, RTL freeze). The group has been laid out again to global route without
-overflow and detailed route without violations (run N), and its first whole sign-off reads
-SIGNOFF FAIL on timing and on a cut-off ground rail in the last row, which the floorplan
-now avoids. On the fixed floorplan detailed route kept its last violations in the
-south rows under a macro block's inner edge, where the wires between the outer rows and the
-middle pass under the macros. The committed flow caps the cells under the west one during
-global placement (run Z2): global route has no overflow, at -88.3 ps setup and -14.8 ps
-hold at FF, and detailed route, now run to round 40, leaves 4 violations, all against the
-supply pads of rail-to-strap via stacks in the east one, and one clean-up round leaves 3 of
-them at the same pads (`runs/spm_group_feed.rst`). The ECO, final stage and sign-off have
-not run on that database. The last whole
-sign-off of the group is on run Y's capped routes (143 violations, no ECO): SIGNOFF FAIL,
-with grid, IR and LVS opens passing and routing, DRC, LVS shorts, slack, slew and clock
-slew failing (`runs/spm_group/signoff_run_y_final.txt`). The top has been taken through its tree and global
-route on the group's new floorplan with 70 gcells of overflow left (run J9, the committed
-flow, on views from run X's global route; `runs/glen_spm_revision2.rst`).
+The design is **not signed off**. Revision 2 of the plan feeds the spine through the groups
+(`spine_out_` outputs on each group's north edge), and the RTL is frozen again at commit
+3c2e848 (`doc/plan.rst`, RTL freeze). `signoff/pending` lists every open item.
+
+The bank group is routed without violations and through the routed ECO (run Z2, flow of
+commit 37f059d with one ECO round). Its whole sign-off reads SIGNOFF FAIL on one check,
+the skew of eight lane request port registers (56.2 ps against 46.9 ps at SS), with slack
+open (setup -36.9 ps at SS, spine outputs -16.8 ps, hold -4.1 ps at FF). Routing, DRC, LVS,
+grid, IR, power, equivalence and gate-level simulation pass, and `runs/signoff.csv` holds
+that run's figures (`runs/spm_group/signoff_run_z2_eco1.txt`, `runs/spm_group_feed.rst`).
+The last detailed-route violations sat against the M3 pads of rail-to-strap via stacks, and
+the clean-up now takes such a stack out where its rail keeps another. The committed flow
+runs the ECO in up to three rounds; only the first has been judged by sign-off.
+
+The top has been taken through its tree and global route on the group's new floorplan with
+35 gcells of overflow left, but with worse timing than the run before (run J11, the
+committed flow, on views from run X's global route; `runs/glen_spm_revision2.rst`). Its
+last whole sign-off is run I, before revision 2, which showed that the first floorplan
+cannot route.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
-from commit dae617a (RTL of commit 3c2e848, bench with the directed cases of requests that meet). The group's revision-2 figures are from run N
-(flow of commit c825ea8, routed, sign-off before the ECO), runs X and Y (flows of commits 0ba0ec7
-and 6e3694a, global and detailed route) and run Z2 (flow of commit 5a9deb4, global route, and
-detailed route to round 40 as the flow now sets it); the top's from runs J5 (flow of commit
-c57d120) and J7 (flow of commit 3972916), both with the group's run N views, J8 (flow of commit
-0ba0ec7) and J9 (flow of commit 49a8a9e) with views from run X's global route. Sign-off figures are from the last whole runs before revision 2: the
-group's second layout (flow of commit 5534297) and the top's run I (RTL 4a5d206, flow
-1786485). Flow figures before detailed route rest on estimated parasitics, and at the top
-on the group's abstract views, so they are estimates; the macros have only a typical view.
+from commit dae617a (RTL of commit 3c2e848, bench with the directed cases of requests that
+meet). The group's revision-2 figures are from run N (flow of commit c825ea8, on the old
+floorplan), runs Y and Z (flows of commits 6e3694a and 5a9deb4) and run Z2: placement and
+global route with the flow of commit 5a9deb4, detailed route to round 40, the clean-up of
+commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off of that
+database, which `runs/signoff.csv` records. The top's figures are from runs J8 and J9
+(flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits 43847e7 and
+3c2bf0c), all with views from run X's global route, and from run I (RTL 4a5d206, flow
+1786485), the top's last whole sign-off, made before revision 2. Flow figures before
+detailed route rest on estimated parasitics, and at the top on the group's abstract views,
+so they are estimates; the macros have only a typical view.
 
 | target (specification) | limit | measured | where from |
 |---|---|---|---|
@@ -59,40 +57,41 @@ on the group's abstract views, so they are estimates; the macros have only a typ
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
 | group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3 |
-| group detailed route | no violation | 0 after 41 rounds (2 h 42 min on twelve threads, run N); on the fixed floorplan 4 after 41 rounds (2 h 22 min, run Z2), against 39, 143 and 147 after 14 rounds (runs X, Y, Z2) | `runs/spm_group_feed.rst`, runs N, X, Y, Z2 |
-| group setup and hold, routed | met | sign-off: setup -64.1 ps at SS (591 ends), return outputs -61.4 ps, hold -8.4 ps at FF (66 ends); at global route -48.4 ps and -9.1 ps | run N |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Y's capped routes without clean-up or ECO (flow of commit ddfc6a5): routing, DRC and LVS shorts from 143 router violations, clock slew 101 ps at TT on four pins; slack (-68.2 ps setup, -3.1 ps hold), slew and record open; grid, IR, LVS opens, equivalence and gate-level simulation pass. Run N before it failed on its cut-off ground rail | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_y_final.txt` |
+| group detailed route | no violation | 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2 |
+| group setup and hold, routed | met | sign-off after one routed ECO round: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, run Z2 |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z2 after one routed ECO round (flow of commit 37f059d): port register skew 56.2 ps against 46.9 ps at SS on eight lane request registers; slack open; routing, DRC, LVS, grid, IR (0.28% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z2_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 70 gcells (run J9, the committed flow), 327 (run J8), 790 (run J7), 422 (run J5); 399,695 in run I; M7 over the groups 41 to 76% in every gcell row (J9), the worst cut of the south strip 98.1% of M4 (run J9) | `runs/glen_spm_revision2.rst`, runs J8 and J9 |
-| clk_core skew through the hierarchy | 100 ps | 121.0 ps at SS and 60.1 ps at FF on global-route parasitics (run J9); 130.2 and 59.9 ps (run J8) | `runs/glen_spm_revision2.rst`, runs J8 and J9 |
+| top global route | no overflow | 35 gcells (run J11, the committed flow), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 93.8% of M4 and 79.0% of M6 (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J11 |
+| clk_core skew through the hierarchy | 100 ps | 143.6 ps at SS and 83.1 ps at FF on global-route parasitics (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9 and J11 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
 | flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
 | top channels | at most 12 um | 11.904 um between rows, 11.952 um between columns | `make partition-outline`, run I |
-| SLVT share | at most 25% of cells | 4.6% group, 8.5% top, 6.2% of all (run I); 4.7% group at global route (run N), 4.9% (run Y), 9.3% top (run J8) | `make slvt-share` |
+| SLVT share | at most 25% of cells | 19.0% group after the ECO (run Z2); 4.6% group, 8.5% top, 6.2% of all (run I); 9.3% top at global route (run J8) | `make slvt-share-group`, `make slvt-share` |
 | cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
 | cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
 | hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
 
 ## Open items
 
-- Group: the last 3 detailed-route violations of run Z2 after a clean-up round (M3 against
-  the supply pads of rail-to-strap via stacks in the east mouth), then the routed ECO
-  (`flow/spm_group/eco.tcl`), the final stage and the whole sign-off; none has run on the
-  fixed floorplan with clean routes. Run Z2 misses setup by 88.3 ps at global route on a
-  few return, lane request and scan paths, which the ECO has to take. Placement alone has
-  not removed the load on the mouths: capping one moves the violations to the other, and
-  capping both or lowering the density overflows global route (runs Z, Z2, Z3). Thinning
-  the via stacks in the mouths was not tried. One clock leaf joins return registers 40 um
-  from its buffer, which broke the clock slew limit at TT in run Y's sign-off.
-- Top: 70 gcells of overflow in run J9 (M6 42, M7 20, M4 7, M2 1), under G6's south edge
-  (G7's return bits), in a hub cluster at x 107 to 111 um and at the hub's east edge; the
-  south strip's worst cut uses 98.1% of M4 against the plan's 80%. On global-route
-  parasitics the return from G7 misses by 95 ps and the queue-to-stage path by 85 ps; skew
-  through the hierarchy is 121.0 ps at SS. Hold repair after the tree adds 12,282 buffers.
-  IR drop with VDD and VSS alternating on M6, the rule report and detailed route were not
-  run on J9, which ran on the group's global-route views.
+- Group, port register skew: eight lane request registers that `post_cts.tcl` clocks later
+  for useful skew reach 56.2 ps after the mean at SS against 46.9 ps, because their leaves
+  are already late. Taking them earlier moves the same setup onto their input paths, which
+  miss by up to 3 ps, so the useful-skew step has to bound the latency it adds.
+- Group, slack: setup -36.9 ps at SS on lane request inputs (three hold buffers on one
+  branch) and on the lane request to SRAM write data paths (60 ps of wire between banks),
+  spine outputs -16.8 ps, hold -4.1 ps at FF. Further ECO rounds are in the committed flow
+  but were not judged by sign-off.
+- Group, rule report: 21 wires of 12 clock trunk nets leave M5 and M6 in the mouths, where
+  the detailed router left their guides.
+- Group views, LEF and the top's run on routed group views have not been rebuilt from run Z2.
+- Top: 35 gcells of overflow in run J11 (G0's south-east corner, one VDD stripe column at
+  x 232.6 um, the logic row at x 253.7 um). Timing went back against J9: setup -191.0 ps
+  at SS (AXI read data into the read buffer cells in the south strip), hold -31.3 ps at FF,
+  skew through the hierarchy 143.6 ps at SS. The south strip's worst cut uses 93.8% of M4
+  against the plan's 80%. IR drop with alternating M5 and M6, the rule report and detailed
+  route were not run.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
