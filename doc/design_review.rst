@@ -520,7 +520,7 @@ overflow.
        The cause was not the hub's edge but the rows: each crossing had both ends in one
        row under the groups. With every crossing in a row of its own (run J5) the strip
        from the hub to G3 keeps 22 gcells of overflow against 23,338 (run J4), but its worst
-       cut is still 97.2% of M4, so the row stays a fail
+       cut is still 97.2% of M4 (93.8% in run J11), so the row stays a fail
    * - V1-2
      - moderate
      - A spare return register that is "the same on every path" but sits inside a merge
@@ -626,9 +626,9 @@ overflow.
      - Kept. Sign-off buffers every switching port, and the eight groups are one hardened
        block. The plan gives the buffers, the faults and the power.
      - Group power and IR at sign-off, with the workload switching the feed-through.
-     - open: the group's sign-off on run N's routed database reads 60.7 mW; its IR check
-       did not run, because VSS was cut off in the last row (fixed in the floorplan, not yet
-       laid out again)
+     - pass for power and IR (run Z2 after one routed ECO round, ``runs/spm_group_feed.rst``):
+       the group's sign-off reads 61.2 mW with the workload switching the feed-through, and
+       its IR check passes at 0.28% against 0.75%. The group as a whole is not signed off
    * - V2-5
      - minor
      - At 96 um the south strip has no M4 or M6 left for the stage flop and merge OR rows
@@ -640,4 +640,5 @@ overflow.
        whole crossing, and the worst cut (the hub's east edge) at 99.0% and 91.2%. At
        125 um (run J4) the crossing is at 69.9% and 72.0%, but that cut still at 95.6%
        of M4. With the crossings in rows of their own (run J5) the crossing is at 72.5%
-       of M4 and 75.6% of M6, and the worst cut at 97.2% and 84.3%
+       of M4 and 75.6% of M6, and the worst cut at 97.2% and 84.3%. With VDD and VSS
+       alternating on M5 (run J11) the worst cut is at 93.8% of M4 and 79.0% of M6
