@@ -15,9 +15,12 @@ The design is **not signed off**. Revision 2 of the plan feeds the spine through
 3c2e848 (`doc/plan.rst`, RTL freeze). `signoff/pending` lists every open item.
 
 The bank group is routed without violations and through the routed ECO (run Z2, flow of
-commit 37f059d with one ECO round). Its whole sign-off reads SIGNOFF FAIL on one check,
-the skew of eight lane request port registers (56.2 ps against 46.9 ps at SS), with slack
-open (setup -36.9 ps at SS, spine outputs -16.8 ps, hold -4.1 ps at FF). Routing, DRC, LVS,
+commit 37f059d with one ECO round). Its whole sign-off reads SIGNOFF FAIL on the skew of
+eight lane request port registers (56.2 ps against 46.9 ps at SS), with slack open (setup
+-36.9 ps at SS, spine outputs -16.8 ps, hold -4.1 ps at FF) and two pending rows that no
+longer matched anything. With those rows removed and the skew listed in `signoff/pending`,
+the clocks, electrical, record and slack checks read open or pass
+(`runs/spm_group/signoff_run_z2_eco1_pending.txt`), so the group is open, not signed off. Routing, DRC, LVS,
 grid, IR, power, equivalence and gate-level simulation pass, and `runs/signoff.csv` holds
 that run's figures (`runs/spm_group/signoff_run_z2_eco1.txt`, `runs/spm_group_feed.rst`).
 The last detailed-route violations sat against the M3 pads of rail-to-strap via stacks, and
