@@ -163,6 +163,73 @@ if {$inserted} {
   read_sdc $::env(GROUP_SDC)
   estimate_parasitics -placement
 }
+
+# The lane request registers take input port paths, and the sign-off holds every port register within
+# 5% of the period (46.9 ps) of the mean register arrival at each corner. A buffer on a leaf that was
+# already late put eight of them 56.2 ps after the mean at SS (run Z2, routed, after one ECO round), and
+# their later clock also drew hold buffers onto their input paths. A buffer whose registers end more than
+# GROUP_USEFUL_SKEW_PS after the mean at any corner of this estimate is taken out again; the registers
+# then go back on their leaf, and repair works on their input paths instead.
+
+# {register clock iterm: ps}, the latest of its latency less the mean at each corner.
+proc after_mean {} {
+  lassign [::clock_arrival::measure clk_core] name latencies means
+  set found {}
+  dict for {register corners} $latencies {
+    set worst -1e9
+    dict for {corner time} $corners {
+      set worst [expr {max($worst, ($time - [dict get $means $corner]) * 1e12)}]
+    }
+    dict set found [sta::sta_to_db_pin $register] $worst
+  }
+  return $found
+}
+set bound $::env(GROUP_USEFUL_SKEW_PS)
+set removed 0
+set offsets [after_mean]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match request_clkbuf_* [$inst getName]]} {
+    lappend buffers $inst
+  }
+}
+if {[llength $buffers] != $inserted} {
+  error "[llength $buffers] lane request clock buffers found, $inserted inserted"
+}
+foreach buffer $buffers {
+  set output [[$buffer findITerm Y] getNet]
+  set late -1e9
+  set pins 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    if {![dict exists $offsets $iterm]} {
+      error "no clock latency at [$iterm getName /]"
+    }
+    set late [expr {max($late, [dict get $offsets $iterm])}]
+    incr pins
+  }
+  if {$late <= $bound} {
+    puts [format "%s: %d registers %.1f ps after the mean, kept" [$buffer getName] $pins $late]
+    continue
+  }
+  set name [$buffer getName]
+  set input [[$buffer findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  puts [format "%s: %d registers %.1f ps after the mean, taken out" $name $pins $late]
+  incr removed
+}
+puts "Lane request clocks: $removed of $inserted buffers taken out at a bound of $bound ps"
+if {$removed} {
+  read_sdc $::env(GROUP_SDC)
+  estimate_parasitics -placement
+}
 report_clock_skew
 
 # TIMING REPAIR
