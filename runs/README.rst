@@ -359,6 +359,16 @@ group view.
      - not run
      - not reached
      - ``spm_group_feed.rst``
+   * - group Z5
+     - spm_group (revision 2)
+     - committed flow from synthesis, useful-skew clock buffers bounded at 32 ps after the mean (6 of 9 taken out); global route; detailed route stopped in round 20 (753 violations after round 19), its copy at 171 after round 16 into the clean-up
+     - -24.0 at global route
+     - -456.9 at global route
+     - +0.9 at global route (FF)
+     - 0
+     - 171 router violations after round 16, all in x 140 to 160 um, y 0 to 20 um
+     - 21,174 at global route
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

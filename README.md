@@ -27,6 +27,14 @@ The last detailed-route violations sat against the M3 pads of rail-to-strap via 
 the clean-up now takes such a stack out where its rail keeps another. The committed flow
 runs the ECO in up to three rounds; only the first has been judged by sign-off.
 
+The port skew miss came from the useful-skew clock buffers of `post_cts.tcl`, which now
+stay only where their registers end at most 32 ps after the mean register arrival. Run Z5,
+the committed flow of commit 10886d0 from synthesis in an empty build folder, took six of
+nine such buffers out and reached global route with no overflow, setup -24.0 ps at SS and
+hold +0.9 ps at FF (run Z2: -88.3 and -14.8 ps). Its detailed route did not converge in
+this run's time, with 171 violations after 16 rounds, all in the east mouth's bottom rows,
+so run Z5 has no routed database and no sign-off (`runs/spm_group_feed.rst`).
+
 The top has been taken through its tree and global route on the group's new floorplan with
 35 gcells of overflow left, but with worse timing than the run before (run J11, the
 committed flow, on views from run X's global route; `runs/glen_spm_revision2.rst`). Its
@@ -41,7 +49,8 @@ meet). The group's revision-2 figures are from run N (flow of commit c825ea8, on
 floorplan), runs Y and Z (flows of commits 6e3694a and 5a9deb4) and run Z2: placement and
 global route with the flow of commit 5a9deb4, detailed route to round 40, the clean-up of
 commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off of that
-database, which `runs/signoff.csv` records. The top's figures are from runs J8 and J9
+database, which `runs/signoff.csv` records. Run Z5 is the flow of commit 10886d0 from
+synthesis to global route, and its detailed route to round 19. The top's figures are from runs J8 and J9
 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits 43847e7 and
 3c2bf0c), all with views from run X's global route, and from run I (RTL 4a5d206, flow
 1786485), the top's last whole sign-off, made before revision 2. Flow figures before
@@ -59,7 +68,7 @@ so they are estimates; the macros have only a typical view.
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
-| group global route | no overflow | 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3 |
+| group global route | no overflow | 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5 |
 | group detailed route | no violation | 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2 |
 | group setup and hold, routed | met | sign-off after one routed ECO round: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, run Z2 |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z2 after one routed ECO round (flow of commit 37f059d): port register skew 56.2 ps against 46.9 ps at SS on eight lane request registers; slack open; routing, DRC, LVS, grid, IR (0.28% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z2_eco1.txt`, `runs/signoff.csv` |
@@ -79,9 +88,13 @@ so they are estimates; the macros have only a typical view.
 ## Open items
 
 - Group, port register skew: eight lane request registers that `post_cts.tcl` clocks later
-  for useful skew reach 56.2 ps after the mean at SS against 46.9 ps, because their leaves
-  are already late. Taking them earlier moves the same setup onto their input paths, which
-  miss by up to 3 ps, so the useful-skew step has to bound the latency it adds.
+  for useful skew reach 56.2 ps after the mean at SS against 46.9 ps in run Z2, because
+  their leaves are already late. The step now bounds the latency it adds at 32 ps after
+  the mean (run Z5: 26.4 ps at most on global-route parasitics), which sign-off has not
+  yet judged.
+- Group, detailed route of run Z5: the router's rounds slowed to 25 to 37 min once one
+  window held up each batch, with 171 violations after round 16 in the east mouth's bottom
+  rows (x 140 to 160 um, y 0 to 20 um), as in run Z2. The east mouth is at its limit.
 - Group, slack: setup -36.9 ps at SS on lane request inputs (three hold buffers on one
   branch) and on the lane request to SRAM write data paths (60 ps of wire between banks),
   spine outputs -16.8 ps, hold -4.1 ps at FF. Further ECO rounds are in the committed flow
