@@ -419,3 +419,13 @@ group view.
      - not run
      - 99,267 at global route
      - ``glen_spm_revision2.rst``
+   * - top J12
+     - glen_spm (revision 2)
+     - global route (committed flow, group views from run Z5's global route)
+     - -183.6 at global route
+     - -30,098 at global route
+     - -15.2 at global route (FF), 11,886 hold buffers after the tree
+     - 155 gcells (130 on M3 over G2)
+     - not run
+     - 99,588 at global route
+     - ``glen_spm_revision2.rst``

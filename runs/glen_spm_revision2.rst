@@ -556,3 +556,118 @@ alternating on M5 and M6, detailed route, the rule report and the clock slew of 
 were not checked. J11's first start stopped in global placement (ODB-0359, the east merge's
 last ORs cannot be held once moved onto the crossing rows) and was restarted from placement
 after the fix.
+
+Run J12: the group's views from run Z5
+--------------------------------------
+
+J12 ran the committed top flow from synthesis, unchanged, on views written from the
+group's run Z5 at global route (the committed group flow). The views put the group's mean
+insertion at 162.1 ps at SS and 110.0 ps at FF. The group's chain lengths were read from
+Z5's global-route database (four chains of 680 flops, as before). J12 took 4 minutes in
+synthesis, 12 in floorplan, 16 in placement, 71 in the tree stage and 14 in global route,
+on three threads.
+
+J12 did not reproduce J11's overflow. It ended with 155 gcells, 130 of them one net on M3
+over G2, but with the same worst setup path and less skew:
+
+=================================== ================== ==================
+figure at global route              J11                J12
+=================================== ================== ==================
+overflow, gcells                    35                 155
+overflow on M2, M3, M4, M6, M7      4, 0, 9, 13, 9     1, 130, 5, 12, 7
+setup at SS / FF (ps)               -191.0 / -62.5     -183.6 / -60.9
+hold at SS / FF (ps)                -27.0 / -31.3      -12.8 / -15.2
+skew through the hierarchy, SS (ps) 143.6              111.5
+cells                               99,267             99,588
+delay / hold buffers                575 / 11,505       578 / 11,886
+south strip worst cut, M4 / M6      93.8% / 79.0%      94.1% / 78.8%
+return from G7 (ps)                 -75.3              -73.0
+=================================== ================== ==================
+
+AXI read buffer
+~~~~~~~~~~~~~~~
+
+The worst setup path of J11 and J12 ends on an entry of the AXI read buffer
+(``u_xlat/u_read``):
+
+::
+
+  Startpoint: axi_rdata[96] (input port clocked by clk_core)
+  Endpoint: u_xlat/u_read/g_buffer[1].stored[96]$_DFFE_PP_
+     2   38.4   91.5  190.2 1435.0 v u_xlat/u_read/place28980/Y (BUFx3_ASAP7_75t_SL)
+     1    1.0   31.2  236.0 1671.0 v u_xlat/u_read/_3861_/Y (AO21x1_ASAP7_75t_SL)
+                            -183.6   slack (VIOLATED)
+
+Each of the buffer's 266 entry registers loads its pin through one AO21, the entry's load
+enable. The notch anchor held only registers whose D is the pin's own net (460 of them, all in the
+descriptor queue), so the entries were free in global placement, and the placer pulled them
+to the DMA write lane that the buffer feeds. In J12's placement the 264 entry registers
+stood at a mean y of 109 um in the south strip, against the pins at 406 to 479 um on the
+notch's west edge, and 1,576 of the unit's 3,981 cells lay below y 150 um. The tree stage's
+setup repair then spent 2,881 s on these ends (the whole stage took 71 minutes), held the
+worst slack at -51 ps from its 90th move on and finished at -145.6 ps.
+
+The same placement explains two of the overflow spots. All 12 gcells of M6 overflow at
+G0's south-east corner (x 257 to 263 um, y 124 to 145 um) hold only read buffer nets, which
+come down the channel between the columns from the notch and turn into the strip there. The
+cuts of the south strip between x 230 and 258 um, where J11 kept its overflow in the column
+of the VDD stripe at x 232.6 um and J12 has M4 5 and M2 1, carry the buffer's nets among the
+crossing, and the buffer's cells take M2 in that band.
+
+The entries should be held by their pins like the registers that the pins feed directly.
+
+Return climb on M3
+~~~~~~~~~~~~~~~~~~
+
+J12's 130 gcells on M3 are one net, ``u_hub/u_return/net39535``, a repeater net of the DMA
+read return from ``u_hub/u_return/dmar_rdata[103]`` in the hub to the write path in the
+logic row. Placement's repair put its repeater in the channel under G2 at x 198.9 um and the
+next one in the logic row at x 201.9 um, so the net climbs G2 at x 198.9 um, in the column
+where G0 to G2 have 32 to 48 return pins in 4 um under a macro pin channel, against 16 or 17
+elsewhere. M7 is full there, and the router put the climb on M3, which the group's view
+blocks:
+
+::
+
+  M3 gcell (349,519) at (198.93, 295.83) um: capacity 16 usage 17
+      u_hub/u_return/net39535 SIGNAL {198.93 295.26 199.50 423.51}
+
+This is J10's fault with another net. J11's spread of the chain ORs keeps the chains out of
+those columns, but the 128 DMA read return climbs go where repair puts their repeaters. We
+did not fix it. The return registers already stand at G0's DMA pins (x 128 to 166 um,
+where return pins are not crowded), so a repeater row for the climbs at those x, held
+during global placement like the hop repeaters, is the next step. It has not been run.
+
+Translation unit clocks in the logic row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+J12's 7 gcells of M7 overflow in the logic row are all clock nets of the translation unit,
+in three columns: the low-half gates of the write buffer's entries (x 187.5 um), the TLB
+entry gates (x 242.8 um) and the descriptor queue's entry gates beside the trunk (x 262.8
+to 266.8 um). Each of these units keeps all its entries' registers in one block, so their
+gates stand together and the root nets of their leaf trees climb in the same column,
+which is what J11 saw at x 253.7 um. We did not change the tree for it.
+
+Skew and hold
+~~~~~~~~~~~~~
+
+Skew through the hierarchy read 96.0 ps at SS after the tree and repair, and 111.5 ps at
+global route. Between the two, every balancing unit moved later, by 18.8 ps on average,
+but unevenly: the hub's units by 9 to 23 ps (14.9 ps on average) and the translation
+unit's by 21 to 37 ps (25.2 ps). The units that moved most, ``clock_tap_register26`` and
+``clock_tap_register27`` (+37.2 and +36.7 ps) and the write address gate (+36.6 ps), stand
+at x 263 to 265 um in the logic row, beside the column at x 262.8 um where the trunk's
+first leg (``clock_trunk_h``) climbs on M7 and M7 overflows. Two lane gates of the west
+spine stage moved by 32 and 35 ps as well. The taps are balanced on placement estimates,
+so what global route adds to a unit's clock wire stays as skew. Whether the trunk's legs or
+the leaf trees take the extra delay was not separated. J11's 143.6 ps was not reproduced
+on these views.
+
+Hold at global route misses by up to 15.2 ps at FF at the accelerator inputs, as in J11.
+After the tree's repair every end met hold (+8.7 ps at FF). The input delay counts from the
+clock of a register near the mean (at global route ``u_xlat/u_write/g_entry[2].high[31]``,
+395.7 ps early at FF), while port 15's slot registers are clocked at 454.5 ps late, and the
+5% derates of the two clock paths have no common path to give back. The slot registers'
+clocks moved later by about 18 ps at SS between the tree and global route, and the repair
+after global route runs only on a route without overflow (``post_grt.tcl``), so these ends
+keep the tree's hold buffers.
