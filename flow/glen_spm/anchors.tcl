@@ -221,9 +221,16 @@ proc release_bus_registers {} {
 }
 
 # NOTCH INPUT REGISTERS
-# A register fed straight from an AXI4, MMU or descriptor pin is held in its pin's row at the notch's west edge
-# during global placement, and released for legalization. Left free, the descriptor queue's entries sat by the
-# movers, and desc_data missed its input budget by 48.6 ps in run I.
+# A register fed from an AXI4, MMU or descriptor pin is held in its pin's row at the notch's west edge during global
+# placement, and released for legalization. Left free, the descriptor queue's entries sat by the movers, and
+# desc_data missed its input budget by 48.6 ps in run I. A register whose load enable puts one gate between it and
+# the pin counts too: the AXI read buffer's entries (an AO21 each) were left free, went to the south strip beside
+# the DMA write lane, and axi_rdata then missed by 191.0 ps (run J11).
+proc register_data_pin {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"}]
+}
+
 proc notch_input_registers {} {
     set block [ord::get_db_block]
     set registers {}
@@ -233,13 +240,31 @@ proc notch_input_registers {} {
         if {$net eq "NULL"} continue
         lassign [$bterm getFirstPinLocation] found pin_x pin_y
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-                lappend registers [list [$inst getName] $pin_y]
+            if {![$iterm isInputSignal]} continue
+            if {[register_data_pin $iterm]} {
+                dict set registers [[$iterm getInst] getName] $pin_y
+                continue
+            }
+            set gate [$iterm getInst]
+            if {[[$gate getMaster] isSequential]} continue
+            foreach output [$gate getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set loads {}
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads $load
+                    }
+                }
+                if {[llength $loads] == 1 && [register_data_pin [lindex $loads 0]]} {
+                    set name [[[lindex $loads 0] getInst] getName]
+                    if {![dict exists $registers $name]} {
+                        dict set registers $name $pin_y
+                    }
+                }
             }
         }
     }
-    return $registers
+    return [lmap {name pin_y} $registers {list $name $pin_y}]
 }
 
 proc anchor_notch_inputs {notch_x} {
