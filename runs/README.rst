@@ -429,3 +429,13 @@ group view.
      - not run
      - 99,588 at global route
      - ``glen_spm_revision2.rst``
+   * - top J13
+     - glen_spm (revision 2)
+     - global route from J12's floorplan: as J12, with the AXI read buffer's entries held by their pins in global placement
+     - -233.1 at global route
+     - -13,916 at global route
+     - -15.7 at global route (FF), 11,888 hold buffers after the tree
+     - 133 gcells (129 on M5 over G0)
+     - not run
+     - 100,502 at global route
+     - ``glen_spm_revision2.rst``

@@ -556,9 +556,8 @@ alternating on M5 and M6, detailed route, the rule report and the clock slew of 
 were not checked. J11's first start stopped in global placement (ODB-0359, the east merge's
 last ORs cannot be held once moved onto the crossing rows) and was restarted from placement
 after the fix.
-
-Run J12: the group's views from run Z5
---------------------------------------
+Runs J12 and J13: the group's views from run Z5
+-----------------------------------------------
 
 J12 ran the committed top flow from synthesis, unchanged, on views written from the
 group's run Z5 at global route (the committed group flow). The views put the group's mean
@@ -568,21 +567,23 @@ synthesis, 12 in floorplan, 16 in placement, 71 in the tree stage and 14 in glob
 on three threads.
 
 J12 did not reproduce J11's overflow. It ended with 155 gcells, 130 of them one net on M3
-over G2, but with the same worst setup path and less skew:
+over G2, but with the same worst setup path and less skew. J13 is J12 with the read buffer
+held by its pins (below), run from global placement on J12's floorplan. J13 also has 129
+gcells on M5, which the table's layer row leaves out:
 
-=================================== ================== ==================
-figure at global route              J11                J12
-=================================== ================== ==================
-overflow, gcells                    35                 155
-overflow on M2, M3, M4, M6, M7      4, 0, 9, 13, 9     1, 130, 5, 12, 7
-setup at SS / FF (ps)               -191.0 / -62.5     -183.6 / -60.9
-hold at SS / FF (ps)                -27.0 / -31.3      -12.8 / -15.2
-skew through the hierarchy, SS (ps) 143.6              111.5
-cells                               99,267             99,588
-delay / hold buffers                575 / 11,505       578 / 11,886
-south strip worst cut, M4 / M6      93.8% / 79.0%      94.1% / 78.8%
-return from G7 (ps)                 -75.3              -73.0
-=================================== ================== ==================
+=================================== ================== ================== ==================
+figure at global route              J11                J12                J13
+=================================== ================== ================== ==================
+overflow, gcells                    35                 155                133
+overflow on M2, M3, M4, M6, M7      4, 0, 9, 13, 9     1, 130, 5, 12, 7   0, 0, 1, 3, 0
+setup at SS / FF (ps)               -191.0 / -62.5     -183.6 / -60.9     -233.1 / +113.3
+hold at SS / FF (ps)                -27.0 / -31.3      -12.8 / -15.2      -12.0 / -15.7
+skew through the hierarchy, SS (ps) 143.6              111.5              109.1
+cells                               99,267             99,588             100,502
+delay / hold buffers                575 / 11,505       578 / 11,886       486 / 11,888
+south strip worst cut, M4 / M6      93.8% / 79.0%      94.1% / 78.8%      93.5% / 77.8%
+return from G7 (ps)                 -75.3              -73.0              -112.2
+=================================== ================== ================== ==================
 
 AXI read buffer
 ~~~~~~~~~~~~~~~
@@ -614,7 +615,44 @@ cuts of the south strip between x 230 and 258 um, where J11 kept its overflow in
 of the VDD stripe at x 232.6 um and J12 has M4 5 and M2 1, carry the buffer's nets among the
 crossing, and the buffer's cells take M2 in that band.
 
-The entries should be held by their pins like the registers that the pins feed directly.
+The anchor now also holds a register whose D is reached from an AXI4, MMU or descriptor
+pin through one gate that drives nothing else (``flow/glen_spm/anchors.tcl``). That adds
+the 264 read buffer entries, 29 registers of the MMU response and 2 of the write path, 755
+registers in all, at most 12 in one pin's row as before. In J13's placement the entries
+stand at a mean y of 470.6 um by their pins, and 9 of the unit's 3,580 cells lie below
+y 150 um. The axi_rdata paths left the worst ends, and the
+corner's M6 spot and the logic row's M7 overflow are gone. A route of J13's
+placement without its clock nets kept no overflow, where the same trial on J12's placement
+kept 144 gcells (M3 130).
+
+The lane register of the read unit (``dmaw_valid``, ``dmaw_data``) went to the notch with
+the buffer, so the long wire moved from the pins' side of the buffer to the lane's side,
+and the lane's valid now misses by 233.1 ps into the hub's DMA write slot gates:
+
+::
+
+  Startpoint: u_xlat/u_read/dmaw_valid$_SDFFE_PN0P_
+  Endpoint: u_hub/u_dma_write/g_half[0].g_slot[0].u_slot_gate/u_icg
+     2    7.9  170.0  300.4 1427.7 ^ u_xlat/u_read/_3191_/Y (INVx2_ASAP7_75t_L)
+                            -233.1   slack (VIOLATED)
+
+The lane registers belong beside the DMA issue lanes in the south strip, held there during
+global placement as ``anchor_dma_lanes`` holds the issue registers. That has not been run.
+After the tree the worst end is a descriptor input, where hold repair put ten buffers on
+``desc_data[85]`` and setup then missed by 110.5 ps. J12 had the same end at -117.6 ps
+behind the read buffer's -144.9 ps. The descriptor queue's entries are clocked 83 ps
+before the input delay's reference register at SS but after it at FF, so their hold and
+setup cannot both be met by buffers.
+
+=================================== ================== ==================
+figure after the tree and repair    J12                J13
+=================================== ================== ==================
+setup at SS / FF (ps)               -144.9 / -50.5     -110.5 / +144.0
+hold at SS / FF (ps)                +10.6 / +8.7       +9.9 / +7.4
+skew through the hierarchy, SS (ps) 96.0               89.7
+worst setup end                     read buffer entry  desc_data input
+tree stage (minutes)                71                 75
+=================================== ================== ==================
 
 Return climb on M3
 ~~~~~~~~~~~~~~~~~~
@@ -636,7 +674,10 @@ This is J10's fault with another net. J11's spread of the chain ORs keeps the ch
 those columns, but the 128 DMA read return climbs go where repair puts their repeaters. We
 did not fix it. The return registers already stand at G0's DMA pins (x 128 to 166 um,
 where return pins are not crowded), so a repeater row for the climbs at those x, held
-during global placement like the hop repeaters, is the next step. It has not been run.
+during global placement like the hop repeaters, is the next step. It has not been written.
+J13 has no M3 overflow, but 129 gcells on M5 are again one repeater net
+(``net38282``, from ``wire38282`` at (199.2, 124.1) um under G0) climbing G0 at x
+198.9 um, the same column.
 
 Translation unit clocks in the logic row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,7 +687,7 @@ in three columns: the low-half gates of the write buffer's entries (x 187.5 um),
 entry gates (x 242.8 um) and the descriptor queue's entry gates beside the trunk (x 262.8
 to 266.8 um). Each of these units keeps all its entries' registers in one block, so their
 gates stand together and the root nets of their leaf trees climb in the same column,
-which is what J11 saw at x 253.7 um. We did not change the tree for it.
+which is what J11 saw at x 253.7 um. We did not change the tree for it. J13 has no M7 overflow there, with the same tree.
 
 Skew and hold
 ~~~~~~~~~~~~~
@@ -671,3 +712,16 @@ clock of a register near the mean (at global route ``u_xlat/u_write/g_entry[2].h
 clocks moved later by about 18 ps at SS between the tree and global route, and the repair
 after global route runs only on a route without overflow (``post_grt.tcl``), so these ends
 keep the tree's hold buffers.
+J13 reads 109.1 ps of skew at SS at global route (89.7 ps after the tree) and misses hold
+by 15.7 ps at FF, now at the east spine stage's lane registers. Its route has overflow, so
+the repair after global route was skipped again. The return from G7 fell from -73.0 to
+-112.2 ps and the queue to the east stage reads -89.6 ps, both unrepaired since the tree.
+
+Not run
+~~~~~~~
+
+Detailed route, IR drop with VDD and VSS alternating on M5 and M6, the rule report, the
+clock slew of the taps and every sign-off check were not run on J12 or J13. The two routes
+of the placed databases without their clock nets were trials in a session of their own, not
+flow runs. The repeater row for the DMA return climbs and any change to the translation
+unit's gated trees were not written.
