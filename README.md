@@ -35,11 +35,11 @@ hold +0.9 ps at FF (run Z2: -88.3 and -14.8 ps). Its detailed route did not conv
 this run's time, with 171 violations after 16 rounds, all in the east mouth's bottom rows,
 so run Z5 has no routed database and no sign-off (`runs/spm_group_feed.rst`).
 
-The top has been taken through its tree and global route on the group's new floorplan with
-35 gcells of overflow left, but with worse timing than the run before (run J11, the
-committed flow, on views from run X's global route; `runs/glen_spm_revision2.rst`). Its
-last whole sign-off is run I, before revision 2, which showed that the first floorplan
-cannot route.
+
+The top has been taken through its tree and global route on the group's views from run
+Z5 with 133 gcells of overflow left, one repeater net climbing G0 on M5 (run J13, with the
+AXI read buffer held by its pins; `runs/glen_spm_revision2.rst`). Its last whole sign-off
+is run I, before revision 2, which showed that the first floorplan cannot route.
 
 ## Targets and results
 
@@ -102,12 +102,13 @@ so they are estimates; the macros have only a typical view.
 - Group, rule report: 21 wires of 12 clock trunk nets leave M5 and M6 in the mouths, where
   the detailed router left their guides.
 - Group views, LEF and the top's run on routed group views have not been rebuilt from run Z2.
-- Top: 35 gcells of overflow in run J11 (G0's south-east corner, one VDD stripe column at
-  x 232.6 um, the logic row at x 253.7 um). Timing went back against J9: setup -191.0 ps
-  at SS (AXI read data into the read buffer cells in the south strip), hold -31.3 ps at FF,
-  skew through the hierarchy 143.6 ps at SS. The south strip's worst cut uses 93.8% of M4
-  against the plan's 80%. IR drop with alternating M5 and M6, the rule report and detailed
-  route were not run.
+- Top: 133 gcells of overflow in run J13, all but 4 of them one repeater net climbing G0 on
+  M5 at x 198.9 um, the column where the groups' return pins crowd under a macro pin
+  channel (J12 had the same fault on M3 over G2). Setup -233.1 ps at SS from the read
+  unit's lane register, which now stands at the notch, into the hub's DMA write slot
+  gates, hold -15.7 ps at FF and 109.1 ps of skew through the hierarchy at SS, all without
+  the repair that a route without overflow gets. IR drop with alternating M5 and M6, the
+  rule report and detailed route were not run.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
