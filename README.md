@@ -35,7 +35,6 @@ hold +0.9 ps at FF (run Z2: -88.3 and -14.8 ps). Its detailed route did not conv
 this run's time, with 171 violations after 16 rounds, all in the east mouth's bottom rows,
 so run Z5 has no routed database and no sign-off (`runs/spm_group_feed.rst`).
 
-
 The top has been taken through its tree and global route on the group's views from run
 Z5 with 133 gcells of overflow left, one repeater net climbing G0 on M5 (run J13, with the
 AXI read buffer held by its pins; `runs/glen_spm_revision2.rst`). Its last whole sign-off
