@@ -49,10 +49,11 @@ floorplan), runs Y and Z (flows of commits 6e3694a and 5a9deb4) and run Z2: plac
 global route with the flow of commit 5a9deb4, detailed route to round 40, the clean-up of
 commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off of that
 database, which `runs/signoff.csv` records. Run Z5 is the flow of commit 10886d0 from
-synthesis to global route, and its detailed route to round 19. The top's figures are from runs J8 and J9
-(flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits 43847e7 and
-3c2bf0c), all with views from run X's global route, and from run I (RTL 4a5d206, flow
-1786485), the top's last whole sign-off, made before revision 2. Flow figures before
+synthesis to global route, and its detailed route to round 19. The top's figures are from
+runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
+43847e7 and 3c2bf0c), all with views from run X's global route, runs J12 and J13 (flows of
+commits 3965191 and 13522a0) with views from run Z5's global route, and from run I (RTL
+4a5d206, flow 1786485), the top's last whole sign-off, made before revision 2. Flow figures before
 detailed route rest on estimated parasitics, and at the top on the group's abstract views,
 so they are estimates; the macros have only a typical view.
 
@@ -72,8 +73,8 @@ so they are estimates; the macros have only a typical view.
 | group setup and hold, routed | met | sign-off after one routed ECO round: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, run Z2 |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z2 after one routed ECO round (flow of commit 37f059d): port register skew 56.2 ps against 46.9 ps at SS on eight lane request registers; slack open; routing, DRC, LVS, grid, IR (0.28% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z2_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 35 gcells (run J11, the committed flow), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 93.8% of M4 and 79.0% of M6 (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J11 |
-| clk_core skew through the hierarchy | 100 ps | 143.6 ps at SS and 83.1 ps at FF on global-route parasitics (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9 and J11 |
+| top global route | no overflow | 133 gcells, 129 of them one M5 climb over G0 (run J13, the committed flow), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 93.5% of M4 and 77.8% of M6 (run J13), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J13 |
+| clk_core skew through the hierarchy | 100 ps | 109.1 ps at SS on global-route parasitics (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J13 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
