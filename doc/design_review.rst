@@ -641,4 +641,5 @@ overflow.
        125 um (run J4) the crossing is at 69.9% and 72.0%, but that cut still at 95.6%
        of M4. With the crossings in rows of their own (run J5) the crossing is at 72.5%
        of M4 and 75.6% of M6, and the worst cut at 97.2% and 84.3%. With VDD and VSS
-       alternating on M5 (run J11) the worst cut is at 93.8% of M4 and 79.0% of M6
+       alternating on M5 (run J11) the worst cut is at 93.8% of M4 and 79.0% of M6, and
+       with the AXI read buffer held by its pins (run J13) at 93.5% and 77.8%
