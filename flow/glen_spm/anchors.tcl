@@ -4,11 +4,15 @@ source $::env(GLEN_FLOW)/outline.tcl
 # The issue registers and their skids are the replica's 17th requester, but the placer pulls them towards the
 # movers in the top logic row, which stretches the hold loop far past one cycle. They are held in the south strip
 # beside the replica during global placement only, and released for legalization and repair.
+# The read unit's lane registers (dmaw_valid, dmaw_beat, dmaw_data, dmaw_tag) drive the write lane's slot gates,
+# so they are held in the same block, next to the write lane. Left free, they followed the AXI read buffer to the
+# notch, and dmaw_valid missed by 233.1 ps into the slot gates (run J13).
 proc dma_lane_flops {} {
     set block [ord::get_db_block]
     set names {}
     foreach inst [$block getInsts] {
-        if {[regexp {^u_hub/u_dma_(read|write)/} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        if {[regexp {^(u_hub/u_dma_(read|write)/|u_xlat/u_read/dmaw_(valid|beat|data|tag))} [$inst getName]] &&
+            [string match SDFH* [[$inst getMaster] getName]]} {
             lappend names [$inst getName]
         }
     }
@@ -225,7 +229,8 @@ proc release_bus_registers {} {
 # placement, and released for legalization. Left free, the descriptor queue's entries sat by the movers, and
 # desc_data missed its input budget by 48.6 ps in run I. A register whose load enable puts one gate between it and
 # the pin counts too: the AXI read buffer's entries (an AO21 each) were left free, went to the south strip beside
-# the DMA write lane, and axi_rdata then missed by 191.0 ps (run J11).
+# the DMA write lane, and axi_rdata then missed by 191.0 ps (run J11). A register that an earlier anchor holds
+# keeps its place.
 proc register_data_pin {iterm} {
     set inst [$iterm getInst]
     return [expr {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"}]
@@ -278,6 +283,7 @@ proc anchor_notch_inputs {notch_x} {
     foreach entry [lsort -integer -index 1 [notch_input_registers]] {
         lassign $entry name pin_y
         set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "FIRM"} continue
         set row [expr {$pin_y / $row_height}]
         set end [expr {[dict exists $ends $row] ? [dict get $ends $row] : $right}]
         set x [expr {($end - [[$inst getMaster] getWidth] - 2 * $site_width) / $site_width * $site_width}]
