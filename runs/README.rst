@@ -439,3 +439,13 @@ group view.
      - not run
      - 100,502 at global route
      - ``glen_spm_revision2.rst``
+   * - top J14
+     - glen_spm (revision 2)
+     - global route from J13's floorplan: as J13, with the read unit's lane registers held beside the DMA issue lanes in global placement
+     - -85.1 at global route
+     - -8,709 at global route
+     - -31.3 at global route (FF), 11,983 hold buffers after the tree
+     - 133 gcells (129 on M5 over G1)
+     - not run
+     - 99,757 at global route
+     - ``glen_spm_revision2.rst``
