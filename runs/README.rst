@@ -361,7 +361,7 @@ group view.
      - ``spm_group_feed.rst``
    * - group Z5
      - spm_group (revision 2)
-     - committed flow from synthesis, useful-skew clock buffers bounded at 32 ps after the mean (6 of 9 taken out); global route; detailed route stopped in round 20 (753 violations after round 19), its copy at 171 after round 16 into the clean-up
+     - committed flow from synthesis, useful-skew clock buffers bounded at 32 ps after the mean (6 of 9 taken out); global route; detailed route stopped in round 20 (753 violations after round 19), its copy at 171 after round 16, then 96, 238 and 292 after the three clean-up rounds (stage failed)
      - -24.0 at global route
      - -456.9 at global route
      - +0.9 at global route (FF)

@@ -31,13 +31,15 @@ The port skew miss came from the useful-skew clock buffers of `post_cts.tcl`, wh
 stay only where their registers end at most 32 ps after the mean register arrival. Run Z5,
 the committed flow of commit 10886d0 from synthesis in an empty build folder, took six of
 nine such buffers out and reached global route with no overflow, setup -24.0 ps at SS and
-hold +0.9 ps at FF (run Z2: -88.3 and -14.8 ps). Its detailed route did not converge in
-this run's time, with 171 violations after 16 rounds, all in the east mouth's bottom rows,
-so run Z5 has no routed database and no sign-off (`runs/spm_group_feed.rst`).
+hold +0.9 ps at FF (run Z2: -88.3 and -14.8 ps). Its detailed route did not converge: 171
+violations after 16 rounds, all in the east mouth's bottom rows, and 292 after the three
+clean-up rounds, so run Z5 has no routed database and no sign-off
+(`runs/spm_group_feed.rst`).
 
 The top has been taken through its tree and global route on the group's views from run
-Z5 with 133 gcells of overflow left, one repeater net climbing G0 on M5 (run J13, with the
-AXI read buffer held by its pins; `runs/glen_spm_revision2.rst`). Its last whole sign-off
+Z5 with 133 gcells of overflow left, one DMA read return repeater net climbing a group on
+M5 (run J14, with the AXI read buffer held by its pins and the read unit's lane registers
+beside the DMA issue lanes; `runs/glen_spm_revision2.rst`). Its last whole sign-off
 is run I, before revision 2, which showed that the first floorplan cannot route.
 
 ## Targets and results
@@ -51,8 +53,8 @@ commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off o
 database, which `runs/signoff.csv` records. Run Z5 is the flow of commit 10886d0 from
 synthesis to global route, and its detailed route to round 19. The top's figures are from
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
-43847e7 and 3c2bf0c), all with views from run X's global route, runs J12 and J13 (flows of
-commits 3965191 and 13522a0) with views from run Z5's global route, and from run I (RTL
+43847e7 and 3c2bf0c), all with views from run X's global route, runs J12, J13 and J14 (flows of
+commits 3965191, 13522a0 and 3ea84ab) with views from run Z5's global route, and from run I (RTL
 4a5d206, flow 1786485), the top's last whole sign-off, made before revision 2. Flow figures before
 detailed route rest on estimated parasitics, and at the top on the group's abstract views,
 so they are estimates; the macros have only a typical view.
@@ -73,8 +75,8 @@ so they are estimates; the macros have only a typical view.
 | group setup and hold, routed | met | sign-off after one routed ECO round: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, run Z2 |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z2 after one routed ECO round (flow of commit 37f059d): port register skew 56.2 ps against 46.9 ps at SS on eight lane request registers; slack open; routing, DRC, LVS, grid, IR (0.28% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z2_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 133 gcells, 129 of them one M5 climb over G0 (run J13, the committed flow), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 93.5% of M4 and 77.8% of M6 (run J13), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J13 |
-| clk_core skew through the hierarchy | 100 ps | 109.1 ps at SS on global-route parasitics (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J13 |
+| top global route | no overflow | 133 gcells, 129 of them one M5 climb over G1 (run J14, the committed flow), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 93.7% of M4 and 79.9% of M6 (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J14 |
+| clk_core skew through the hierarchy | 100 ps | 107.0 ps at SS on global-route parasitics (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J14 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
@@ -102,13 +104,14 @@ so they are estimates; the macros have only a typical view.
 - Group, rule report: 21 wires of 12 clock trunk nets leave M5 and M6 in the mouths, where
   the detailed router left their guides.
 - Group views, LEF and the top's run on routed group views have not been rebuilt from run Z2.
-- Top: 133 gcells of overflow in run J13, all but 4 of them one repeater net climbing G0 on
-  M5 at x 198.9 um, the column where the groups' return pins crowd under a macro pin
-  channel (J12 had the same fault on M3 over G2). Setup -233.1 ps at SS from the read
-  unit's lane register, which now stands at the notch, into the hub's DMA write slot
-  gates, hold -15.7 ps at FF and 109.1 ps of skew through the hierarchy at SS, all without
-  the repair that a route without overflow gets. IR drop with alternating M5 and M6, the
-  rule report and detailed route were not run.
+- Top: 133 gcells of overflow in run J14, all but 4 of them one DMA read return repeater
+  net climbing G1 on M5 at x 198.9 um, the column where the groups' return pins crowd under
+  a macro pin channel (J12 and J13 had the same fault over G2 and G0). A repeater row for
+  those climbs is not written. Setup -85.1 ps at SS on the read unit's round trip from
+  `dmaw_valid` to the read buffer at the notch and back to `dmaw_data` (about 440 um each
+  way, set by the RTL), hold -31.3 ps at FF on the ownership table and 107.0 ps of skew
+  through the hierarchy at SS, all without the repair that a route without overflow gets.
+  IR drop with alternating M5 and M6, the rule report and detailed route were not run.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
