@@ -25,6 +25,9 @@ export GROUP_STRAP_SPACING = 0.072
 export GROUP_STRAP_PITCH = 2.7
 export GROUP_STRAP_OFFSET = 0.3
 export POST_PDN_TCL = $(GROUP_ROOT)/flow/spm_group/post_pdn.tcl
+# Every second rail-to-strap stack comes out under the east block's inner edge (post_pdn.tcl), where
+# runs Z2 and Z5 left their last detailed-route violations (x 140 to 160 um, y 0 to 20 um).
+export GROUP_THIN_STACK_REGIONS = 138 0 162 20
 
 # ROUTING LAYERS
 export FASTROUTE_TCL = $(GROUP_ROOT)/flow/spm_group/layers.tcl

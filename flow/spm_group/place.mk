@@ -17,9 +17,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # from about 1,220 to 650 to 840 signal pins in 10 um squares (run Z2), and its violations moved to
 # the east one. With the density lowered to 0.36 as well (run Z), or with the east one capped too
 # (run Z3), global route's wire came out 5 and 10% over run X's, against 4% in run Z2, and it kept 25
-# and 55 gcells of overflow, so the west one alone is capped, at a density of 0.40.
+# and 55 gcells of overflow, so the west one was capped alone, at a density of 0.40. Runs Z2 and Z5 then
+# left their last detailed-route violations in the east one's bottom rows (x 140 to 160 um, y 0 to 20 um),
+# so the cap now also covers x 138 to 162 um, y 0 to 15 um: about a third of run Z3's east region.
 export PLACE_DENSITY = 0.40
-export GROUP_MOUTH_REGIONS = 65 0 100 29
+export GROUP_MOUTH_REGIONS = 65 0 100 29 138 0 162 15
 export GROUP_MOUTH_DENSITY = 65
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
 export PRE_GLOBAL_PLACE_TCL = $(GROUP_ROOT)/flow/spm_group/pre_place.tcl
