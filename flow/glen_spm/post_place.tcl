@@ -8,4 +8,5 @@ release_notch_inputs
 release_hops
 release_crossing
 release_chains
+release_climbs
 source $::env(GLEN_FLOW)/chains.tcl

@@ -33,3 +33,6 @@ chain_returns u_merge_east {u_group5 u_group4 u_group3} OR2x2_ASAP7_75t_L 18
 # From just above the two blocks to 1 um below the spine stage's rows.
 anchor_hub_merge
 place_crossing [expr {$block_top + 2.0}] [expr {$south_strip - 5.0}]
+
+# DMA READ RETURN CLIMBS
+build_return_climbs {u_group0 u_group1 u_group2} BUFx4_ASAP7_75t_L

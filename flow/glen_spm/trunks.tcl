@@ -483,3 +483,200 @@ proc release_crossing {} {
         [$block findNet $name] setDoNotTouch 0
     }
 }
+
+# DMA READ RETURN CLIMBS
+# The 128 DMA read return registers stand in the crossing rows at G0's pins, and their data climbs the west
+# column to the write buffer in the top logic row. Over a group only M7 is free, and the return chains already
+# take about three of its four to six tracks in each gcell column. Left to repair, the repeaters of these nets
+# went wherever the placer put them, and in runs J12 to J14 one of them stood in a column whose M7 the chains
+# had filled, so its climb fell to M3 or M5 over a whole group (129 or 130 gcells of overflow). Each bit now gets
+# a repeater in the channel under G1, in the channel under G2 and in the strip above G2, all at one x: the
+# nearest gcell column to its register whose M7 still has room. The nets between the repeaters are kept from
+# repair. The repeaters are only held during global placement, because a dont_touch load stops the placer's
+# repair of the register's net (RSZ-3006).
+set ::climb_cells {}
+
+# Global route's gcell width at this level, as its guides show.
+set ::climb_column_width 570
+
+# Free M7 tracks of every gcell column: neither reserved nor under a supply line, over the middle of the group.
+proc m7_free_columns {group} {
+    set block [ord::get_db_block]
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set half [expr {[$m7 getWidth] / 2}]
+    set box [$group getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set closed {}
+    foreach obstruction [$block getObstructions] {
+        set shape [$obstruction getBBox]
+        if {[$shape getTechLayer] eq $m7 && [$shape yMin] <= $middle && [$shape yMax] >= $middle} {
+            lappend closed [list [$shape xMin] [$shape xMax]]
+        }
+    }
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] && [$shape getTechLayer] eq $m7 &&
+                    [$shape yMin] <= $middle && [$shape yMax] >= $middle} {
+                    lappend closed [list [$shape xMin] [$shape xMax]]
+                }
+            }
+        }
+    }
+    set closed [lsort -integer -index 0 $closed]
+    set free [dict create]
+    set index 0
+    foreach track [[$block findTrackGrid $m7] getGridX] {
+        if {$track < [$box xMin] || $track > [$box xMax]} continue
+        while {$index < [llength $closed] && [lindex $closed $index 1] < $track - $half} {
+            incr index
+        }
+        set blocked 0
+        foreach span [lrange $closed $index [expr {$index + 2}]] {
+            if {[lindex $span 0] < $track + $half && [lindex $span 1] > $track - $half} {
+                set blocked 1
+            }
+        }
+        if {!$blocked} {
+            dict incr free [expr {$track / $::climb_column_width}]
+        }
+    }
+    return $free
+}
+
+# Cell rows between low and high, each with the spans that held cells already take.
+proc climb_rows {low high} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows [dict create]
+    for {set row [expr {($low + $row_height - 1) / $row_height}]} {($row + 1) * $row_height <= $high} {incr row} {
+        dict set rows $row {}
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} continue
+        set shape [$inst getBBox]
+        set row [expr {[$shape yMin] / $row_height}]
+        if {[dict exists $rows $row]} {
+            dict lappend rows $row [list [$shape xMin] [$shape xMax]]
+        }
+    }
+    return $rows
+}
+
+proc climb_slot {rows_name x width} {
+    upvar 1 $rows_name rows
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set left [expr {($x - $width / 2) / $site_width * $site_width}]
+    dict for {row spans} $rows {
+        set clear 1
+        foreach span $spans {
+            if {$left < [lindex $span 1] + $site_width && $left + $width + $site_width > [lindex $span 0]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            dict lappend rows $row [list $left [expr {$left + $width}]]
+            return [list $left $row]
+        }
+    }
+    error "no free row for a climb repeater at x $x"
+}
+
+proc build_return_climbs {groups master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign [lmap name $groups {$block findInst $name}] lower middle upper
+    set middle_box [$middle getBBox]
+
+    # Room in each column over the middle group, after the return chains that climb it.
+    set room [m7_free_columns $middle]
+    foreach inst [$block getInsts] {
+        if {![string match chain_u_merge_west* [$inst getName]]} continue
+        set shape [$inst getBBox]
+        if {[$shape yMin] > [[$lower getBBox] yMax] && [$shape yMax] < [$middle_box yMin]} {
+            dict incr room [expr {([$shape xMin] + [$shape xMax]) / 2 / $::climb_column_width}] -1
+        }
+    }
+    # Global route counts about two tracks fewer than are free, so a column with room r takes r - 3 bits and keeps
+    # one track for other nets. The bits keep the order of their registers on the slots nearest the registers'
+    # middle, so that no two climbs cross.
+    set slots {}
+    foreach column [lsort -integer [dict keys $room]] {
+        for {set taken 3} {$taken < [dict get $room $column]} {incr taken} {
+            lappend slots $column
+        }
+    }
+
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match u_hub/u_return/dmar_rdata* [$inst getName]] &&
+            [string match SDFH* [[$inst getMaster] getName]]} {
+            lassign [[$inst findITerm QN] getAvgXY] found x y
+            lappend registers [list $inst $x]
+        }
+    }
+    set registers [lsort -integer -index 1 $registers]
+    if {[llength $slots] < [llength $registers]} {
+        error "[llength $registers] DMA read return bits, but M7 has room for [llength $slots] over [$middle getName]"
+    }
+    set middle_column [expr {[lindex $registers [expr {[llength $registers] / 2}] 1] / $::climb_column_width}]
+    set first 0
+    while {$first < [llength $slots] && [lindex $slots $first] < $middle_column} {
+        incr first
+    }
+    set first [expr {max(0, min($first - [llength $registers] / 2, [llength $slots] - [llength $registers]))}]
+
+    # Three places a bit: the channels under the middle and upper groups, and the strip above the upper one,
+    # clear of the hop repeaters' twelve rows there.
+    set band_rows {}
+    foreach {group low high} [list $lower 3 9 $middle 3 9 $upper 16 22] {
+        set edge [[$group getBBox] yMax]
+        lappend band_rows [climb_rows [expr {$edge + $low * $row_height}] [expr {$edge + $high * $row_height}]]
+    }
+
+    set count 0
+    foreach entry $registers column [lrange $slots $first [expr {$first + [llength $registers] - 1}]] {
+        set register [lindex $entry 0]
+        set climb_x [expr {$column * $::climb_column_width + $::climb_column_width / 2}]
+
+        set net [[$register findITerm QN] getNet]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [$register findITerm QN]]
+        set bit [regsub -all {[^0-9]} [lindex [split [$register getName] /] end] {}]
+        set input $net
+        for {set level 0} {$level < 3} {incr level} {
+            set buffer [odb::dbInst_create $block $master return_climb_${bit}_$level]
+            set output [odb::dbNet_create $block return_climb_${bit}_${level}_net]
+            [buffer_input $buffer] connect $input
+            [buffer_output $buffer] connect $output
+            set rows [lindex $band_rows $level]
+            lassign [climb_slot rows $climb_x [$master getWidth]] left row
+            lset band_rows $level $rows
+            $buffer setLocation $left [expr {$row * $row_height}]
+            $buffer setPlacementStatus FIRM
+            lappend ::climb_cells [$buffer getName]
+            if {$level > 0} {
+                $input setDoNotTouch 1
+            }
+            set input $output
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        incr count
+    }
+
+    global_connect
+    set low [expr {[lindex $slots $first] * $::climb_column_width / 1000.0}]
+    set high [expr {[lindex $slots [expr {$first + $count - 1}]] * $::climb_column_width / 1000.0}]
+    puts "Climbed $count DMA read return bits over [llength $groups] groups with [llength $::climb_cells] repeaters,\
+        at x $low to $high um, on [llength $slots] free M7 slots over [$middle getName]"
+}
+
+proc release_climbs {} {
+    foreach name $::climb_cells {
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    }
+}
