@@ -177,6 +177,30 @@ proc leaf_gate {gate} {
     return [expr {$count <= 20 && $x_max - $x_min + $y_max - $y_min <= $::leaf_gate_span}]
 }
 
+# Each leaf gate stands in the middle of its registers' box. The placer put the ownership bank gates at one end of
+# their 16 words, which spread over about 40 um. A leaf net is routed on M2 to M5, while the tree and its repair
+# estimate it on M6, so at global route the far word was clocked 44 ps after its gate at FF, and a scan path into
+# it from a word beside another bank's gate missed hold by 31.3 ps (run J14).
+proc center_leaf_gate {gate} {
+    set x_min ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x_min eq ""} {
+            lassign [list $x $x $y $y] x_min x_max y_min y_max
+        }
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {($x_min + $x_max - [$master getWidth]) / 2}] \
+        [expr {($y_min + $y_max - [$master getHeight]) / 2}]
+}
+
 # SINK POINTS
 # Registers and clock gates are gathered by tiles, each kind on taps of its own, so that a gated branch and a
 # free one can be delayed apart. A tile with few sinks joins the nearest tap of its kind. Clock gates hang on
@@ -187,6 +211,7 @@ proc leaf_gate {gate} {
 set clock_net [[$block findBTerm clk_core] getNet]
 set sinks [$clock_net getITerms]
 set tiles [dict create]
+set centered 0
 foreach iterm $sinks {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -196,9 +221,14 @@ foreach iterm $sinks {
     set kind [expr {[string match ICG* $master] ? "gate" : "register"}]
     set size [expr {($kind eq "gate" ? 40 : 50) * $dbu}]
     set leaf [expr {$kind eq "gate" && [leaf_gate $inst]}]
+    if {$leaf} {
+        center_leaf_gate $inst
+        incr centered
+    }
     lassign [$inst getLocation] x y
     dict lappend tiles [list $kind [expr {$x / $size}] [expr {$y / $size}] $leaf] [list $iterm $x $y]
 }
+puts "Clock gates: $centered leaf gates moved to the middle of their registers"
 set taps {}
 set strays {}
 dict for {tile members} $tiles {
