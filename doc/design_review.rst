@@ -626,9 +626,10 @@ overflow.
      - Kept. Sign-off buffers every switching port, and the eight groups are one hardened
        block. The plan gives the buffers, the faults and the power.
      - Group power and IR at sign-off, with the workload switching the feed-through.
-     - pass for power and IR (run Z2 after one routed ECO round, ``runs/spm_group_feed.rst``):
-       the group's sign-off reads 61.2 mW with the workload switching the feed-through, and
-       its IR check passes at 0.28% against 0.75%. The group as a whole is not signed off
+     - pass for power and IR (run Z6 after one routed ECO round, ``runs/spm_group_feed.rst``):
+       the group's sign-off reads 61.3 mW with the workload switching the feed-through, and
+       its IR check passes at 0.49% against 0.75% (run Z2: 61.2 mW, 0.28%). The group as a
+       whole is not signed off
    * - V2-5
      - minor
      - At 96 um the south strip has no M4 or M6 left for the stage flop and merge OR rows

@@ -369,6 +369,16 @@ group view.
      - 171 router violations after round 16, all in x 140 to 160 um, y 0 to 20 um
      - 21,174 at global route
      - ``spm_group_feed.rst``
+   * - group Z6
+     - spm_group (revision 2)
+     - committed flow from the floorplan: east mouth's bottom rows capped at 65% in global placement, every second rail-to-strap stack there taken out; detailed route; one routed ECO round; whole sign-off (SIGNOFF FAIL on data slew and TT clock slew, slack open)
+     - -33.1 at global route, -52.9 signed off
+     - -258.7 at global route
+     - +0.3 at global route (FF), -2.4 signed off (FF)
+     - 0
+     - 0 after 28 rounds (61 min); 0 after the ECO's route of 293 nets
+     - 21,381 after the ECO
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

@@ -20,15 +20,15 @@ spm_group,bench_dma_read_gbps,17.06
 spm_group,bench_dma_write_gbps,17.06
 spm_group,bench_port_gbps,136.46
 spm_group,bench_read_latency_cycles,5
-spm_group,cell_area_um2,3129.1
-spm_group,core_area_um2,16723.5
-spm_group,die_area_um2,16976.3
+spm_group,cell_area_um2,3152.1
+spm_group,core_area_um2,16723
+spm_group,die_area_um2,16976
 spm_group,excepted_endpoints,0
 spm_group,exceptions,2
-spm_group,hold_slack_ns,-0.004104
+spm_group,hold_slack_ns,-0.002439
 spm_group,period_ns,0.938
-spm_group,power_mw,61.1586
-spm_group,setup_slack_ns,-0.036932
+spm_group,power_mw,61.295
+spm_group,setup_slack_ns,-0.052937
 spm_group,synth_cells,14819
 spm_group,timed_endpoints,17304
-spm_group,wire_length_um,505518
+spm_group,wire_length_um,5.1148e+05

@@ -14,32 +14,26 @@ The design is **not signed off**. Revision 2 of the plan feeds the spine through
 (`spine_out_` outputs on each group's north edge), and the RTL is frozen again at commit
 3c2e848 (`doc/plan.rst`, RTL freeze). `signoff/pending` lists every open item.
 
-The bank group is routed without violations and through the routed ECO (run Z2, flow of
-commit 37f059d with one ECO round). Its whole sign-off reads SIGNOFF FAIL on the skew of
-eight lane request port registers (56.2 ps against 46.9 ps at SS), with slack open (setup
--36.9 ps at SS, spine outputs -16.8 ps, hold -4.1 ps at FF) and two pending rows that no
-longer matched anything. With those rows removed and the skew listed in `signoff/pending`,
-the clocks, electrical, record and slack checks read open or pass
-(`runs/spm_group/signoff_run_z2_eco1_pending.txt`), so the group is open, not signed off. Routing, DRC, LVS,
-grid, IR, power, equivalence and gate-level simulation pass, and `runs/signoff.csv` holds
-that run's figures (`runs/spm_group/signoff_run_z2_eco1.txt`, `runs/spm_group_feed.rst`).
-The last detailed-route violations sat against the M3 pads of rail-to-strap via stacks, and
-the clean-up now takes such a stack out where its rail keeps another. The committed flow
-runs the ECO in up to three rounds; only the first has been judged by sign-off.
-
-The port skew miss came from the useful-skew clock buffers of `post_cts.tcl`, which now
-stay only where their registers end at most 32 ps after the mean register arrival. Run Z5,
-the committed flow of commit 10886d0 from synthesis in an empty build folder, took six of
-nine such buffers out and reached global route with no overflow, setup -24.0 ps at SS and
-hold +0.9 ps at FF (run Z2: -88.3 and -14.8 ps). Its detailed route did not converge: 171
-violations after 16 rounds, all in the east mouth's bottom rows, and 292 after the three
-clean-up rounds, so run Z5 has no routed database and no sign-off
-(`runs/spm_group_feed.rst`).
+The bank group is routed without violations and through one routed ECO round in run Z6,
+the committed flow of commit 04f724c from the floorplan (synthesis from run Z5, twelve
+threads). Run Z6 caps the cells in the east mouth's bottom rows during global placement and
+takes out every second rail-to-strap via stack there, and its detailed route ended clean
+after 27 rounds in 61 minutes, where run Z5 stalled at 171 violations in the same place.
+Its whole sign-off reads SIGNOFF FAIL on data slew (four return select pins at 0.333 ns
+against 0.32 ns) and clock slew at TT (61.2 ps against 60 ps on four return registers),
+with slack open: setup -52.9 ps at SS on lane request paths into the SRAM pins, spine
+outputs -13.0 ps, hold -2.4 ps at FF. Port register skew, routing, DRC, LVS, grid, IR
+(0.49% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and
+coverage pass, and `runs/signoff.csv` holds that run's figures
+(`runs/spm_group/signoff_run_z6_eco1.txt`, `runs/spm_group_feed.rst`). The ECO's repair
+made the worst SRAM path 53 ps worse than before it, so a second round was not started.
 
 The top has been taken through its tree and global route on the group's views from run
 Z5 with 133 gcells of overflow left, one DMA read return repeater net climbing a group on
 M5 (run J14, with the AXI read buffer held by its pins and the read unit's lane registers
-beside the DMA issue lanes; `runs/glen_spm_revision2.rst`). Its last whole sign-off
+beside the DMA issue lanes; `runs/glen_spm_revision2.rst`). The flow now places a repeater
+row for those climbs and moves each leaf clock gate to the middle of its registers (commits
+4f30c5a and 5aa43ab, after J14's causes were read), but no run has used them yet. Its last whole sign-off
 is run I, before revision 2, which showed that the first floorplan cannot route.
 
 ## Targets and results
@@ -50,8 +44,10 @@ meet). The group's revision-2 figures are from run N (flow of commit c825ea8, on
 floorplan), runs Y and Z (flows of commits 6e3694a and 5a9deb4) and run Z2: placement and
 global route with the flow of commit 5a9deb4, detailed route to round 40, the clean-up of
 commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off of that
-database, which `runs/signoff.csv` records. Run Z5 is the flow of commit 10886d0 from
-synthesis to global route, and its detailed route to round 19. The top's figures are from
+database. Run Z5 is the flow of commit 10886d0 from
+synthesis to global route, and its detailed route to round 19. Run Z6 is the flow of commit
+04f724c from the floorplan on run Z5's synthesis through one routed ECO round, and the whole
+sign-off of that database, which `runs/signoff.csv` records. The top's figures are from
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
 43847e7 and 3c2bf0c), all with views from run X's global route, runs J12, J13 and J14 (flows of
 commits 3965191, 13522a0 and 3ea84ab) with views from run Z5's global route, and from run I (RTL
@@ -70,10 +66,10 @@ so they are estimates; the macros have only a typical view.
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
-| group global route | no overflow | 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5 |
-| group detailed route | no violation | 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2 |
-| group setup and hold, routed | met | sign-off after one routed ECO round: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, run Z2 |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z2 after one routed ECO round (flow of commit 37f059d): port register skew 56.2 ps against 46.9 ps at SS on eight lane request registers; slack open; routing, DRC, LVS, grid, IR (0.28% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z2_eco1.txt`, `runs/signoff.csv` |
+| group global route | no overflow | 0 with the east mouth capped: setup -33.1 ps, hold +0.3 ps at FF (run Z6); 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5, Z6 |
+| group detailed route | no violation | 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6 |
+| group setup and hold, routed | met | sign-off after one routed ECO round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6 |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, IR (0.49% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
 | top global route | no overflow | 133 gcells, 129 of them one M5 climb over G1 (run J14, the committed flow), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 93.7% of M4 and 79.9% of M6 (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J14 |
 | clk_core skew through the hierarchy | 100 ps | 107.0 ps at SS on global-route parasitics (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J14 |
@@ -82,34 +78,30 @@ so they are estimates; the macros have only a typical view.
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
 | flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
 | top channels | at most 12 um | 11.904 um between rows, 11.952 um between columns | `make partition-outline`, run I |
-| SLVT share | at most 25% of cells | 19.0% group after the ECO (run Z2); 4.6% group, 8.5% top, 6.2% of all (run I); 9.3% top at global route (run J8) | `make slvt-share-group`, `make slvt-share` |
+| SLVT share | at most 25% of cells | 19.3% group after the ECO (run Z6), 19.0% (run Z2); 4.6% group, 8.5% top, 6.2% of all (run I); 9.3% top at global route (run J8) | `make slvt-share-group`, `make slvt-share` |
 | cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
 | cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
 | hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
 
 ## Open items
 
-- Group, port register skew: eight lane request registers that `post_cts.tcl` clocks later
-  for useful skew reach 56.2 ps after the mean at SS against 46.9 ps in run Z2, because
-  their leaves are already late. The step now bounds the latency it adds at 32 ps after
-  the mean (run Z5: 26.4 ps at most on global-route parasitics), which sign-off has not
-  yet judged.
-- Group, detailed route of run Z5: the router's rounds slowed to 25 to 37 min once one
-  window held up each batch, with 171 violations after round 16 in the east mouth's bottom
-  rows (x 140 to 160 um, y 0 to 20 um), as in run Z2. The east mouth is at its limit.
-- Group, slack: setup -36.9 ps at SS on lane request inputs (three hold buffers on one
-  branch) and on the lane request to SRAM write data paths (60 ps of wire between banks),
-  spine outputs -16.8 ps, hold -4.1 ps at FF. Further ECO rounds are in the committed flow
-  but were not judged by sign-off.
-- Group, rule report: 21 wires of 12 clock trunk nets leave M5 and M6 in the mouths, where
-  the detailed router left their guides.
-- Group views, LEF and the top's run on routed group views have not been rebuilt from run Z2.
+- Group, slack on run Z6: setup -52.9 ps at SS on 137 ends, the worst on lane request
+  paths into the SRAM write data and address pins, where the ECO's repair upsized the SRAM
+  pin drivers on estimated wires and the routed path lost 53 ps; spine outputs -13.0 ps;
+  hold -2.4 ps at FF on ten lane request inputs. A second ECO round was not run.
+- Group, electrical and clocks on run Z6: four return select pins at 0.333 ns against the
+  0.32 ns slew limit (the ECO's slew repair runs at no margin on estimated wires), and
+  clock slew 61.2 ps against 60 ps at TT on four return registers behind one far leaf.
+- Group, rule report: 29 wires of clock trunk nets leave M5 and M6 on run Z6, every listed
+  one on `clknet_1_0_0_clk_core` beside its driver in the west mouth (run Z2: 21 wires on
+  12 nets).
+- Group views, LEF and the top's run on routed group views have not been built from run Z6.
 - Top: 133 gcells of overflow in run J14, all but 4 of them one DMA read return repeater
   net climbing G1 on M5 at x 198.9 um, the column where the groups' return pins crowd under
   a macro pin channel (J12 and J13 had the same fault over G2 and G0). A repeater row for
-  those climbs is not written. Setup -85.1 ps at SS on the read unit's round trip from
+  those climbs is now in the flow (commit 4f30c5a) but has not been run. Setup -85.1 ps at SS on the read unit's round trip from
   `dmaw_valid` to the read buffer at the notch and back to `dmaw_data` (about 440 um each
-  way, set by the RTL), hold -31.3 ps at FF on the ownership table and 107.0 ps of skew
+  way, set by the RTL), hold -31.3 ps at FF on the ownership table (a bank's clock gate at one end of its 16 words, 44 ps of clock wire, now moved to their middle by commit 5aa43ab, not run) and 107.0 ps of skew
   through the hierarchy at SS, all without the repair that a route without overflow gets.
   IR drop with alternating M5 and M6, the rule report and detailed route were not run.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
