@@ -18,7 +18,7 @@ The bank group is routed without violations and through one routed ECO round in 
 the committed flow of commit 04f724c from the floorplan (synthesis from run Z5, twelve
 threads). Run Z6 caps the cells in the east mouth's bottom rows during global placement and
 takes out every second rail-to-strap via stack there, and its detailed route ended clean
-after 27 rounds in 61 minutes, where run Z5 stalled at 171 violations in the same place.
+after 28 rounds in 61 minutes, where run Z5 stalled at 171 violations in the same place.
 Its whole sign-off reads SIGNOFF FAIL on data slew (four return select pins at 0.333 ns
 against 0.32 ns) and clock slew at TT (61.2 ps against 60 ps on four return registers),
 with slack open: setup -52.9 ps at SS on lane request paths into the SRAM pins, spine
