@@ -459,3 +459,13 @@ group view.
      - not run
      - 99,757 at global route
      - ``glen_spm_revision2.rst``
+   * - top J15
+     - glen_spm (revision 2)
+     - global route from J14's floorplan: as J14, with a repeater row for the DMA read return climbs in M7 columns with room and each leaf clock gate moved to the middle of its registers before the taps are formed
+     - -113.9 at global route
+     - -15,413 at global route
+     - -24.6 at global route (FF), 13,008 hold buffers after the tree
+     - 10 gcells (6 in the south strip's crossing rows)
+     - not run
+     - 100,929 at global route
+     - ``glen_spm_revision2.rst``
