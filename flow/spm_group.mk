@@ -99,14 +99,14 @@ $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb $(GROUP_STAMPS)/route
 # their own, so that the base run's routed database stays as detailed route left it.
 GROUP_ECO_RESULTS = $(GROUP_WORK)/results/asap7/spm_group/eco
 include flow/spm_group/eco.mk
-GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl reroute.tcl layers.tcl padding.tcl) flow/common/rules.tcl
+GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl eco_edits.tcl reroute.tcl layers.tcl padding.tcl) flow/common/rules.tcl
 
 $(GROUP_STAMPS)/eco.sha: group-stamps
 	@scripts/stamp $@ $(GROUP_ECO_INPUTS)
 
 # Each round reads the last one's routes, with parasitics extracted in a session of their own. A round
 # that repaired nothing, or left nothing to repair, is the last.
-GROUP_ECO_ROUNDS ?= 3
+GROUP_ECO_ROUNDS ?= 4
 $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/eco.sha
 	mkdir -p $(GROUP_ECO_RESULTS)
 	rm -f $@ $(GROUP_ECO_RESULTS)/5_4_eco.txt

@@ -162,29 +162,43 @@ puts "Left after the swaps: setup $setup_left, hold $hold_left, slew or capacita
 set repair [expr {$setup_left || $hold_left || $electrical_left}]
 
 if {$repair} {
-  # The resizer estimates the nets that it changes from incremental global routes, so the source is set
-  # by estimate_parasitics and the SPEF is read again over it for every other net. Flavour swaps are left
-  # out here, since they were made above without losing wires.
+  # The resizer estimates the nets that it changes from incremental global routes, and every other net
+  # keeps its routed parasitics (eco_edits.tcl). Flavour swaps are left out here, since they were made
+  # above without losing wires.
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
-  estimate_parasitics -global_routing
-  read_routed_parasitics
-
   set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(GROUP_ROOT)/flow/spm_group/eco_edits.tcl
+  report_eco "After the clock changes and driver sizes"
+  set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+  set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
+  set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
-  # Pin swaps are left out as well. Judged on estimated wires, they moved the late input of two gates on a
-  # lane request path to slower pins, and the routed path lost 5 ps.
+  # The estimates of changed SRAM clock nets were up to 30 ps off the routed ones on run Z6, and hold
+  # repair judged on them would miss the macro inputs that the delay exposes. A round that moves clock
+  # sinks or delays an SRAM clock therefore routes them alone, and the next round repairs on routed wires.
+  if {$clock_changes} {
+    puts "$clock_changes clock sinks moved or SRAM clock stages added, repairs left to the next round"
+    set setup_left 0
+    set hold_left 0
+    set electrical_left 0
+  }
+
+  # What the driver sizes left. With a slew margin of 10% on run Z6 it buffered a return select net and left
+  # a return path at -100.5 ps, so it works at none.
   if {$electrical_left} {
     repair_design -slew_margin 0 -cap_margin 0
   }
-  # Buffer removal is left out: it merges two nets, which the incremental global router does not follow
-  # (GRT-0013 on run Z2's routes, in the first move).
+
+  # Pin swaps are left out. Judged on estimated wires, they moved the late input of two gates on a lane
+  # request path to slower pins, and the routed path lost 5 ps. Buffer removal is left out too: it merges
+  # two nets, which the incremental global router does not follow (GRT-0013 on run Z2's routes).
   if {$setup_left} {
     repair_timing -setup -setup_margin 0 -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap -skip_buffer_removal
   }
   if {$hold_left} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   report_eco "After the repair, with estimates for the changed nets"
 
