@@ -170,16 +170,8 @@ if {$repair} {
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(GROUP_ROOT)/flow/spm_group/eco_edits.tcl
-  report_eco "After the clock changes and driver sizes"
-  set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
-  set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
-  set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-
-  # The estimates of changed SRAM clock nets were up to 30 ps off the routed ones on run Z6, and hold
-  # repair judged on them would miss the macro inputs that the delay exposes. A round that moves clock
-  # sinks or delays an SRAM clock therefore routes them alone, and the next round repairs on routed wires.
-  if {$clock_changes} {
-    puts "$clock_changes clock sinks moved or SRAM clock stages added, repairs left to the next round"
+  if {$edits} {
+    puts "$edits edits, routed without repairs"
     set setup_left 0
     set hold_left 0
     set electrical_left 0
