@@ -583,8 +583,10 @@ overflow.
      - Flat setup and slew of the G2-to-G6 hop at SS. The group's signed-off port
        budgets.
      - placed (run J): 1,464 repeaters stand in the strip, and the spine to G7 through
-       the hop has +283.6 ps; the group's budgets (feed-through 90 ps) are in its SDC,
-       but the group is not signed off, and flat timing of the hop is not yet run
+       the hop has +283.6 ps; the group's budgets (feed-through 90 ps) are in its SDC.
+       The group's sign-off of run Z7 passes slew at its spine outputs but misses the
+       feed-through budget on 16 of 1,464 bits by up to 19.6 ps, and flat timing of the
+       hop is not yet run
    * - V2-2
      - moderate
      - The wire from a stage register to G0 or G3 now also feeds every group above. A
@@ -626,10 +628,10 @@ overflow.
      - Kept. Sign-off buffers every switching port, and the eight groups are one hardened
        block. The plan gives the buffers, the faults and the power.
      - Group power and IR at sign-off, with the workload switching the feed-through.
-     - pass for power and IR (run Z6 after one routed ECO round, ``runs/spm_group_feed.rst``):
-       the group's sign-off reads 61.3 mW with the workload switching the feed-through, and
-       its IR check passes at 0.49% against 0.75% (run Z2: 61.2 mW, 0.28%). The group as a
-       whole is not signed off
+     - pass for power and IR (run Z7 after three routed ECO rounds, ``runs/spm_group_feed.rst``):
+       the group's sign-off reads 61.4 mW with the workload switching the feed-through, and
+       its IR check passes at 0.49% against 0.75% (run Z6: 61.3 mW, 0.49%; run Z2: 61.2 mW,
+       0.28%). The group as a whole is not signed off, with slack open
    * - V2-5
      - minor
      - At 96 um the south strip has no M4 or M6 left for the stage flop and merge OR rows

@@ -379,6 +379,16 @@ group view.
      - 0 after 28 rounds (61 min); 0 after the ECO's route of 293 nets
      - 21,381 after the ECO
      - ``spm_group_feed.rst``
+   * - group Z7
+     - spm_group (revision 2)
+     - run Z6's route through three routed ECO rounds (commits 08e7787 and 89c5778): clock sinks moved, SRAM clock stages, lane request clocks and driver sizes in round 1, repairs on routed wires in rounds 2 and 3; whole sign-off (SIGNOFF OPEN, slack only)
+     - -19.6 at round 3, -19.6 signed off (spine outputs), -18.1 (lane request inputs)
+     - -230.2 at round 3
+     - -0.9 signed off (FF)
+     - 0
+     - 0 after each round's route (20, 293 and 28 nets)
+     - 21,445 after the ECO
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

@@ -25,10 +25,10 @@ spm_group,core_area_um2,16723
 spm_group,die_area_um2,16976
 spm_group,excepted_endpoints,0
 spm_group,exceptions,2
-spm_group,hold_slack_ns,-0.002439
+spm_group,hold_slack_ns,-0.000856
 spm_group,period_ns,0.938
 spm_group,power_mw,61.295
-spm_group,setup_slack_ns,-0.052937
+spm_group,setup_slack_ns,-0.019624
 spm_group,synth_cells,14819
 spm_group,timed_endpoints,17304
-spm_group,wire_length_um,5.1148e+05
+spm_group,wire_length_um,511480

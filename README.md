@@ -14,26 +14,24 @@ The design is **not signed off**. Revision 2 of the plan feeds the spine through
 (`spine_out_` outputs on each group's north edge), and the RTL is frozen again at commit
 3c2e848 (`doc/plan.rst`, RTL freeze). `signoff/pending` lists every open item.
 
-The bank group is routed without violations and through one routed ECO round in run Z6,
-the committed flow of commit 04f724c from the floorplan (synthesis from run Z5, twelve
-threads). Run Z6 caps the cells in the east mouth's bottom rows during global placement and
-takes out every second rail-to-strap via stack there, and its detailed route ended clean
-after 28 rounds in 61 minutes, where run Z5 stalled at 171 violations in the same place.
-Its whole sign-off reads SIGNOFF FAIL on data slew (four return select pins at 0.333 ns
-against 0.32 ns) and clock slew at TT (61.2 ps against 60 ps on four return registers),
-with slack open: setup -52.9 ps at SS on lane request paths into the SRAM pins, spine
-outputs -13.0 ps, hold -2.4 ps at FF. Port register skew, routing, DRC, LVS, grid, IR
-(0.49% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and
-coverage pass, and `runs/signoff.csv` holds that run's figures
-(`runs/spm_group/signoff_run_z6_eco1.txt`, `runs/spm_group_feed.rst`). The ECO's repair
-made the worst SRAM path 53 ps worse than before it, so a second round was not started.
+The bank group is routed without violations in run Z6, the committed flow of commit 04f724c
+from the floorplan (synthesis from run Z5), and run Z7 takes that route through three
+routed ECO rounds (commits 08e7787 and 89c5778). The first round moves far clock sinks,
+delays the SRAM clocks of banks 1 to 3 by one stage, clocks 13 lane request registers later
+and resizes return select drivers in place, all judged on the routed parasitics, and the
+later rounds repair on routed wires. Its whole sign-off reads SIGNOFF OPEN with only slack
+open: setup -18.1 ps at SS on 12 lane request inputs, spine outputs -19.6 ps on 16
+feed-through bits, hold -0.9 ps at FF on 3 lane request inputs. Electrical, clocks (port
+register skew 38.3 ps against 46.9 ps), routing, DRC, LVS, grid, IR (0.49% against 0.75%),
+power, equivalence, gate-level simulation, bench, mutants and coverage pass, and
+`runs/signoff.csv` holds that run's figures (`runs/spm_group/signoff_run_z7.txt`,
+`runs/spm_group_feed.rst`).
 
-The top has been taken through its tree and global route on the group's views from run
-Z5 with 133 gcells of overflow left, one DMA read return repeater net climbing a group on
-M5 (run J14, with the AXI read buffer held by its pins and the read unit's lane registers
-beside the DMA issue lanes; `runs/glen_spm_revision2.rst`). The flow now places a repeater
-row for those climbs and moves each leaf clock gate to the middle of its registers (commits
-4f30c5a and 5aa43ab, after J14's causes were read), but no run has used them yet. Its last whole sign-off
+The top has been taken through its tree and global route with 10 gcells of overflow left
+(run J15, on the group's views from run Z5; `runs/glen_spm_revision2.rst`). The DMA read
+return repeater row keeps all 128 climbs on M7, which removed J14's 129-gcell M5 climb, and
+leaf clock gates in the middle of their registers let the ownership words meet hold. Setup
+reads -113.9 ps at SS and the skew through the hierarchy 121.7 ps. Its last whole sign-off
 is run I, before revision 2, which showed that the first floorplan cannot route.
 
 ## Targets and results
@@ -46,11 +44,13 @@ global route with the flow of commit 5a9deb4, detailed route to round 40, the cl
 commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off of that
 database. Run Z5 is the flow of commit 10886d0 from
 synthesis to global route, and its detailed route to round 19. Run Z6 is the flow of commit
-04f724c from the floorplan on run Z5's synthesis through one routed ECO round, and the whole
-sign-off of that database, which `runs/signoff.csv` records. The top's figures are from
+04f724c from the floorplan on run Z5's synthesis through one routed ECO round and its whole
+sign-off. Run Z7 is run Z6's route through three ECO rounds (round 1 with commit 08e7787,
+rounds 2 and 3 with commit 89c5778) and the whole sign-off of that database, which
+`runs/signoff.csv` records. The top's figures are from
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
-43847e7 and 3c2bf0c), all with views from run X's global route, runs J12, J13 and J14 (flows of
-commits 3965191, 13522a0 and 3ea84ab) with views from run Z5's global route, and from run I (RTL
+43847e7 and 3c2bf0c), all with views from run X's global route, runs J12, J13, J14 and J15 (flows of
+commits 3965191, 13522a0, 3ea84ab and 6dbd01a) with views from run Z5's global route, and from run I (RTL
 4a5d206, flow 1786485), the top's last whole sign-off, made before revision 2. Flow figures before
 detailed route rest on estimated parasitics, and at the top on the group's abstract views,
 so they are estimates; the macros have only a typical view.
@@ -67,43 +67,40 @@ so they are estimates; the macros have only a typical view.
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
 | group global route | no overflow | 0 with the east mouth capped: setup -33.1 ps, hold +0.3 ps at FF (run Z6); 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5, Z6 |
-| group detailed route | no violation | 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6 |
-| group setup and hold, routed | met | sign-off after one routed ECO round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6 |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, IR (0.49% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
+| group detailed route | no violation | 0 after each of run Z7's three ECO routes (20, 293 and 28 nets); 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6, Z7 |
+| group setup and hold, routed | met | sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7 |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them. SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, IR (0.49% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 133 gcells, 129 of them one M5 climb over G1 (run J14, the committed flow), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 93.7% of M4 and 79.9% of M6 (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J14 |
-| clk_core skew through the hierarchy | 100 ps | 107.0 ps at SS on global-route parasitics (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J14 |
+| top global route | no overflow | 10 gcells, 6 in the south strip's crossing into the east column (run J15, the committed flow); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the worst cut of the south strip 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J15 |
+| clk_core skew through the hierarchy | 100 ps | 121.7 ps at SS on global-route parasitics (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J15 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
 | flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
 | top channels | at most 12 um | 11.904 um between rows, 11.952 um between columns | `make partition-outline`, run I |
-| SLVT share | at most 25% of cells | 19.3% group after the ECO (run Z6), 19.0% (run Z2); 4.6% group, 8.5% top, 6.2% of all (run I); 9.3% top at global route (run J8) | `make slvt-share-group`, `make slvt-share` |
+| SLVT share | at most 25% of cells | 19.7% group after the ECO (run Z7), 19.3% (run Z6), 19.0% (run Z2); 4.6% group, 8.5% top, 6.2% of all (run I); 9.3% top at global route (run J8) | `make slvt-share-group`, `make slvt-share` |
 | cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
 | cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
 | hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
 
 ## Open items
 
-- Group, slack on run Z6: setup -52.9 ps at SS on 137 ends, the worst on lane request
-  paths into the SRAM write data and address pins, where the ECO's repair upsized the SRAM
-  pin drivers on estimated wires and the routed path lost 53 ps; spine outputs -13.0 ps;
-  hold -2.4 ps at FF on ten lane request inputs. A second ECO round was not run.
-- Group, electrical and clocks on run Z6: four return select pins at 0.333 ns against the
-  0.32 ns slew limit (the ECO's slew repair runs at no margin on estimated wires), and
-  clock slew 61.2 ps against 60 ps at TT on four return registers behind one far leaf.
-- Group, rule report: 29 wires of clock trunk nets leave M5 and M6 on run Z6, every listed
-  one on `clknet_1_0_0_clk_core` beside its driver in the west mouth (run Z2: 21 wires on
-  12 nets).
-- Group views, LEF and the top's run on routed group views have not been built from run Z6.
-- Top: 133 gcells of overflow in run J14, all but 4 of them one DMA read return repeater
-  net climbing G1 on M5 at x 198.9 um, the column where the groups' return pins crowd under
-  a macro pin channel (J12 and J13 had the same fault over G2 and G0). A repeater row for
-  those climbs is now in the flow (commit 4f30c5a) but has not been run. Setup -85.1 ps at SS on the read unit's round trip from
-  `dmaw_valid` to the read buffer at the notch and back to `dmaw_data` (about 440 um each
-  way, set by the RTL), hold -31.3 ps at FF on the ownership table (a bank's clock gate at one end of its 16 words, 44 ps of clock wire, now moved to their middle by commit 5aa43ab, not run) and 107.0 ps of skew
-  through the hierarchy at SS, all without the repair that a route without overflow gets.
-  IR drop with alternating M5 and M6, the rule report and detailed route were not run.
+- Group, slack on run Z7: twelve lane request registers miss their 700 ps input budget by
+  up to 18.1 ps through the bank decode, where the paths they start or the port skew bound
+  leave no room for a later clock; sixteen spine feed-through bits miss their 90 ps by up
+  to 19.6 ps (the input pin's net runs up to the feed buffer under the macros' halo); three
+  lane request inputs miss hold at FF by up to 0.9 ps with under 5 ps of setup.
+- Group, rule report: 23 wires of clock trunk nets leave M5 and M6 on run Z7, every listed
+  one but one on `clknet_1_0_0_clk_core` within 2.7 um of its driver in the west mouth.
+- Group views, LEF and the top's run on routed group views have not been built from run Z7.
+- Top: 10 gcells of overflow in run J15 (6 in the south strip's crossing into the east
+  column, 3 on M6 where clock trunk legs cross signal nets, 1 at a clock tap's delay chain),
+  setup -113.9 ps at SS (port 14's head pointer into an east lane register clocked 78 ps
+  earlier, the descriptor queue input with seven hold buffers, the return from G7 at
+  -92.8 ps), hold -24.6 ps at FF on accelerator inputs and 121.7 ps of skew through the
+  hierarchy at SS, all without the repair that a route without overflow gets. The read
+  unit's round trip from `dmaw_valid` to the read buffer at the notch and back is set by
+  the RTL. IR drop, the rule report and detailed route were not run.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
