@@ -381,7 +381,7 @@ group view.
      - ``spm_group_feed.rst``
    * - group Z7
      - spm_group (revision 2)
-     - run Z6's route through three routed ECO rounds (commits 08e7787 and 89c5778): clock sinks moved, SRAM clock stages, lane request clocks and driver sizes in round 1, repairs on routed wires in rounds 2 and 3; whole sign-off (SIGNOFF OPEN, slack only)
+     - run Z6's route through three routed ECO rounds (commits 231be09 and 89c5778): clock sinks moved, SRAM clock stages, lane request clocks and driver sizes in round 1, repairs on routed wires in rounds 2 and 3; whole sign-off (SIGNOFF OPEN, slack only)
      - -19.6 at round 3, -19.6 signed off (spine outputs), -18.1 (lane request inputs)
      - -230.2 at round 3
      - -0.9 signed off (FF)

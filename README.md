@@ -16,7 +16,7 @@ The design is **not signed off**. Revision 2 of the plan feeds the spine through
 
 The bank group is routed without violations in run Z6, the committed flow of commit 04f724c
 from the floorplan (synthesis from run Z5), and run Z7 takes that route through three
-routed ECO rounds (commits 08e7787 and 89c5778). The first round moves far clock sinks,
+routed ECO rounds (commits 231be09 and 89c5778). The first round moves far clock sinks,
 delays the SRAM clocks of banks 1 to 3 by one stage, clocks 13 lane request registers later
 and resizes return select drivers in place, all judged on the routed parasitics, and the
 later rounds repair on routed wires. Its whole sign-off reads SIGNOFF OPEN with only slack
@@ -45,7 +45,7 @@ commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off o
 database. Run Z5 is the flow of commit 10886d0 from
 synthesis to global route, and its detailed route to round 19. Run Z6 is the flow of commit
 04f724c from the floorplan on run Z5's synthesis through one routed ECO round and its whole
-sign-off. Run Z7 is run Z6's route through three ECO rounds (round 1 with commit 08e7787,
+sign-off. Run Z7 is run Z6's route through three ECO rounds (round 1 with commit 231be09,
 rounds 2 and 3 with commit 89c5778) and the whole sign-off of that database, which
 `runs/signoff.csv` records. The top's figures are from
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
