@@ -196,13 +196,53 @@ proc arrival_quantile {arrivals index share} {
     return [lindex $ranked end $index]
 }
 
+# The unit's own delay buffers, nearest its inputs first.
+proc own_delays {unit} {
+    lassign $unit name inputs pins
+    set base [regsub -all {[^A-Za-z0-9_]} $name _]
+    set chain {}
+    set net [[lindex $inputs 0] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp "^clock_delay_${base}_\\d+\$" [$driver getName]]} {
+            break
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Takes out the unit's own delay buffers nearest its inputs.
+proc remove_delays {unit count} {
+    set block [ord::get_db_block]
+    foreach buffer [lrange [own_delays $unit] 0 [expr {$count - 1}]] {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
 # TAP BALANCING
 # The target is fixed once, from the natural latencies, at the arrival that nine tenths of the top's registers
 # reach at each corner, or the latest group's registers if later, so the few latest clock gates set neither the
 # insertion nor the padding of the rest.
 # Delay buffers scale more between corners than the trunk, so each unit takes the count that splits its error
-# evenly between the slow and the fast corner. A second round corrects with the steps measured in the first.
-# Nothing is taken back, so a delay that overshoots stays.
+# evenly between the slow and the fast corner. Two more rounds correct with the steps measured before. They take
+# out a unit's own buffers where it overshoots: in run J15, which took nothing back, units stood up to 27 ps past
+# the target and the hub's slot registers spread from 21 ps before the mean to 27 ps after it.
 # The buffers that every gate of a gate tap needs go once ahead of the tap. Each chain link is a trunk net on M6
 # and M7, and one chain a gate put about 160 of them round the ownership table's gates (run J9).
 proc balance_taps {tolerance} {
@@ -223,8 +263,9 @@ proc balance_taps {tolerance} {
 
     set default_steps [dict create slow 20.0 fast 9.7]
     set added {}
-    for {set round 1} {$round <= 2} {incr round} {
+    for {set round 1} {$round <= 3} {incr round} {
         set total 0
+        set removed 0
         set counts [dict create]
         foreach entry $arrivals {
             lassign $entry unit slow fast
@@ -239,7 +280,9 @@ proc balance_taps {tolerance} {
             set gap_fast [expr {[dict get $target fast] - $fast}]
             set best 0
             set best_error [expr {max(abs($gap_slow), abs($gap_fast))}]
-            for {set count 1} {$count <= 30} {incr count} {
+            set first [expr {$round == 1 ? 1 : -[llength [own_delays $unit]]}]
+            for {set count $first} {$count <= 30} {incr count} {
+                if {!$count} continue
                 set error [expr {max(abs($gap_slow - $count * [dict get $steps slow]), \
                     abs($gap_fast - $count * [dict get $steps fast]))}]
                 if {$error < $best_error} {
@@ -247,7 +290,7 @@ proc balance_taps {tolerance} {
                     set best_error $error
                 }
             }
-            if {$best < 1 || $best_error > max(abs($gap_slow), abs($gap_fast)) - $tolerance} {
+            if {$best_error > max(abs($gap_slow), abs($gap_fast)) - $tolerance} {
                 set best 0
             }
             dict set counts $name [list $unit $best]
@@ -267,7 +310,7 @@ proc balance_taps {tolerance} {
         set shared [dict create]
         dict for {tap needs} $tap_counts {
             set common [tcl::mathfunc::min {*}$needs]
-            if {$common} {
+            if {$common > 0} {
                 set tap_input [[[ord::get_db_block] findInst $tap] findITerm A]
                 delay_unit [list $tap [list $tap_input] {}] $buffer $common
                 dict set shared $tap $common
@@ -280,19 +323,62 @@ proc balance_taps {tolerance} {
             if {[dict exists $shared $tap]} {
                 set best [expr {$best - [dict get $shared $tap]}]
             }
-            if {$best} {
+            if {$best > 0} {
                 delay_unit $unit $buffer $best
                 incr total $best
+            } elseif {$best < 0} {
+                remove_delays $unit [expr {-$best}]
+                incr removed [expr {-$best}]
             }
         }
         set times [lmap entry $arrivals {lindex $entry 1}]
-        puts [format "Clock balance round %d: %d units from %.1f to %.1f ps at SS, target %.1f ps (%.1f at FF), %d delay buffers" \
+        puts [format "Clock balance round %d: %d units from %.1f to %.1f ps at SS, target %.1f ps (%.1f at FF), %d delay buffers added, %d taken out" \
             $round [llength $arrivals] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-            [dict get $target slow] [dict get $target fast] $total]
-        if {!$total || $round == 2} {
+            [dict get $target slow] [dict get $target fast] $total $removed]
+        if {!$total && !$removed || $round == 3} {
             break
         }
         set arrivals [measure_units]
+    }
+}
+
+# LOCKUP LATCHES
+# A lockup latch opens on the falling edge, which the balancing above never measures. Through the long M6 legs and
+# a delay chain the fall comes later than the rise: in run J15 the latch after the AHB request synchronizer was
+# clocked 62 ps after its own tap's registers and set the skew through the hierarchy (737.1 ps at global route
+# against a mean of 641.9 ps). Each latch moves to the clock net nearby whose falling edge is closest to the mean
+# of the registers at both corners.
+proc balance_lockup_latches {} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 30.0]
+    lassign [::clock_arrival::measure clk_core] name pins means
+    foreach latch [$block getInsts] {
+        if {![string match DLL* [[$latch getMaster] getName]]} continue
+        set clock [$latch findITerm CLK]
+        if {[$clock getNet] eq "NULL" || [$clock getNet] eq [[$block findBTerm hclk] getNet]} continue
+        lassign [$latch getLocation] x y
+        set best ""
+        foreach driver [$block getInsts] {
+            set driver_name [$driver getName]
+            if {![regexp {^(clock_|clkbuf_)[^/]*$} $driver_name] || ![string match BUF* [[$driver getMaster] getName]]} continue
+            lassign [$driver getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+            set arrival [::clock_arrival::at_vertex [lindex [[get_pins $driver_name/Y] vertices] 0] fall 1]
+            if {![dict exists $arrival clk_core]} continue
+            set error 0.0
+            dict for {corner time} [dict get $arrival clk_core] {
+                set error [expr {max($error, abs($time - [dict get $means $corner]))}]
+            }
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error [[$driver findITerm Y] getNet]]
+            }
+        }
+        if {$best eq ""} continue
+        set before [[$clock getNet] getName]
+        $clock disconnect
+        $clock connect [lindex $best 1]
+        puts [format "Lockup latch %s: clock from %s to %s, falling edge %.1f ps from the mean" [$latch getName] \
+            $before [[lindex $best 1] getName] [expr {[lindex $best 0] * 1e12}]]
     }
 }
 

@@ -79,10 +79,11 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(GLEN_FLOW)/layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/route.tcl
-# The group's pins still bring more trunks over each group than M7 has free tracks, so the route keeps the
-# overflow that five congestion rounds leave, and the detailed router meets it. post_grt.tcl rereads the port
+# Five congestion rounds left 10 gcells one track over capacity in run J15, and post_grt.tcl repairs only a
+# route without overflow. On J15's netlist the route cleared them in its seventh round (9 min against 4.5), so
+# the rounds are 15. A route that still overflows goes on to the detailed router. post_grt.tcl rereads the port
 # budgets and repairs on the routed estimates, so the flow's own repair here stays off.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair reroutes incrementally, which over overflow leaves no routes (EST-0005). Antennas are checked
 # after detailed route and at sign-off.

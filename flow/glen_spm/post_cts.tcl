@@ -69,6 +69,7 @@ balance_taps 10.0
 detailed_placement
 clock_cells_off_supply_lines
 estimate_parasitics -placement
+balance_lockup_latches
 
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which is known only once the tree exists, and the
@@ -82,6 +83,51 @@ report_stage 4_cts_tree 10
 # TIMING REPAIR
 # Setup repair stops after 1,000 moves, as at placement, because the replica loop keeps it busy without gain.
 repair_timing_helper -setup -max_iterations 1000
+
+# INPUT BRANCHES FOR HOLD
+# Hold repair delays an input's registers, but where their D pins share the input buffer's net with logic, the
+# buffers go ahead of the split and delay the logic too. In run J15 desc_data[73] reached the descriptor queue's
+# entries through seven hold buffers (242 ps at SS), and its check logic into stored[115] missed setup by
+# 112.6 ps. The logic of such an input gets a buffer of its own from the pin, so that hold delay for the
+# registers stays on their branch.
+set block [ord::get_db_block]
+set branches 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(acc|axi|mmu|desc)_} [$bterm getName]]} continue
+    set pin_net [$bterm getNet]
+    if {$pin_net eq "NULL"} continue
+    set loads [lmap iterm [$pin_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set input_buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$input_buffer getMaster] getName]]} continue
+    set logic {}
+    set registers 0
+    foreach iterm [[[$input_buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+            incr registers
+        } else {
+            lappend logic $iterm
+        }
+    }
+    if {!$registers || ![llength $logic]} continue
+    set name "[$input_buffer getName]_logic"
+    set branch [odb::dbInst_create $block [$input_buffer getMaster] $name]
+    [$branch findITerm A] connect $pin_net
+    set branch_net [odb::dbNet_create $block $name]
+    [$branch findITerm Y] connect $branch_net
+    foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $branch_net
+    }
+    $branch setLocation {*}[$input_buffer getLocation]
+    $branch setPlacementStatus PLACED
+    incr branches
+}
+puts "Input branches: $branches inputs drive their logic through a buffer of their own"
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper -hold
 detailed_placement
 clock_cells_off_supply_lines
