@@ -481,11 +481,11 @@ group view.
      - ``glen_spm_revision2.rst``
    * - top J16
      - glen_spm (revision 2)
-     - tree stage from J15's placement, global route without overflow but its repair not ended: as J15, with the lockup latch clocked where its falling edge meets the mean, a third balancing round that can take delay back, a logic buffer for mixed inputs before hold repair, and up to 15 congestion rounds judged on the gcell grid
-     - -79.6 after the tree
-     - -6,466 after the tree
-     - +8.0 after the tree (FF), 13,088 hold buffers after the tree
+     - global route from J15's placement: as J15, with the lockup latch clocked where its falling edge meets the mean, a third balancing round that can take delay back, a logic buffer for mixed inputs before hold repair, and up to 15 congestion rounds judged on the gcell grid
+     - -90.5 at global route
+     - -2,533 at global route
+     - -3.9 at global route (FF), 13,088 hold buffers after the tree
      - 0 gcells
      - not run
-     - 101,078 after the tree
+     - 103,269 at global route
      - ``glen_spm_revision2.rst``
