@@ -107,6 +107,10 @@ $(GROUP_STAMPS)/eco.sha: group-stamps
 # Each round reads the last one's routes, with parasitics extracted in a session of their own. A round
 # that repaired nothing, or left nothing to repair, is the last.
 GROUP_ECO_ROUNDS ?= 4
+
+# An ECO route that is down to a violation or two spends the rest of the router's 64 iterations on it, a
+# minute or two each (run Z8's fourth round). The clean-up rounds take over sooner.
+GROUP_ECO_DRT_ITERATIONS ?= 30
 $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/eco.sha
 	mkdir -p $(GROUP_ECO_RESULTS)
 	rm -f $@ $(GROUP_ECO_RESULTS)/5_4_eco.txt
@@ -119,7 +123,7 @@ $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/e
 	  $(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract_$$round; \
 	  test -s $(GROUP_ECO_RESULTS)/5_route_before_eco.spef || exit 1; \
 	  $(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	    GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS); \
+	    DETAILED_ROUTE_END_ITERATION=$(GROUP_ECO_DRT_ITERATIONS) GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS); \
 	  test -s $@ && test -s $(GROUP_ECO_RESULTS)/5_4_eco.txt || exit 1; \
 	  echo "ECO round $$round: $$(cat $(GROUP_ECO_RESULTS)/5_4_eco.txt)"; \
 	  grep -q "repaired 1 left 1" $(GROUP_ECO_RESULTS)/5_4_eco.txt || break; \

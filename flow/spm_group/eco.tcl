@@ -198,6 +198,7 @@ if {$repair} {
   # Unchanged cells are locked, so detailed placement moves only what the repair added or resized.
   set inserted 0
   set resized 0
+  set moved 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -205,12 +206,14 @@ if {$repair} {
       incr inserted
     } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
       incr resized
+    } elseif {[$inst getName] in $::eco_moved} {
+      incr moved
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "Repair: $inserted cells inserted, $resized resized"
+  puts "Repair: $inserted cells inserted, $resized resized, $moved moved"
 
   source $::env(GROUP_ROOT)/flow/spm_group/padding.tcl
   detailed_placement
