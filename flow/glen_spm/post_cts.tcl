@@ -71,6 +71,30 @@ clock_cells_off_supply_lines
 estimate_parasitics -placement
 balance_lockup_latches
 
+# FLUSH REQUEST CLOCK
+# The TLB flush request register stays in the hub by the AHB decode that feeds it, and its path to the TLB entry
+# gates crosses 480 um into gates clocked about 105 ps before their own registers, while the register itself was
+# clocked 36 ps after the mean at SS: -90.5 ps in run J16. Its input has about 95 ps to spare, so it is clocked
+# from the first net below its tap, two leaf levels earlier, which is about as early as the earliest top registers.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match {u_regs/u_core/flush_req*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        set flush_clock [$inst findITerm CLK]
+    }
+}
+set clock_net [$flush_clock getNet]
+for {set level 0} {$level < 8} {incr level} {
+    set driver [lindex [lmap iterm [$clock_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set upper_net [[$driver findITerm A] getNet]
+    set upper_driver [lindex [lmap iterm [$upper_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {[string match clock_tap_* [$upper_driver getName]]} break
+    set clock_net $upper_net
+}
+set before [[$flush_clock getNet] getName]
+$flush_clock disconnect
+$flush_clock connect $clock_net
+puts "Flush request: clock from $before to [$clock_net getName]"
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which is known only once the tree exists, and the
 # SDC is read once only after the balancing, since OpenSTA can't replace a port delay that has a reference pin.
