@@ -99,3 +99,9 @@ report_clock 5_1_grt
 report_stage 5_1_grt 20
 report_budgets 5_1_grt
 report_congestion 5_1_grt
+
+# PARASITICS
+# The database keeps the guides but not the router's parasitics, and a new global route of the same netlist gives
+# other routes: on run J16's netlist it read -318.9 ps of setup at SS where the stage had read -90.5 ps. The stage's
+# own estimate is written for the readings that follow, one file a corner.
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
