@@ -73,9 +73,10 @@ balance_lockup_latches
 
 # FLUSH REQUEST CLOCK
 # The TLB flush request register stays in the hub by the AHB decode that feeds it, and its path to the TLB entry
-# gates crosses 480 um into gates clocked about 105 ps before their own registers, while the register itself was
-# clocked 36 ps after the mean at SS: -90.5 ps in run J16. Its input has about 95 ps to spare, so it is clocked
-# from the first net below its tap, two leaf levels earlier, which is about as early as the earliest top registers.
+# gates crosses 480 um into gates clocked about 105 ps before their own registers: -90.5 ps in run J16. Its input
+# has about 95 ps to spare, so it is clocked from the first net below its tap, two leaf levels earlier. That is
+# 96 ps earlier at SS, ahead of every other top register, and it takes the skew through the hierarchy after the
+# tree from 54.3 to 98.2 ps (run J17).
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[string match {u_regs/u_core/flush_req*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
