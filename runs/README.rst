@@ -489,3 +489,13 @@ group view.
      - not run
      - 103,269 at global route
      - ``glen_spm_revision2.rst``
+   * - top J17
+     - glen_spm (revision 2)
+     - global route from J16's placement: as J16, with the TLB flush request register clocked two leaf levels earlier, a repeater halfway on inputs whose logic lies over 100 um from their pin's buffer, hold repaired after setup repair's incremental route, and the stage's parasitics written out
+     - -78.9 at global route
+     - -2,262 at global route
+     - -15.2 at global route (FF), 13,087 hold buffers after the tree
+     - 0 gcells
+     - not run
+     - 103,707 at global route
+     - ``glen_spm_revision2.rst``
