@@ -585,8 +585,10 @@ overflow.
      - placed (run J): 1,464 repeaters stand in the strip, and the spine to G7 through
        the hop has +283.6 ps; the group's budgets (feed-through 90 ps) are in its SDC.
        The group's sign-off of run Z7 passes slew at its spine outputs but misses the
-       feed-through budget on 16 of 1,464 bits by up to 19.6 ps, and flat timing of the
-       hop is not yet run
+       feed-through budget on 16 of 1,464 bits by up to 19.6 ps, because the placer put
+       every feed buffer 24 to 28 um above its input pin. The ECO's move of the failing
+       bits' buffers to their pins (run Z8) was not routed to the end, and flat timing of
+       the hop is not yet run
    * - V2-2
      - moderate
      - The wire from a stage register to G0 or G3 now also feeds every group above. A

@@ -389,6 +389,16 @@ group view.
      - 0 after each round's route (20, 293 and 28 nets)
      - 21,445 after the ECO
      - ``spm_group_feed.rst``
+   * - group Z8
+     - spm_group (revision 2)
+     - fourth ECO round on run Z7's round 3 (commit fc9825e): 26 feed buffers moved beside their pins; detailed route and two clean-up rounds ended with 2 violations, the third round unfinished at landing
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2 after the second clean-up round
+     - not counted
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

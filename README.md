@@ -27,15 +27,20 @@ power, equivalence, gate-level simulation, bench, mutants and coverage pass, and
 `runs/signoff.csv` holds that run's figures (`runs/spm_group/signoff_run_z7.txt`,
 `runs/spm_group_feed.rst`).
 
-The top has been taken through its tree and global route without overflow in run J16 (on
-the group's views from run Z5; `runs/glen_spm_revision2.rst`), so the repair after global
-route ran for the first time. The DMA read return repeater row keeps all 128 climbs on M7
-(run J15), the lockup latch after the AHB synchronizer is now clocked where its falling
-edge meets the mean, and the skew through the hierarchy reads 56.2 ps against 100 ps.
-Setup reads -90.5 ps at SS, every one of the 20 worst ends on the TLB flush request into
-the TLB entry gates, and hold -3.9 ps at FF on one accelerator input. Detailed route has
-not been run on revision 2. The top's last whole sign-off is run I, before revision 2,
-which showed that the first floorplan cannot route.
+Both setup misses start at the south pins, where every feed buffer stands 24 to 28 um up
+under the macros' halo, so the port drives that climb. The ECO now moves the feed buffer of
+a failing port down beside its pin (commit fc9825e). Its first run (run Z8, 26 buffers) had
+not finished its detailed route's clean-up when this was landed, so it has no timing yet.
+
+The top has been taken through its tree and global route without overflow in runs J16 and
+J17 (on the group's views from run Z5; `runs/glen_spm_revision2.rst`), so the repair after
+global route runs. Run J17, the committed flow, clocks the TLB flush request register two
+leaf levels earlier and gives long input wires a repeater before global route. The flush
+request's ends went from -90.5 ps to -26.3 ps, and setup reads -78.9 ps at SS on the read
+unit's round trip into `dmaw_data`. The clock move cost skew: through the hierarchy it
+reads 92.3 ps against 100 ps (J16 56.2 ps), and hold at FF fell to -15.2 ps (J16 -3.9 ps).
+Detailed route has not been run on revision 2. The top's last whole sign-off is run I,
+before revision 2, which showed that the first floorplan cannot route.
 
 ## Targets and results
 
@@ -52,8 +57,8 @@ sign-off. Run Z7 is run Z6's route through three ECO rounds (round 1 with commit
 rounds 2 and 3 with commit 89c5778) and the whole sign-off of that database, which
 `runs/signoff.csv` records. The top's figures are from
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
-43847e7 and 3c2bf0c), all with views from run X's global route, runs J12 to J16 (flows of
-commits 3965191, 13522a0, 3ea84ab, 6dbd01a and 9855f38) with views from run Z5's global route, and from run I (RTL
+43847e7 and 3c2bf0c), all with views from run X's global route, runs J12 to J17 (flows of
+commits 3965191, 13522a0, 3ea84ab, 6dbd01a, 9855f38 and dcf3d0a) with views from run Z5's global route, and from run I (RTL
 4a5d206, flow 1786485), the top's last whole sign-off, made before revision 2. Flow figures before
 detailed route rest on estimated parasitics, and at the top on the group's abstract views,
 so they are estimates; the macros have only a typical view.
@@ -74,8 +79,8 @@ so they are estimates; the macros have only a typical view.
 | group setup and hold, routed | met | sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7 |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them. SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, IR (0.49% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 0 (run J16, the committed flow): setup -90.5 ps at SS, hold -3.9 ps at FF after the stage's repair; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J16 |
-| clk_core skew through the hierarchy | 100 ps | 56.2 ps at SS on global-route parasitics (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J16 |
+| top global route | no overflow | 0 (run J17, the committed flow): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J17 |
+| clk_core skew through the hierarchy | 100 ps | 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J17 |
 | static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
@@ -92,14 +97,16 @@ so they are estimates; the macros have only a typical view.
   up to 18.1 ps through the bank decode, where the paths they start or the port skew bound
   leave no room for a later clock; sixteen spine feed-through bits miss their 90 ps by up
   to 19.6 ps (the input pin's net runs up to the feed buffer under the macros' halo); three
-  lane request inputs miss hold at FF by up to 0.9 ps with under 5 ps of setup.
+  lane request inputs miss hold at FF by up to 0.9 ps with under 5 ps of setup. Both setup
+  misses share one cause, the feed buffer placed 24 to 28 um above its pin. The ECO's move
+  of those buffers (run Z8) has not been routed to the end or timed.
 - Group, rule report: 23 wires of clock trunk nets leave M5 and M6 on run Z7, every listed
   one but one on `clknet_1_0_0_clk_core` within 2.7 um of its driver in the west mouth.
 - Group views, LEF and the top's run on routed group views have not been built from run Z7.
-- Top: run J16 at global route reads setup -90.5 ps at SS (the TLB flush request into the
-  TLB entry gates, not yet read) and hold -3.9 ps at FF on an accelerator input, whose
-  input delay counts from a register on another branch of the tree. The read unit's round
-  trip from `dmaw_valid` to the read buffer at the notch and back is set by the RTL. Detailed
+- Top: run J17 at global route reads setup -78.9 ps at SS (52 ends on the read unit's round
+  trip into `dmaw_data`, which the RTL sets; the flush request at -26.3 ps with its M3 leg
+  unchanged), hold -15.2 ps at FF, and skew through the hierarchy 92.3 ps, most of it the
+  flush request register's earlier clock. A move of one leaf level was not tried. Detailed
   route, IR drop, the rule report, flat timing and sign-off were not run on revision 2, and
   the top has not been run on routed group views.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
