@@ -375,10 +375,10 @@ Software rules
   poll that reads 0 at once is correct when nothing was in flight.
 * The design does not check that descriptor tags are unique. Software keeps the tags of
   outstanding descriptors apart if it needs to tell their completions apart.
-* Every register access, to an unmapped address too, holds the fabric for several wait
-  states while it crosses into the core clock. The counts are in ``interface.rst``,
-  section AHB-Lite registers. Only bits 15:0 of the write data are used, and bits 31:16
-  read 0.
+* Every word access to the registers while the core side is ready, to an unmapped
+  address too, holds the fabric for several wait states while it crosses into the core
+  clock. The counts are in ``interface.rst``, section AHB-Lite registers. Only bits 15:0
+  of the write data are used, and bits 31:16 read 0.
 * After scan shift, ``rst_core_n`` must be applied before any traffic (see `Scan`_).
 
 Views and their validity

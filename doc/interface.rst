@@ -92,7 +92,8 @@ wide per port.
    * - ``acc_rsp_rdata``
      - out
      - 1024
-     - Read data, zero whenever ``acc_rsp_valid`` of that port is low.
+     - Read data, zero whenever ``acc_rsp_valid`` of that port is low, except in a core
+       reset before the edge given under `Core reset alone`_.
 
 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -562,9 +563,9 @@ AHB-Lite registers
      -
      - Read 0, writes ignored, ``OKAY``.
 
-Every transfer to the slave, to an unmapped address too, crosses into ``clk_core`` and
-back. A write has taken effect in the core by the time it completes, and a read returns
-the value sampled in the core during the transfer. While the core side is not ready as
+Every word transfer while the core side is ready, to an unmapped address too, crosses
+into ``clk_core`` and back. A write has taken effect in the core by the time it
+completes, and a read returns the value sampled in the core during the transfer. While the core side is not ready as
 seen in ``hclk`` (see `Resets`_), every transfer ends with ``ERROR`` and changes
 nothing, so ``STATUS`` bit 0 reads 1 in every ``OKAY`` read.
 

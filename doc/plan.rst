@@ -306,8 +306,8 @@ is high. The core side performs the access, loads the read data into a register 
 stable while the acknowledge is high, and raises the acknowledge. Only bits 15:0 cross,
 because every register field fits in them.
 
-Every access, to an unmapped address too, makes the full round trip, and its wait
-states are tabled in ``interface.rst``.
+Every word access while the core side is ready, to an unmapped address too, makes the
+full round trip, and its wait states are tabled in ``interface.rst``.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
