@@ -191,10 +191,11 @@ follows the ``rst_core_n`` pin, so the tester controls the reset.
 Port budgets
 ------------
 
-The block's port budgets assume these delays outside it, in both directions, against
-the clock of each interface (``constraints/glen_spm/glen_spm.sdc`` and
-``signoff/glen_spm.limits.toml``). Inputs are taken as driven by ``BUFx2_ASAP7_75t_R``
-and outputs as loaded by 5 fF. Minimum delays are zero everywhere.
+The block's port budgets assume these delays outside it, in both directions, against the
+clock of each interface at its mean arrival at the block's own registers
+(``constraints/glen_spm/glen_spm.sdc`` and ``signoff/glen_spm.limits.toml``). Inputs are
+taken as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded by 5 fF. Minimum delays
+are zero everywhere.
 
 .. list-table::
    :header-rows: 1

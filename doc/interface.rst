@@ -289,13 +289,14 @@ Dispatch
 ~~~~~~~~
 
 A descriptor leaves the four-entry queue for one of the eight descriptor slots and keeps
-the slot until its completion is taken. It leaves only when a slot is free and, unless
-it is malformed, a mover takes it. A descriptor that misses in the TLB gives up its
-mover and waits in its slot. A free mover takes a descriptor that is ready to resume
-before the queue head, and ready descriptors are served round-robin over the slots.
-Work goes to the lowest-numbered idle mover that has room for another burst in its
-direction, and a direction gets a third or a fourth mover only while the other direction
-has nothing waiting.
+the slot until its completion is taken. A descriptor takes the lowest-numbered free
+slot. It leaves only when a slot is free and, unless it is malformed, a mover takes it.
+A descriptor that misses in the TLB gives up its mover and waits in its slot. A free
+mover takes a descriptor that is ready to resume before the queue head, and ready
+descriptors are served round-robin over the slots. Work goes to the lowest-numbered idle
+mover that has room for another burst in its direction, and a direction gets a third or
+a fourth mover only while the other direction has no well-formed descriptor waiting at
+the queue head and none ready to resume in a slot.
 
 Misses can delay a descriptor whose pages are present only by filling the slots. Eight
 descriptors that miss on eight different pages take every slot while only four of them
@@ -557,6 +558,7 @@ AHB-Lite registers
      - RO
      - \-
      - Bit 0 core ready, bit 1 flush busy, bits 10:8 banks per group (4). Other bits 0.
+       Writes are ignored and end ``OKAY``.
    * - Other
      -
      -
@@ -650,7 +652,8 @@ Resets
 ``core_ready`` is an internal signal that is high when the whole core is out of reset.
 It is seen at the ports through the ready signals. We count ``clk_core`` edges from the
 first edge at which the ``rst_core_n`` pin is sampled low or high, as edge 1. When the
-pin changes close to an edge, the count may start one edge later.
+pin changes close to an edge (inside the setup and hold window of the synchronizer's
+first flop), the count may start one edge later.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -665,7 +668,8 @@ their slots, completions not yet taken, and flush busy. The bank contents are ke
 port write or DMA write half that leaves its queue on a grant at edge 3 or earlier is
 written, and one that would leave at edge 4 or later is lost. Without contention a port
 write accepted at edge 2 or earlier is therefore written. A read accepted before the
-reset may or may not get its response, and no descriptor accepted before it completes.
+reset may or may not get its response, and no descriptor accepted before it completes,
+unless its completion is taken before ``desc_done_valid`` falls.
 The NoC side of the AXI and MMU interfaces is reset with ``rst_core_n``, so neither side
 finishes a transfer begun before the reset, and the MMU sends no response to a request
 made before it.
@@ -684,10 +688,11 @@ ends with ``ERROR``. Transfers are served normally again from 8 ``hclk`` cycles 
 AHB reset alone
 ~~~~~~~~~~~~~~~
 
-While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is ``OKAY`` and no
-transfer is taken. The reset clears the AHB side of the register block and nothing in
-the core. Traffic goes on, and the ownership table, ``DENIED``, the TLB and flush busy
-keep their values. A transfer whose address phase is at the first ``hclk`` edge at which
+From the first ``hclk`` edge that samples ``ahb_hresetn`` low until the first that
+samples it high, ``ahb_hreadyout`` is high, ``ahb_hresp`` is ``OKAY`` and no transfer is
+taken. The reset clears the AHB side of the register block and nothing in the core.
+Traffic goes on, and the ownership table, ``DENIED``, the TLB and flush busy keep their
+values. A transfer whose address phase is at the first ``hclk`` edge at which
 ``ahb_hresetn`` is high is taken.
 
 Register transfers caught by a reset
@@ -716,7 +721,7 @@ We name the ``hclk`` edges of the transfer as follows:
      - None
      - Abandoned by the master's own reset
    * - ``ahb_hresetn`` first low after the raise edge
-     - Done whole, exactly once
+     - Done whole, exactly once, before any later transfer is served
      - Abandoned by the master's own reset
    * - Core side stops serving before the transfer is served
      - None
@@ -1048,7 +1053,9 @@ crosses the group.
 ``rst_core_n`` and ``group_id`` are registered at the pins like every other input. A
 reset clears the lane valids, the arbiter pointers and flags and the registered read
 grants, so both outputs are zero from the third edge at which ``rst_core_n`` is sampled
-low until a read returns.
+low until a read returns. A write captured at the first edge that samples ``rst_core_n``
+low is still done, and a read captured then returns zero. The lane registers capture
+again from the second edge that samples it high.
 
 Three banks per group
 ---------------------
