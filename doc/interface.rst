@@ -360,7 +360,10 @@ set have been installed.
 There are four pending-page entries, one for each page being fetched, so at most four
 requests are outstanding, each id has at most one, and no two outstanding requests carry
 the same ``vpn``. A new entry takes the lowest free index, and the requests of several
-entries go out lowest index first. When descriptors miss on a page that is already
+entries go out lowest index first. An entry frees one edge after the last of its waiters
+has resumed, before that waiter offers its next burst. An entry answered with a fault
+frees at the second edge after the response is taken, and an answered entry frees at a
+flush, without waiting for its waiters in either case. When descriptors miss on a page that is already
 pending, they wait for that entry and no second request is sent. When the response
 comes, each waiter issues its next burst with the translation of that response, without
 a TLB lookup, so installs in between cannot make it miss again.
@@ -567,9 +570,9 @@ AHB-Lite registers
 
 Every word transfer while the core side is ready, to an unmapped address too, crosses
 into ``clk_core`` and back. A write has taken effect in the core by the time it
-completes, and a read returns the value sampled in the core during the transfer. While the core side is not ready as
-seen in ``hclk`` (see `Resets`_), every transfer ends with ``ERROR`` and changes
-nothing, so ``STATUS`` bit 0 reads 1 in every ``OKAY`` read.
+completes, and a read returns the value sampled in the core during the transfer. While
+the core side is not ready as seen in ``hclk`` (see `Resets`_), every transfer ends with
+``ERROR`` and changes nothing, so ``STATUS`` bit 0 reads 1 in every ``OKAY`` read.
 
 The wait states depend on the phase of the two clocks. With ``hclk`` at 2.5 ns and
 ``clk_core`` at 938 ps they are:
