@@ -409,7 +409,8 @@ that read it.
    * - SPEF
      - Parasitics of both levels.
    * - SDC
-     - Constraints of both levels for the ``func`` and ``shift`` modes.
+     - Constraints of both levels for the ``func`` and ``shift`` modes at each corner, with
+       clocks, case analysis and port delays written as plain numbers.
 
 The views are valid only as far as these limits allow:
 

@@ -9,6 +9,7 @@ VIEWS_TOP_REPORT ?= build/signoff/glen_spm.full/report.json
 
 VIEWS_WORK = $(VIEWS)/work
 VIEWS_CORNERS = slow fast typical
+VIEWS_MODES = func shift
 VIEWS_RESERVED = M7 4 0
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 VIEWS_STA = sta -no_init -no_splash -threads 1 -exit
@@ -16,13 +17,14 @@ VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 views_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 views_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
-VIEWS_SDC = $(wildcard constraints/spm_group/*.sdc) $(wildcard constraints/glen_spm/*.sdc)
+views_sdc = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(1)_$(mode)_$(corner).sdc))
+VIEWS_SDC = $(call views_sdc,spm_group) $(call views_sdc,glen_spm)
 VIEWS_GROUP_FILES = spm_group.gds spm_group.lef $(foreach corner,$(VIEWS_CORNERS),spm_group_$(corner).lib) \
-  spm_group.v spm_group_pg.v spm_group.spef $(filter constraints/spm_group/%,$(VIEWS_SDC))
+  spm_group.v spm_group_pg.v spm_group.spef $(call views_sdc,spm_group)
 VIEWS_TOP_FILES = glen_spm.gds asap7_layers.map glen_spm.lef $(foreach corner,$(VIEWS_CORNERS),glen_spm_$(corner).lib) \
-  glen_spm.v glen_spm_pg.v glen_spm.spef $(filter constraints/glen_spm/%,$(VIEWS_SDC))
+  glen_spm.v glen_spm_pg.v glen_spm.spef $(call views_sdc,glen_spm)
 
-.PHONY: views-files views-check views-manifest views-cases case-views-lef case-views-abstract
+.PHONY: views-files views-check views-sdc-check views-manifest views-cases case-views-lef case-views-abstract case-views-sdc
 
 # Of the flow's results, only the databases are prerequisites. The GDS files have rules of their own in the
 # flow, which would start the route again, so they are read as they stand.
@@ -32,9 +34,10 @@ views-files: $(addprefix $(VIEWS)/,$(VIEWS_GROUP_FILES) $(VIEWS_TOP_FILES))
 views:
 	$(VIEWS_MAKE) -k views-files; files=$$?; \
 	$(VIEWS_MAKE) views-check; check=$$?; \
+	$(VIEWS_MAKE) views-sdc-check; sdc=$$?; \
 	$(VIEWS_MAKE) views-manifest; manifest=$$?; \
-	echo "views exit $$files, abstract check exit $$check, manifest exit $$manifest"; \
-	test $$files -eq 0 -a $$check -eq 0 -a $$manifest -eq 0
+	echo "views exit $$files, abstract check exit $$check, SDC check exit $$sdc, manifest exit $$manifest"; \
+	test $$files -eq 0 -a $$check -eq 0 -a $$sdc -eq 0 -a $$manifest -eq 0
 
 # GDS AND LAYER MAP
 $(VIEWS)/spm_group.gds $(VIEWS)/glen_spm.gds $(VIEWS)/asap7_layers.map &: $(VIEWS_GROUP_DB) $(VIEWS_TOP_DB) scripts/gds_views.py
@@ -104,10 +107,29 @@ $(VIEWS)/glen_spm_%.lib: $(VIEWS)/glen_spm.v $(VIEWS)/spm_group_%.lib scripts/to
 	test -s $@
 
 # CONSTRAINTS
-# Each mode as sign-off reads it, in the same folders, since the modes source their common file by path.
-$(VIEWS)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# One file a mode and corner, each written in a session of its own from the final database and its
+# parasitics. The project's constraints count the port delays from a register that they pick on the layout,
+# and the written files hold those delays as plain numbers (scripts/sdc_view.tcl). The arrivals and required
+# times of a few ports go beside them for the check below.
+VIEWS_SDC_WORK = $(VIEWS_WORK)/sdc
+views_mode = $(word 1,$(subst _, ,$(1)))
+views_sdc_kit = $(call views_kit,$(word 2,$(subst _, ,$(1))))
+VIEWS_GROUP_CORNER_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spm_group_$(corner).lib)
+views_sdc_session = mkdir -p $(VIEWS_SDC_WORK) && rm -f $@ && \
+  SDC_DB=$(2) SDC_SPEF=$(3) SDC_MODE=constraints/$(1)/$(call views_mode,$*).sdc SDC_LIBS="$(4)" SDC_OUT=$@ \
+  SDC_RAW=$(VIEWS_SDC_WORK)/$(1)_$*.raw.sdc SDC_PORTS=$(VIEWS_SDC_WORK)/$(1)_$*.ports SET_RC=$(LAYOUT_PLATFORM)/setRC.tcl \
+  $(VIEWS_OPENROAD) scripts/sdc_view.tcl > $(VIEWS_SDC_WORK)/$(1)_$*.log 2>&1 && test -s $@ || \
+  { tail -20 $(VIEWS_SDC_WORK)/$(1)_$*.log; exit 1; }; \
+  echo "$(call views_mode,$*) mode from constraints/$(1)/$(call views_mode,$*).sdc at $(call views_sdc_kit,$*), from $(2) \
+  with parasitics read from $(3), port delays counted from the clock source" > $@.source
+
+$(VIEWS)/spm_group_%.sdc: $(VIEWS)/spm_group.spef scripts/sdc_view.tcl scripts/port_delays.tcl constraints/spm_group/spm_group.sdc
+	$(call views_sdc_session,spm_group,$(VIEWS_GROUP_DB),$(VIEWS)/spm_group.spef,$(call FLAT_CORNER_LIBS,$(call views_sdc_kit,$*)))
+
+$(VIEWS)/glen_spm_%.sdc: $(VIEWS)/glen_spm.spef $(VIEWS_GROUP_CORNER_LIBS) scripts/sdc_view.tcl scripts/port_delays.tcl \
+  constraints/glen_spm/glen_spm.sdc
+	$(call views_sdc_session,glen_spm,$(VIEWS_TOP_DB),$(VIEWS)/glen_spm.spef,$(call FLAT_CORNER_LIBS,$(call views_sdc_kit,$*)) \
+	  $(VIEWS)/spm_group_$(call views_corner,$(call views_sdc_kit,$*)).lib)
 
 # ABSTRACT CHECK
 # The top with the group's Liberty views against the top with the groups' netlists and parasitics, worst setup and
@@ -144,14 +166,45 @@ views-check:
 	$(PYTHON_EXE) scripts/abstract_check.py --results $(VIEWS_CHECK) --runs "$(VIEWS_CHECK_RUNS)" \
 	  --tolerance $(VIEWS_TOLERANCE) > $(VIEWS)/abstract_check.txt; status=$$?; cat $(VIEWS)/abstract_check.txt; exit $$status
 
+# SDC CHECK
+# Each SDC view is read in a plain sta session with the corner's Liberty and the view's netlist, with no source
+# allowed. It passes without an error or a warning, keeps no reference pin, and gives the recorded ports
+# the arrivals and required times of the session that wrote it, within VIEWS_SDC_TOLERANCE ps.
+VIEWS_SDC_TOLERANCE = 0.01
+views_sdc_check = rm -f $@ && \
+  CHECK_SDC=$(2) CHECK_PORTS=$(3) CHECK_NETLIST=$(VIEWS)/$(1).v CHECK_DESIGN=$(1) CHECK_LIBS="$(4)" \
+  CHECK_TOLERANCE=$(VIEWS_SDC_TOLERANCE) $(VIEWS_STA) scripts/sdc_view_check.tcl > $(@:.txt=.log) 2>&1; \
+  status=$$?; grep -E "^(PASS|FAIL)" $(@:.txt=.log); test $$status -eq 0 && grep "^PASS" $(@:.txt=.log) > $@
+
+$(VIEWS_SDC_WORK)/spm_group_%.check.txt: $(VIEWS)/spm_group_%.sdc $(VIEWS)/spm_group.v scripts/sdc_view_check.tcl \
+  scripts/port_delays.tcl
+	$(call views_sdc_check,spm_group,$<,$(VIEWS_SDC_WORK)/spm_group_$*.ports,$(call FLAT_CORNER_LIBS,$(call views_sdc_kit,$*)))
+
+$(VIEWS_SDC_WORK)/glen_spm_%.check.txt: $(VIEWS)/glen_spm_%.sdc $(VIEWS)/glen_spm.v $(VIEWS_GROUP_CORNER_LIBS) \
+  scripts/sdc_view_check.tcl scripts/port_delays.tcl
+	$(call views_sdc_check,glen_spm,$<,$(VIEWS_SDC_WORK)/glen_spm_$*.ports,$(call FLAT_CORNER_LIBS,$(call views_sdc_kit,$*)) \
+	  $(VIEWS)/spm_group_$(call views_corner,$(call views_sdc_kit,$*)).lib)
+
+# A view whose check failed or did not run has no result, which counts as a failure.
+views-sdc-check:
+	-$(VIEWS_MAKE) -k $(addprefix $(VIEWS_SDC_WORK)/,$(VIEWS_SDC:.sdc=.check.txt))
+	status=0; \
+	for view in $(VIEWS_SDC:.sdc=); do \
+	  if [ -s $(VIEWS_SDC_WORK)/$$view.check.txt ]; then cat $(VIEWS_SDC_WORK)/$$view.check.txt; \
+	  else echo "FAIL $$view: no passing check"; status=1; fi; done > $(VIEWS)/sdc_check.txt; \
+	if [ $$status -eq 0 ]; then echo "PASS $(words $(VIEWS_SDC)) SDC views read plain"; \
+	else echo "FAIL $$(grep -c '^FAIL' $(VIEWS)/sdc_check.txt) of $(words $(VIEWS_SDC)) SDC views"; fi >> $(VIEWS)/sdc_check.txt; \
+	cat $(VIEWS)/sdc_check.txt; exit $$status
+
 # MANIFEST
 views-manifest:
 	$(PYTHON_EXE) scripts/manifest.py --views $(VIEWS) --out $(VIEWS)/manifest.json \
 	  --level spm_group $(VIEWS_GROUP_DB) $(VIEWS_GROUP_REPORT) "$(VIEWS_GROUP_FILES)" \
-	  --level glen_spm $(VIEWS_TOP_DB) $(VIEWS_TOP_REPORT) "$(VIEWS_TOP_FILES) abstract_check.txt" \
+	  --level glen_spm $(VIEWS_TOP_DB) $(VIEWS_TOP_REPORT) "$(VIEWS_TOP_FILES) abstract_check.txt sdc_check.txt" \
 	  --source spm_group.gds $(VIEWS_GROUP_GDS) --source glen_spm.gds $(VIEWS_TOP_GDS) \
 	  --source spm_group.lef $(VIEWS_GROUP_LEF) --source asap7_layers.map $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
-	  $(foreach sdc,$(VIEWS_SDC),--source $(sdc) $(sdc))
+	  $(foreach sdc,$(call views_sdc,spm_group),--source $(sdc) constraints/spm_group/spm_group.sdc) \
+	  $(foreach sdc,$(call views_sdc,glen_spm),--source $(sdc) constraints/glen_spm/glen_spm.sdc)
 
 # FAILING CASES
 # Each must fail for the fault planted. The LEF case adds to a copy of the top an M7 obstruction over reserved
@@ -181,8 +234,28 @@ case-views-abstract: $(VIEWS)/spm_group_fast.lib $(VIEWS_CHECK)/func-FF.flat.txt
 	  test $$status -ne 0 && \
 	  grep -Eq "^FAIL func FF hold across the group boundary: .* \+([5-9][0-9]|[1-9][0-9]{2,})\.[0-9] ps" $(VIEWS_CASES)/abstract.log
 
+# The SDC cases are read against the group's functional view at SS and must fail. One sources the sign-off
+# installation's sdc.tcl and picks its reference register at run time, as the constraints do. The other is
+# that view as write_sdc left it with its reference pins cut out, so every port delay lacks the clock arrival
+# at the reference.
+VIEWS_SDC_CASE = CHECK_PORTS=$(VIEWS_SDC_WORK)/spm_group_func_slow.ports CHECK_NETLIST=$(VIEWS)/spm_group.v \
+  CHECK_DESIGN=spm_group CHECK_LIBS="$(call FLAT_CORNER_LIBS,SS)" CHECK_TOLERANCE=$(VIEWS_SDC_TOLERANCE)
+
+case-views-sdc: $(VIEWS)/spm_group_func_slow.sdc $(VIEWS)/spm_group.v
+	mkdir -p $(VIEWS_CASES)
+	CHECK_SDC=tests/cases/sdc_sources_signoff.sdc $(VIEWS_SDC_CASE) $(VIEWS_STA) scripts/sdc_view_check.tcl \
+	  > $(VIEWS_CASES)/sdc_sources.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(VIEWS_CASES)/sdc_sources.log; \
+	  test $$status -ne 0 && grep -q "^FAIL sdc_sources_signoff: read_sdc stopped: .*sources /opt/signoff/sdc.tcl" \
+	  $(VIEWS_CASES)/sdc_sources.log
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(VIEWS_SDC_WORK)/spm_group_func_slow.raw.sdc \
+	  > $(VIEWS_CASES)/sdc_unresolved.sdc
+	CHECK_SDC=$(VIEWS_CASES)/sdc_unresolved.sdc $(VIEWS_SDC_CASE) $(VIEWS_STA) scripts/sdc_view_check.tcl \
+	  > $(VIEWS_CASES)/sdc_unresolved.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(VIEWS_CASES)/sdc_unresolved.log; \
+	  test $$status -ne 0 && grep -q "^FAIL sdc_unresolved: input .* max arrival .* ps, written from" \
+	  $(VIEWS_CASES)/sdc_unresolved.log
+
 views-cases:
 	status=0; \
-	for case in case-views-lef case-views-abstract; do \
+	for case in case-views-lef case-views-abstract case-views-sdc; do \
 	  $(VIEWS_MAKE) $$case || { echo "$$case did not fail as planted"; status=1; }; done; \
 	exit $$status
