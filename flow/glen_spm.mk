@@ -65,7 +65,7 @@ FORCE:
 
 # DETAILED ROUTE AND FINAL
 # These stages run again when the content of their own inputs changes, since a fresh checkout gives every file a
-# new date. Global route stays on the flow's own rules above, which stop it on overflow.
+# new date. Global route keeps the flow's own dependency rules above.
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk route.tcl layers.tcl padding.tcl)
 TOP_FINAL_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk final.tcl final_report.tcl balance.tcl) $(TOP_GROUP_GDS)

@@ -79,14 +79,14 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(GLEN_FLOW)/layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/route.tcl
-# Five congestion rounds left 10 gcells one track over capacity in run J15, and post_grt.tcl repairs only a
-# route without overflow. On J15's netlist the route cleared them in its seventh round (9 min against 4.5), so
-# the rounds are 15. A route that still overflows goes on to the detailed router. post_grt.tcl rereads the port
-# budgets and repairs on the routed estimates, so the flow's own repair here stays off.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -allow_congestion -verbose
+# Five congestion rounds left 10 gcells one track over capacity in run J15, and on J15's netlist the route
+# cleared them in its seventh round (9 min against 4.5), so the rounds are 15. A route that still overflows
+# stops the stage. post_grt.tcl rereads the port budgets and repairs on the routed estimates, so the flow's own
+# repair here stays off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair reroutes incrementally, which over overflow leaves no routes (EST-0005). Antennas are checked
-# after detailed route and at sign-off.
+# The kit has no diode cell, so antenna repair adds nothing (GRT-0246). Antennas are checked after detailed
+# route and at sign-off.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/post_grt.tcl
 export SKIP_REPORT_METRICS = 1

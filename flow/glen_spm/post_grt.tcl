@@ -11,33 +11,29 @@ set ::clock_tree_built 1
 read_sdc $::env(GLEN_FLOW_SDC)
 estimate_parasitics -global_routing
 
-# REPAIR
-# Repair needs incremental routes, which the overflow rules out (route.tcl), so a route with overflow goes to
-# detailed route as the tree's repair left it.
-if {!$::glen_route_overflow} {
-    # DESIGN REPAIR
-    repair_design_helper
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+# DESIGN REPAIR
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-    # SETUP REPAIR
-    # Setup repair stops after 1,000 moves, as at placement and after the tree.
-    estimate_parasitics -global_routing
-    repair_timing_helper -setup -max_iterations 1000
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+# SETUP REPAIR
+# Setup repair stops after 1,000 moves, as at placement and after the tree.
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations 1000
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
-    # HOLD REPAIR
-    # Hold is repaired on the routes that setup repair leaves. Repaired together with setup before one incremental
-    # route, hold ended at +8.1 ps in the repair and at -3.9 ps at FF in the stage's report (run J16).
-    estimate_parasitics -global_routing
-    repair_timing_helper -hold
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
-}
+# HOLD REPAIR
+# Hold is repaired on the routes that setup repair leaves. Repaired together with setup before one incremental
+# route, hold ended at +8.1 ps in the repair and at -3.9 ps at FF in the stage's report (run J16).
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -66,13 +66,11 @@ if {$repeaters} {
 }
 puts "Long input wires: $repeaters repeaters halfway to their logic"
 
-# INCREMENTAL ROUTES
-# An incremental route over overflow keeps no routes, and the parasitics that follow then stop the stage
-# (EST-0005). Once the first route leaves overflow, the stage's incremental routes are skipped and the netlist is
-# left as the tree's repair made it, so that the guides match it.
-# The overflow is counted on the database's gcell grid after the route. The router can write its congestion
-# report before its extra rounds end: routed with 40 rounds on run J15's netlist, the report listed six gcells
-# while the route that ended had none.
+# OVERFLOW
+# Besides the router's own stop on overflow, a route that leaves any gcell over capacity on the database's grid
+# stops the stage. The router can write its congestion report before its extra rounds end: routed with 40
+# rounds on run J15's netlist, the report listed six gcells while the route that ended had none. A route
+# without overflow therefore deletes the report.
 proc overflow_gcells {} {
     set grid [[ord::get_db_block] getGCellGrid]
     set columns [llength [$grid getGridX]]
@@ -91,15 +89,10 @@ proc overflow_gcells {} {
     return $count
 }
 
-set ::glen_route_overflow 0
 if {[info commands ::glen_global_route] eq ""} {
     rename ::global_route ::glen_global_route
     proc ::global_route {args} {
         set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
-        if {$incremental && $::glen_route_overflow} {
-            puts "Incremental global route skipped: the route has overflow"
-            return
-        }
         set index [lsearch -exact $args -congestion_report_file]
         set report [expr {$index >= 0 ? [lindex $args [expr {$index + 1}]] : ""}]
         if {!$incremental && $report ne ""} {
@@ -108,9 +101,11 @@ if {[info commands ::glen_global_route] eq ""} {
         uplevel 1 [list ::glen_global_route {*}$args]
         if {!$incremental} {
             set overflow [overflow_gcells]
-            set ::glen_route_overflow [expr {$overflow > 0}]
             puts "Global route: $overflow gcells over capacity"
-            if {!$overflow && $report ne ""} {
+            if {$overflow} {
+                error "Global route left $overflow gcells over capacity"
+            }
+            if {$report ne ""} {
                 file delete $report
             }
         }
