@@ -65,9 +65,10 @@ FORCE:
 
 # DETAILED ROUTE AND FINAL
 # These stages run again when the content of their own inputs changes, since a fresh checkout gives every file a
-# new date. Global route keeps the flow's own dependency rules above.
+# new date. Global route keeps the flow's own dependency rules above. The clean-up rounds are the group's own.
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk route.tcl layers.tcl padding.tcl)
+TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk route.tcl layers.tcl padding.tcl route_clean.tcl) \
+	$(TOP_ROOT)/flow/spm_group/reroute.tcl
 TOP_FINAL_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk final.tcl final_report.tcl balance.tcl) $(TOP_GROUP_GDS)
 TOP_ECO_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk eco.tcl padding.tcl layers.tcl) \
 	$(TOP_ROOT)/constraints/glen_spm/glen_spm.sdc
@@ -82,8 +83,21 @@ $(TOP_STAMPS)/final.sha: top-stamps
 $(TOP_STAMPS)/eco.sha: top-stamps
 	@$(TOP_ROOT)/scripts/stamp $@ $(TOP_ECO_INPUTS)
 
+# The router stops after round TOP_DRT_ITERATIONS (counted from 0) and writes its database with the violations
+# left, and the clean-up rounds (route_clean.tcl) reroute the nets in them. Violations left after the last round
+# fail the stage. The limits are the group's (flow/spm_group.mk). The flow's run target hides the tool's exit
+# status behind tee, so the stage writes its count last and the rule tests it.
+TOP_DRT_ITERATIONS ?= 40
+TOP_CLEAN_ROUNDS ?= 3
+TOP_CLEAN_ITERATIONS ?= 12
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) do-5_2_route
+	rm -f $(TOP_RESULTS)/5_2_route_clean.txt
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/route_clean.tcl RUN_LOG_NAME_STEM=5_2_route_clean \
+		TOP_CLEAN_ROUNDS=$(TOP_CLEAN_ROUNDS) TOP_CLEAN_ITERATIONS=$(TOP_CLEAN_ITERATIONS)
+	test "$$(cat $(TOP_RESULTS)/5_2_route_clean.txt)" = "violations 0"
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_FLOW) do-finish do-gds

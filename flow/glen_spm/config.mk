@@ -98,9 +98,6 @@ export ADDITIONAL_GDS = $(GROUP_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(GLEN_FLOW)/final.tcl
 export POST_FINAL_REPORT_TCL = $(GLEN_FLOW)/final_report.tcl
-# The detailed route stops after its second round (iterations 0 and 1) and keeps its violations. Over the overflow
-# that global route leaves, each round takes about 42 minutes on twelve threads.
-export DETAILED_ROUTE_END_ITERATION = 1
 # The kit has no diode cell, so antenna repair after the route adds nothing, but each of its rounds reruns the
 # detailed route while violations are left.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
