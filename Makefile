@@ -69,12 +69,12 @@ test ci:
 	test $$function_status -eq 0 -a $$layout -eq 0
 
 # FULL BUILD AND SIGN-OFF
-# The group's views move to the top only once the group's own sign-off has read that database. The
-# top routes with the overflow that global route leaves (flow/glen_spm/config.mk).
+# The group's views move to the top only once the group's own sign-off has read that database. At both
+# levels the signed layout is the ECO variant's.
 signoff:
 	$(MAKE) group-final
 	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES) --out build/signoff/spm_group.full; group=$$?; \
 	$(MAKE) group-abstract group-views gatesim-group layout-group-checks; group_checks=$$?; \
-	$(MAKE) top-final && signoff run signoff/glen_spm.toml -j $(SIGNOFF_CORES) --out build/signoff/glen_spm.full; top=$$?; \
+	$(MAKE) top-eco && signoff run signoff/glen_spm.toml -j $(SIGNOFF_CORES) --out build/signoff/glen_spm.full; top=$$?; \
 	$(MAKE) gatesim-top layout-top-checks; top_checks=$$?; \
 	test $$group -eq 0 -a $$group_checks -eq 0 -a $$top -eq 0 -a $$top_checks -eq 0

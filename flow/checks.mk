@@ -1,6 +1,6 @@
 GATESIM ?= build/gatesim
 GROUP_FINAL_DB ?= $(abspath build/spm_group/results/asap7/spm_group/eco/6_final.odb)
-TOP_RESULTS ?= $(abspath build/glen_spm/results/asap7/glen_spm/base)
+TOP_FINAL_DB ?= $(abspath build/glen_spm/results/asap7/glen_spm/eco/6_final.odb)
 
 GATESIM_NETLIST = mkdir -p $(@D) && NETLIST_EDIT=$(NETLIST_EDIT) NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -exit -threads 1 scripts/write_netlist.tcl
 
@@ -16,7 +16,7 @@ gatesim-top: top-scan-shift top-reset-xcheck
 $(GATESIM)/spm_group/spm_group.v: $(GROUP_FINAL_DB) scripts/write_netlist.tcl
 	$(GATESIM_NETLIST) > $(@:.v=.netlist.log) 2>&1 || { cat $(@:.v=.netlist.log); exit 1; }
 
-$(GATESIM)/glen_spm/glen_spm.v: $(TOP_RESULTS)/6_final.odb scripts/write_netlist.tcl
+$(GATESIM)/glen_spm/glen_spm.v: $(TOP_FINAL_DB) scripts/write_netlist.tcl
 	$(GATESIM_NETLIST) > $(@:.v=.netlist.log) 2>&1 || { cat $(@:.v=.netlist.log); exit 1; }
 
 # BANK GROUP

@@ -65,13 +65,14 @@ FORCE:
 
 # DETAILED ROUTE AND FINAL
 # These stages run again when the content of their own inputs changes, since a fresh checkout gives every file a
-# new date. Global route keeps the flow's own dependency rules above. The clean-up rounds are the group's own.
+# new date. Global route keeps the flow's own dependency rules above. The clean-up rounds and the ECO's
+# extraction are the group's own scripts.
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk route.tcl layers.tcl padding.tcl route_clean.tcl) \
 	$(TOP_ROOT)/flow/spm_group/reroute.tcl
 TOP_FINAL_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk final.tcl final_report.tcl balance.tcl) $(TOP_GROUP_GDS)
 TOP_ECO_INPUTS = $(addprefix $(TOP_ROOT)/flow/glen_spm/,config.mk eco.tcl padding.tcl layers.tcl) \
-	$(TOP_ROOT)/constraints/glen_spm/glen_spm.sdc
+	$(addprefix $(TOP_ROOT)/flow/spm_group/,reroute.tcl extract.tcl) $(TOP_ROOT)/constraints/glen_spm/glen_spm.sdc
 
 .PHONY: top-stamps
 $(TOP_STAMPS)/route.sha: top-stamps
@@ -107,21 +108,29 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # ECO
-# Repairs on the routed database run in a flow variant of their own and end in its final stage, so the base
-# run keeps the database that detailed route left.
+# Repairs on the routed database run in a flow variant of their own, so the base run keeps the database that
+# detailed route left, and the variant's final stage writes the signed database, GDS, netlist and SPEF. The
+# parasitics are extracted in a session of their own: extract_parasitics rewrites every wire in tree order, and
+# a detailed route after it in the group's ECO found about 700,000 violations in its first iteration. The ECO's
+# route stops after TOP_ECO_DRT_ITERATIONS rounds and goes to the same clean-up rounds, with the group's limits.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/glen_spm/eco
+TOP_ECO_DRT_ITERATIONS ?= 30
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sha
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha
 	mkdir -p $(TOP_ECO_RESULTS)
-	rm -f $@
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final_base.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final_base.sdc
+	rm -f $@ $(TOP_ECO_RESULTS)/5_route_before_eco.spef $(TOP_ECO_RESULTS)/5_4_eco.txt
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_before_eco.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_before_eco.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $@
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/spm_group/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	test -s $(TOP_ECO_RESULTS)/5_route_before_eco.spef
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/glen_spm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_DRT_ITERATIONS) TOP_CLEAN_ROUNDS=$(TOP_CLEAN_ROUNDS) \
+		TOP_CLEAN_ITERATIONS=$(TOP_CLEAN_ITERATIONS)
+	test -s $@ && test "$$(cat $(TOP_ECO_RESULTS)/5_4_eco.txt)" = "violations 0"
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
+	$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 

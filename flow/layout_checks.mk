@@ -10,7 +10,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # halfway through a check. The copy follows the final database whenever that is newer.
 LAYOUT_GROUP_SOURCE ?= build/spm_group/results/asap7/spm_group/eco/6_final.odb
 LAYOUT_GROUP_DB = $(LAYOUT_BUILD)/group/6_final.odb
-LAYOUT_TOP_DB ?= build/glen_spm/results/asap7/glen_spm/base/6_final.odb
+LAYOUT_TOP_DB ?= build/glen_spm/results/asap7/glen_spm/eco/6_final.odb
 LAYOUT_GROUPS = u_group0 u_group1 u_group2 u_group3 u_group4 u_group5 u_group6 u_group7
 
 $(LAYOUT_GROUP_DB): $(LAYOUT_GROUP_SOURCE)

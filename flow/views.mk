@@ -3,8 +3,8 @@ VIEWS_GROUP_DB ?= $(GROUP_ECO_RESULTS)/6_final.odb
 VIEWS_GROUP_GDS ?= $(GROUP_ECO_RESULTS)/6_final.gds
 VIEWS_GROUP_LEF ?= $(TOP_GROUP_LEF)
 VIEWS_GROUP_REPORT ?= $(GROUP_SIGNOFF_REPORT)
-VIEWS_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-VIEWS_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+VIEWS_TOP_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+VIEWS_TOP_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
 VIEWS_TOP_REPORT ?= build/signoff/glen_spm.full/report.json
 
 VIEWS_WORK = $(VIEWS)/work

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/glen_spm/results/asap7/glen_spm/base/1_2_yosys.v"
-odb = "build/glen_spm/results/asap7/glen_spm/base/6_final.odb"
-gds = "build/glen_spm/results/asap7/glen_spm/base/6_final.gds"
+odb = "build/glen_spm/results/asap7/glen_spm/eco/6_final.odb"
+gds = "build/glen_spm/results/asap7/glen_spm/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,24 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final_base.odb 6_final_base.sdc
+source $::env(GLEN_FLOW)/../spm_group/reroute.tcl
+load_design 5_route_before_eco.odb 5_route_before_eco.sdc
 source $::env(GLEN_FLOW)/padding.tcl
 source $::env(GLEN_FLOW)/layers.tcl
 set block [ord::get_db_block]
 
+# ROUTED PARASITICS
+# Extracted in a session of their own (flow/glen_spm.mk) and read into each corner, since a single read_spef
+# annotates the first corner only.
+proc read_routed_parasitics {} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_route_before_eco.spef
+    }
+}
+read_routed_parasitics
+
 # CONSTRAINTS
+# The port budgets are read on the routed parasitics, so that the reference register is chosen on them, and the
+# SPEF is read again after them for the loads that they set.
 set ::clock_tree_built 1
 read_sdc $::env(GLEN_FLOW_SDC)
+read_routed_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
-
-# ROUTED PARASITICS
-# One extraction, read into each corner, since a single read_spef annotates the first corner only.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_final_base.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
 puts "Before the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -68,14 +71,33 @@ foreach inst $changed {
         }
     }
 }
+set border_nets [reroute_border_nets]
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-puts "ECO: $rerouted net wires routed again"
+puts "ECO: $rerouted net wires and $border_nets at window borders routed again"
+
+# DETAILED ROUTE
+# The router stops after DETAILED_ROUTE_END_ITERATION rounds, and the violations left go to the clean-up rounds
+# (clean_up in flow/spm_group/reroute.tcl), each written to 5_4_eco_route.odb. The count left is written last, for
+# the make rule to test.
+set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+route_with_retries $report $::env(DETAILED_ROUTE_END_ITERATION) "ECO route"
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    set violations [clean_up $report $::env(TOP_CLEAN_ROUNDS) $::env(TOP_CLEAN_ITERATIONS) \
+        $::env(RESULTS_DIR)/5_4_eco_route.odb $::env(REPORTS_DIR)/5_4_eco_clean]
+}
+set routed [design_is_routed]
+set file [open $::env(RESULTS_DIR)/5_4_eco.txt w]
+puts $file "violations [expr {$routed ? $violations : "unrouted"}]"
+close $file
+if {$violations > 0 || !$routed} {
+    error "ECO route left $violations violations or unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/5_route.odb

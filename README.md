@@ -120,7 +120,7 @@ so they are estimates; the macros have only a typical view.
 | `make test` | what CI runs (`.ci/run`): the testbench and the mutants at both levels through `signoff`, the proofs of the top's two surviving mutants, the reference model's own test, the bank group through synthesis, floorplan and placement, the floorplan and scan check, and the early sign-off of both levels |
 | `make model` | the two Murphi protocol models under rumur (outside CI, about four minutes) |
 | `make group-place`, `make group-grt`, `make group-final` | the bank group's flow by stage; each stage reruns when the content of its inputs changed |
-| `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top's flow by stage to GDS, with the group's abstract from `make group-abstract` |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco` | the top's flow by stage to GDS, with the group's abstract from `make group-abstract`; `top-eco` repairs the routed top and writes the signed layout |
 | `make gatesim-top`, `make layout-top-checks` | the project's own checks on the top's final database |
 | `make gatesim-group`, `make layout-group-checks`, `make layout-cases` | the project's own checks on the group's final database, and their bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own checks; hours, outside CI |
