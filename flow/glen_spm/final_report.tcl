@@ -9,7 +9,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # PORT BUDGETS
-# write_sdc keeps no reference pin, so the written constraints count port delays from the clock's source.
+# The constraints are read again, so that the port delays count from a reference register picked on the
+# extracted parasitics.
 set ::clock_tree_built 1
 read_sdc $::env(GLEN_FLOW_SDC)
 

@@ -4,8 +4,8 @@ source $::env(GLEN_FLOW)/congestion.tcl
 source $::env(GLEN_FLOW)/balance.tcl
 
 # PORT BUDGETS ON ROUTED ESTIMATES
-# write_sdc keeps no reference pin, so the stage's constraints count port delays from the clock's source until
-# the SDC is read again on the built tree.
+# The constraints are read again, so that the port delays count from a reference register picked on the
+# routed estimates rather than on those of the tree's stage.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(GLEN_FLOW_SDC)

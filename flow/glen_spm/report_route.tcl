@@ -15,7 +15,8 @@ set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # PORT BUDGETS
-# write_sdc keeps no reference pin, so the port delays are read again against the tree.
+# The constraints are read again, so that the port delays count from a reference register picked on these
+# estimates.
 set ::clock_tree_built 1
 read_sdc $::env(GLEN_FLOW_SDC)
 estimate_parasitics -placement
