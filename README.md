@@ -124,7 +124,7 @@ so they are estimates; the macros have only a typical view.
 | `make gatesim-top`, `make layout-top-checks` | the project's own checks on the top's final database |
 | `make gatesim-group`, `make layout-group-checks`, `make layout-cases` | the project's own checks on the group's final database, and their bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own checks; hours, outside CI |
-| `make views`, `make views-cases` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest) and the check of the group's view against flat timing, and their bad inputs |
+| `make views`, `make views-cases` | the hand-off views of both levels (GDS, LEF, Liberty and SDC per corner, netlists, SPEF, manifest), the check of the group's view against flat timing and the plain read of each SDC, and their bad inputs |
 | `make group-m5-map` | the group's M5 use at global route as a picture |
 
 Builds go to `build/`, which may be a link to a cache folder.
