@@ -79,14 +79,14 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(GLEN_FLOW)/layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/route.tcl
-# Five congestion rounds left 10 gcells one track over capacity in run J15, and post_grt.tcl repairs only a
-# route without overflow. On J15's netlist the route cleared them in its seventh round (9 min against 4.5), so
-# the rounds are 15. A route that still overflows goes on to the detailed router. post_grt.tcl rereads the port
-# budgets and repairs on the routed estimates, so the flow's own repair here stays off.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -allow_congestion -verbose
+# Five congestion rounds left 10 gcells one track over capacity in run J15, and on J15's netlist the route
+# cleared them in its seventh round (9 min against 4.5), so the rounds are 15. A route that still overflows
+# stops the stage. post_grt.tcl rereads the port budgets and repairs on the routed estimates, so the flow's own
+# repair here stays off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair reroutes incrementally, which over overflow leaves no routes (EST-0005). Antennas are checked
-# after detailed route and at sign-off.
+# The kit has no diode cell, so antenna repair adds nothing (GRT-0246). Antennas are checked after detailed
+# route and at sign-off.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(GLEN_FLOW)/post_grt.tcl
 export SKIP_REPORT_METRICS = 1
@@ -98,9 +98,6 @@ export ADDITIONAL_GDS = $(GROUP_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(GLEN_FLOW)/final.tcl
 export POST_FINAL_REPORT_TCL = $(GLEN_FLOW)/final_report.tcl
-# The detailed route stops after its second round (iterations 0 and 1) and keeps its violations. Over the overflow
-# that global route leaves, each round takes about 42 minutes on twelve threads.
-export DETAILED_ROUTE_END_ITERATION = 1
 # The kit has no diode cell, so antenna repair after the route adds nothing, but each of its rounds reruns the
 # detailed route while violations are left.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
