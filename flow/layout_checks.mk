@@ -64,6 +64,31 @@ IR_GROUP_RUN ?= build/signoff/spm_group.full
 ir-sum:
 	$(PYTHON_EXE) scripts/ir_sum.py --top-run $(IR_TOP_RUN) --group-run $(IR_GROUP_RUN) --limit 3.0
 
+# FEED POINTS
+# Both levels' IR runs are fed at the points that signoff/spm_group_feed.toml and signoff/glen_spm_feed.toml
+# give, which feed-points writes from the top's grid. The grid is complete in the top's floorplan database.
+FEED = $(LAYOUT_BUILD)/feed
+FEED_FILES = signoff/spm_group_feed.toml signoff/glen_spm_feed.toml
+FEED_SETTINGS = BUMP_PITCH=50 PAD_SIZE=16
+FEED_TOP_DB ?= build/glen_spm/results/asap7/glen_spm/base/2_floorplan.odb
+
+.PHONY: feed-points feed-current
+feed-points: $(FEED_TOP_DB)
+	FEED_TOP_DB=$< FEED_GROUP_OUT=$(word 1,$(FEED_FILES)) FEED_TOP_OUT=$(word 2,$(FEED_FILES)) $(FEED_SETTINGS) \
+	  $(LAYOUT_OPENROAD) scripts/feed_points.tcl
+
+# The committed points must be the ones that the grid gives now, comments aside.
+feed-current: $(FEED_TOP_DB)
+	mkdir -p $(FEED)
+	FEED_TOP_DB=$< FEED_GROUP_OUT=$(FEED)/spm_group_feed.toml FEED_TOP_OUT=$(FEED)/glen_spm_feed.toml $(FEED_SETTINGS) \
+	  $(LAYOUT_OPENROAD) scripts/feed_points.tcl > $(FEED)/feed_points.log 2>&1 || (tail -20 $(FEED)/feed_points.log; exit 1)
+	status=0; \
+	for file in $(FEED_FILES); do \
+	  if diff -q <(grep -v '^#' $$file) <(grep -v '^#' $(FEED)/$$(basename $$file)) > /dev/null; then \
+	    echo "PASS $$file: the points of $(notdir $<)"; \
+	  else echo "FAIL $$file differs from the points of $<: run make feed-points"; status=1; fi; done; \
+	exit $$status
+
 # FLAT TIMING
 # The top is read from FLAT_TOP_DB, routed or not. An unrouted top gets placement parasitics, and the
 # result is then a trial only. Views and reports go in a folder named after the top's stage.
@@ -114,7 +139,7 @@ layout-group-checks:
 
 layout-top-checks:
 	status=0; \
-	for check in slvt-share partition-outline rule-report-top ir-sum flat-timing; do \
+	for check in slvt-share partition-outline rule-report-top feed-current ir-sum flat-timing; do \
 	  $(LAYOUT_MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -1,4 +1,4 @@
-include = "signoff/glen_spm.limits.toml"
+include = ["signoff/glen_spm.limits.toml", "signoff/glen_spm_feed.toml"]
 design = "designs/glen_spm.json"
 patience = 4
 

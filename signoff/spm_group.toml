@@ -1,4 +1,4 @@
-include = "signoff/spm_group.limits.toml"
+include = ["signoff/spm_group.limits.toml", "signoff/spm_group_feed.toml"]
 design = "designs/spm_group.json"
 
 # The signed layout is the ECO variant's. A run's other layouts are judged with -D layout=FOLDER, as
