@@ -72,7 +72,7 @@ FEED_FILES = signoff/spm_group_feed.toml signoff/glen_spm_feed.toml
 FEED_SETTINGS = BUMP_PITCH=50 PAD_SIZE=16
 FEED_TOP_DB ?= build/glen_spm/results/asap7/glen_spm/base/2_floorplan.odb
 
-.PHONY: feed-points feed-current
+.PHONY: feed-points feed-current feed-check-group feed-check-top
 feed-points: $(FEED_TOP_DB)
 	FEED_TOP_DB=$< FEED_GROUP_OUT=$(word 1,$(FEED_FILES)) FEED_TOP_OUT=$(word 2,$(FEED_FILES)) $(FEED_SETTINGS) \
 	  $(LAYOUT_OPENROAD) scripts/feed_points.tcl
@@ -88,6 +88,13 @@ feed-current: $(FEED_TOP_DB)
 	    echo "PASS $$file: the points of $(notdir $<)"; \
 	  else echo "FAIL $$file differs from the points of $<: run make feed-points"; status=1; fi; done; \
 	exit $$status
+
+feed-check-group: $(LAYOUT_GROUP_DB)
+	FEED_DB=$< FEED_FILE=$(word 1,$(FEED_FILES)) $(LAYOUT_OPENROAD) scripts/feed_check.tcl
+
+FEED_CHECK_TOP_DB ?= $(LAYOUT_TOP_DB)
+feed-check-top: $(FEED_CHECK_TOP_DB)
+	FEED_DB=$< FEED_FILE=$(word 2,$(FEED_FILES)) $(LAYOUT_OPENROAD) scripts/feed_check.tcl
 
 # FLAT TIMING
 # The top is read from FLAT_TOP_DB, routed or not. An unrouted top gets placement parasitics, and the
@@ -133,13 +140,13 @@ flat-timing:
 # LEVELS
 layout-group-checks:
 	status=0; \
-	for check in slvt-share-group partition-outline-group rule-report-group; do \
+	for check in slvt-share-group partition-outline-group rule-report-group feed-check-group; do \
 	  $(LAYOUT_MAKE) $$check || status=1; done; \
 	exit $$status
 
 layout-top-checks:
 	status=0; \
-	for check in slvt-share partition-outline rule-report-top feed-current ir-sum flat-timing; do \
+	for check in slvt-share partition-outline rule-report-top feed-current feed-check-top ir-sum flat-timing; do \
 	  $(LAYOUT_MAKE) $$check || status=1; done; \
 	exit $$status
 
@@ -159,7 +166,7 @@ layout-top-copy:
 	mkdir -p $(dir $(CASE_TOP_DB))
 	cp $(CASE_TOP_SOURCE) $(CASE_TOP_DB)
 
-.PHONY: case-slvt case-outline case-rules case-ir case-flat case-flat-run
+.PHONY: case-slvt case-outline case-rules case-ir case-feed case-flat case-flat-run
 case-slvt: $(LAYOUT_GROUP_DB)
 	mkdir -p $(CASES)
 	CASE_DB=$< CASE_OUT=$(CASES)/slvt_overuse.odb $(LAYOUT_OPENROAD) tests/cases/slvt_overuse.tcl
@@ -194,6 +201,13 @@ case-ir:
 	  --limit 3.0 > $(CASES)/ir.log 2>&1; status=$$?; cat $(CASES)/ir.log; \
 	  test $$status -ne 0 && grep -q "^FAIL VDD: .* 3.14% of 0.7 V" $(CASES)/ir.log && grep -q "^PASS VSS" $(CASES)/ir.log
 
+case-feed: $(LAYOUT_GROUP_DB)
+	mkdir -p $(CASES)
+	FEED_DB=$< FEED_FILE=tests/cases/feed_off_net.toml $(LAYOUT_OPENROAD) scripts/feed_check.tcl > $(CASES)/feed.log 2>&1; \
+	  status=$$?; cat $(CASES)/feed.log; test $$status -ne 0 && \
+	  grep -q "^FAIL VDD: 1 of 2 points" $(CASES)/feed.log && grep -q "^  M6 0.364 71.888 is on VSS" $(CASES)/feed.log && \
+	  grep -q "^FAIL VSS: 1 of 2 points" $(CASES)/feed.log
+
 # The slowed clock is planted on the placed top, whose views are made once for the case.
 case-flat: $(CASE_TOP_DB)
 	$(LAYOUT_MAKE) case-flat-run FLAT_TOP_DB=$(CASE_TOP_DB)
@@ -210,6 +224,6 @@ case-flat-run: $(FLAT_RUN)/glen_spm.v $(FLAT)/group/spm_group.v
 layout-cases:
 	mkdir -p $(CASES)
 	status=0; \
-	for case in case-slvt case-outline case-rules case-ir case-flat; do \
+	for case in case-slvt case-outline case-rules case-ir case-feed case-flat; do \
 	  $(LAYOUT_MAKE) $$case || { echo "$$case did not fail as planted"; status=1; }; done; \
 	exit $$status
