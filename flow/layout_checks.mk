@@ -166,7 +166,7 @@ layout-top-copy:
 	mkdir -p $(dir $(CASE_TOP_DB))
 	cp $(CASE_TOP_SOURCE) $(CASE_TOP_DB)
 
-.PHONY: case-slvt case-outline case-rules case-ir case-feed case-flat case-flat-run
+.PHONY: case-slvt case-outline case-rules case-ir case-ir-ideal case-feed case-flat case-flat-run
 case-slvt: $(LAYOUT_GROUP_DB)
 	mkdir -p $(CASES)
 	CASE_DB=$< CASE_OUT=$(CASES)/slvt_overuse.odb $(LAYOUT_OPENROAD) tests/cases/slvt_overuse.tcl
@@ -194,12 +194,22 @@ case-rules: $(LAYOUT_GROUP_DB)
 	  grep -q "^FAIL .* neighbours stand inside the padding" $(CASES)/rules.log && \
 	  grep -q "^FAIL .* in a reserved track" $(CASES)/rules.log
 
-# Reports written for the case: 15.4 mV at the group pins and 6.6 mV in the group on VDD, 22 mV in all.
+# Reports written for the case, both levels fed at their sources: 15.4 mV at the group pins and 6.6 mV in the
+# group on VDD, 22 mV in all.
 case-ir:
 	mkdir -p $(CASES)
 	$(PYTHON_EXE) scripts/ir_sum.py --top-run tests/cases/ir_sum_over/top --group-run tests/cases/ir_sum_over/group \
 	  --limit 3.0 > $(CASES)/ir.log 2>&1; status=$$?; cat $(CASES)/ir.log; \
 	  test $$status -ne 0 && grep -q "^FAIL VDD: .* 3.14% of 0.7 V" $(CASES)/ir.log && grep -q "^PASS VSS" $(CASES)/ir.log
+
+# Both levels under the limit on both rails (1.92% and 1.77%), but the group's report states the feed over its
+# whole M6 lines, as run Z7's did.
+case-ir-ideal:
+	mkdir -p $(CASES)
+	$(PYTHON_EXE) scripts/ir_sum.py --top-run tests/cases/ir_sum_ideal/top --group-run tests/cases/ir_sum_ideal/group \
+	  --limit 3.0 > $(CASES)/ir_ideal.log 2>&1; status=$$?; cat $(CASES)/ir_ideal.log; \
+	  test $$status -ne 0 && grep -q "^FAIL .*group: VDD was fed over its pins" $(CASES)/ir_ideal.log && \
+	  grep -q "^FAIL VSS: .* 1.77% of 0.7 V .* not counted" $(CASES)/ir_ideal.log && ! grep -q "^PASS" $(CASES)/ir_ideal.log
 
 case-feed: $(LAYOUT_GROUP_DB)
 	mkdir -p $(CASES)
@@ -224,6 +234,6 @@ case-flat-run: $(FLAT_RUN)/glen_spm.v $(FLAT)/group/spm_group.v
 layout-cases:
 	mkdir -p $(CASES)
 	status=0; \
-	for case in case-slvt case-outline case-rules case-ir case-feed case-flat; do \
+	for case in case-slvt case-outline case-rules case-ir case-ir-ideal case-feed case-flat; do \
 	  $(LAYOUT_MAKE) $$case || { echo "$$case did not fail as planted"; status=1; }; done; \
 	exit $$status

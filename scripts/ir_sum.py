@@ -38,7 +38,7 @@ def check_run(folder):
     report = folder / "report.json"
     if not report.is_file():
         fail(f"{folder} holds no report.json, so no IR run can be read there")
-        return
+        return []
     record = json.loads(report.read_text())
     check = record.get("checks", {}).get("ir")
     if not check or check.get("status") in (None, "not run", "skipped"):
@@ -51,6 +51,26 @@ def check_run(folder):
             fail(f"{folder}: the database it judged, {name}, is gone")
         elif hashlib.sha256(path.read_bytes()).hexdigest() != digest:
             fail(f"{folder}: {name} has changed since the run, so its IR figures are stale")
+    return (check or {}).get("notes", [])
+
+
+# FEED
+# Only a run fed at its sources counts. Sign-off states each net's feed in a note of its ir check, and a net fed
+# over its whole pins or straps reads like "static, with ideal supplies: VDD over its 57 pin shapes on M6".
+def feed_of(folder, notes, net):
+    parts = [part.strip() for note in notes for part in note.split(";")]
+    stated = [part for part in parts if re.search(rf"\b{net}\b", part)]
+    if not stated:
+        fail(f"{folder}: no note of the ir check states how {net} was fed")
+        return False
+    for part in stated:
+        if re.search(r"pin shapes|over its", part):
+            fail(f"{folder}: {net} was fed over its pins, not at its sources ({part})")
+            return False
+        if not re.search(r"source", part):
+            fail(f"{folder}: the note on {net}'s feed names no sources ({part})")
+            return False
+    return True
 
 
 # IR LOG
@@ -94,8 +114,7 @@ def top_drop_at_groups(folder, net, supply):
 
 top = pathlib.Path(arguments.top_run)
 group = pathlib.Path(arguments.group_run)
-check_run(top)
-check_run(group)
+notes = {top: check_run(top), group: check_run(group)}
 
 logs = {}
 for net in arguments.nets:
@@ -119,7 +138,10 @@ for net, (top_log, group_log) in logs.items():
     message = (f"{net}: top {1000 * top_drop:.2f} mV at the group pins ({nodes} nodes, top's worst anywhere "
                f"{1000 * top_log['worst']:.2f} mV) plus group {1000 * group_log['worst']:.2f} mV is "
                f"{1000 * total:.2f} mV, {percent:.2f}% of {supply} V (at most {arguments.limit}%)")
-    if percent > arguments.limit:
+    fed = [feed_of(folder, notes[folder], net) for folder in (top, group)]
+    if not all(fed):
+        fail(f"{message}, not counted, since a level was not fed at its sources")
+    elif percent > arguments.limit:
         fail(message)
     else:
         print(f"PASS {message}")
