@@ -22,10 +22,12 @@ and resizes return select drivers in place, all judged on the routed parasitics,
 later rounds repair on routed wires. Its whole sign-off reads SIGNOFF OPEN with only slack
 open: setup -18.1 ps at SS on 12 lane request inputs, spine outputs -19.6 ps on 16
 feed-through bits, hold -0.9 ps at FF on 3 lane request inputs. Electrical, clocks (port
-register skew 38.3 ps against 46.9 ps), routing, DRC, LVS, grid, IR (0.49% against 0.75%),
-power, equivalence, gate-level simulation, bench, mutants and coverage pass, and
-`runs/signoff.csv` holds that run's figures (`runs/spm_group/signoff_run_z7.txt`,
-`runs/spm_group_feed.rst`).
+register skew 38.3 ps against 46.9 ps), routing, DRC, LVS, grid, power, equivalence,
+gate-level simulation, bench, mutants and coverage pass, and `runs/signoff.csv` holds that
+run's figures (`runs/spm_group/signoff_run_z7.txt`, `runs/spm_group_feed.rst`). Its IR check
+read 0.49% against 0.75%, but it fed each rail over its whole M6 lines, so that figure does
+not show the target met. Both configurations now feed their IR runs at the points that the
+plan gives, and no run has been made with them.
 
 Both setup misses start at the south pins, where every feed buffer stands 24 to 28 um up
 under the macros' halo, so the port drives that climb. The ECO now moves the feed buffer of
@@ -77,11 +79,13 @@ so they are estimates; the macros have only a typical view.
 | group global route | no overflow | 0 with the east mouth capped: setup -33.1 ps, hold +0.3 ps at FF (run Z6); 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5, Z6 |
 | group detailed route | no violation | 0 after each of run Z7's three ECO routes (20, 293 and 28 nets); 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6, Z7 |
 | group setup and hold, routed | met | sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7 |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them. SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, IR (0.49% against 0.75%), power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
 | top global route | no overflow | 0 (run J17, the committed flow): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J17 |
 | clk_core skew through the hierarchy | 100 ps | 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J17 |
-| static IR drop per rail, both levels summed | 3% | not summed: no top IR figure yet | `make ir-sum` |
+| static IR drop per rail, group, fed at the V6 points of the top's M7 lines | 0.75% | not measured: no run with this feed. Run Z7 read 0.49% with each rail fed over its whole M6 lines, which does not count | `signoff/spm_group_feed.toml` |
+| static IR drop per rail, top, fed at the bumps | 2.25% | not measured: the revision-2 top has no final database | `signoff/glen_spm_feed.toml` |
+| static IR drop per rail, both levels summed | 3% | not summed: neither level has an IR run with its planned feed, and the sum fails on a level fed over its pins | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
 | top rule report | pass | fail on run I: 459 trunk wires off M6 and M7, 357 shapes in reserved M7 tracks | `make rule-report-top`, run I |
 | flat timing of both levels, SS and FF, both modes | met | fail on run I: setup -1,664 ps, hold -275 ps | `make flat-timing`, run I |
@@ -109,6 +113,13 @@ so they are estimates; the macros have only a typical view.
   flush request register's earlier clock. A move of one leaf level was not tried. Detailed
   route, IR drop, the rule report, flat timing and sign-off were not run on revision 2, and
   the top has not been run on routed group views.
+- IR drop: the group is fed at the 3,021 VDD and 2,968 VSS points where the top's M7 lines
+  cross its M6 supply lines, as placed over G3 to G5, and the top at 105 VDD and 100 VSS
+  bumps 50 um apart (420 and 400 points on M9). Every point lies on a wire of its net on the
+  group's and the top's floorplan databases (`make feed-check-group`, `make feed-check-top`),
+  but no IR run of either level has been made with this feed, since neither level has a
+  final database of the current flow. The group's last IR figure (run Z7, 0.49%) was fed
+  over the whole M6 lines and is not counted.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
@@ -123,6 +134,7 @@ so they are estimates; the macros have only a typical view.
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco` | the top's flow by stage to GDS, with the group's abstract from `make group-abstract`; `top-eco` repairs the routed top and writes the signed layout |
 | `make gatesim-top`, `make layout-top-checks` | the project's own checks on the top's final database |
 | `make gatesim-group`, `make layout-group-checks`, `make layout-cases` | the project's own checks on the group's final database, and their bad inputs |
+| `make feed-points` | the IR feed points of both levels (`signoff/*_feed.toml`), written from the top's floorplan database |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own checks; hours, outside CI |
 | `make views`, `make views-cases` | the hand-off views of both levels (GDS, LEF, Liberty and SDC per corner, netlists, SPEF, manifest), the check of the group's view against flat timing and the plain read of each SDC, and their bad inputs |
 | `make group-m5-map` | the group's M5 use at global route as a picture |
