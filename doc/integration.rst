@@ -290,10 +290,12 @@ the M9 straps. M7 lines, one track wide on unreserved tracks, join the groups' M
 lines to the M8 mesh at a via stack on every crossing (``flow/glen_spm/pdn.tcl``).
 
 The SoC feeds the block from its bumps, about 50 um apart. The plan takes each bump as the
-points of the M9 straps under a 16 um pad. Neither sign-off configuration names these
-feed points yet (the ``power.sources`` setting), so as configured the top's IR check
-would feed its M9 straps whole and the group's its M6 lines whole. Both IR figures below
-are therefore fed more evenly than the chip will feed them.
+points of the M9 straps under a 16 um pad, and the top's IR check is fed so
+(``signoff/glen_spm_feed.toml``). Each rail's bumps stand 50 um apart in x and y, VDD from
+25 um and VSS from 50 um, and each feeds its rail where the rail's M9 and M8 straps cross
+under its pad. An SoC whose bump map differs should check the top's drop with its own. The
+group's IR check is fed at the V6 cuts of the top's M7 lines over it
+(``signoff/spm_group_feed.toml``).
 
 The static IR-drop limit of 3% per rail is shared out, since the drops of the two levels
 add at a group's cells:
@@ -312,9 +314,8 @@ add at a group's cells:
        (``runs/glen_spm_route.rst``).
    * - Group, M6 supply pins to its cells
      - 0.75% (5.25 mV)
-     - VSS 0.27% (1.9 mV) on the group's second layout, before revision 2
-       (``runs/spm_group_signoff.rst``). On run N the VSS drop was not computed, because
-       the last row's ground rail was cut off (``runs/spm_group_feed.rst``).
+     - Not measured with that feed yet. Earlier runs fed each rail over its whole M6
+       lines (run Z7 read 0.49%), which does not count.
    * - Sum of both levels
      - 3%
      - Not measured yet (``make ir-sum``).
