@@ -79,6 +79,7 @@ bit           axi_hold_aw = 1'b0;
 bit           axi_hold_b = 1'b0;
 int           axi_r_budget = 0;                 // bursts that may still end while R is held
 int           axi_b_budget = 0;
+int           axi_reset_offer_edge = 0;       // 0 for off, else R and B outlive a core reset until the pin rises
 int           axi_aw_stall = 0;                 // every other AW waits this long, 0 for off
 bit           aw_stall_turn = 1'b0;
 int           aw_wait = 0;
@@ -505,11 +506,28 @@ task automatic axi_write_beat(logic [127:0] data, bit last);
   end
 endtask
 
+// A beat or response taken in a core reset only moves the memory on, because the
+// descriptors it belonged to are gone.
+task automatic axi_taken_in_reset();
+  if (axi_rvalid && axi_rready && read_serving >= 0) begin
+    read_bursts[read_serving].done++;
+    if (read_bursts[read_serving].done == read_bursts[read_serving].beats)
+      read_bursts.delete(read_serving);
+    read_serving = -1;
+  end
+  if (axi_bvalid && axi_bready && response_serving >= 0) begin
+    response_bursts.delete(response_serving);
+    response_serving = -1;
+  end
+endtask
+
 task automatic axi_sample();
   if (!core_judged() || reset_active) begin
     ar_prev_waiting = 1'b0;
     aw_prev_waiting = 1'b0;
     w_prev_waiting = 1'b0;
+    if (axi_reset_offer_edge > 0)
+      axi_taken_in_reset();
     return;
   end
 
@@ -605,9 +623,14 @@ function automatic int pick_by_id(ref burst_t list [$], input bit respect_ready,
   return choices[$urandom_range(choices.size() - 1)];
 endfunction
 
+// With axi_reset_offer_edge set, the memory keeps its bursts while rst_core_n is low,
+// and R beats and B responses that a test holds are let go from that edge on.
 task automatic axi_drive();
   bit running = !reset_active;
-  if (!running) begin
+  bit in_reset = reset_active && !reset_released && axi_reset_offer_edge > 0;
+  bit let_go = in_reset && reset_fall_edges >= axi_reset_offer_edge;
+  bit offering = running || in_reset;
+  if (!offering) begin
     read_bursts.delete();
     write_bursts.delete();
     response_bursts.delete();
@@ -624,7 +647,7 @@ task automatic axi_drive();
   axi_wready <= running && (!axi_random || $urandom_range(99) < axi_ready_pct);
 
   // read data, interleaved across IDs when random
-  if (read_serving < 0 && running && (!axi_hold_r || axi_r_budget > 0) && (!axi_random || $urandom_range(99) < axi_valid_pct))
+  if (read_serving < 0 && offering && (!axi_hold_r || axi_r_budget > 0 || let_go) && (!axi_random || $urandom_range(99) < axi_valid_pct))
     read_serving = pick_by_id(read_bursts, 1'b0, !axi_random);
   if (read_serving >= 0) begin
     burst_t b = read_bursts[read_serving];
@@ -640,7 +663,7 @@ task automatic axi_drive();
   end
 
   // write responses
-  if (response_serving < 0 && running && (!axi_hold_b || axi_b_budget > 0) && (!axi_random || $urandom_range(99) < axi_valid_pct))
+  if (response_serving < 0 && offering && (!axi_hold_b || axi_b_budget > 0 || let_go) && (!axi_random || $urandom_range(99) < axi_valid_pct))
     response_serving = pick_by_id(response_bursts, 1'b1, !axi_random);
   if (response_serving >= 0) begin
     axi_bvalid <= 1'b1;

@@ -253,6 +253,7 @@ module glen_spm_tb;
       "deadlock":      test_deadlock();
       "double_buffer": test_double_buffer();
       "core_reset":    test_core_reset();
+      "reset_ready":   test_reset_ready();
       "ahb_reset":     test_ahb_reset();
       "registers":     test_registers();
       "crossing":      test_crossing();

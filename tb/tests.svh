@@ -1505,6 +1505,294 @@ task automatic test_core_reset();
   $display("core_reset: %0d writes taken at edges 1 and 2 landed, %0d taken at edge 3 or later were lost", reset_written, reset_lost);
 endtask
 
+// READIES INTO A CORE RESET
+// Edges count from the first one that samples rst_core_n low, as edge 1. The
+// logic behind every ready is in reset from edge 4, so nothing may be taken from
+// there until the readies rise at edge 6 after the pin is first sampled high.
+// Transfers at edges 1 to 3 may be lost and are not judged.
+localparam int READY_EDGES = 32;
+
+int ready_taken_port [PORTS][READY_EDGES];
+int ready_taken_desc [READY_EDGES];
+int ready_taken_r [READY_EDGES];
+int ready_taken_b [READY_EDGES];
+int ready_offered [4];                 // port requests, descriptors, R beats, B responses at edges 4 and 5
+int ready_rises = 0;
+int ready_filler_next = 0;
+int ready_real_next = 0;
+bit ready_feed_on = 1'b0;
+
+function automatic bit tag_busy(int tag);
+  if (desc_active[tag] || (desc_offering && desc_offer.tag == tag))
+    return 1'b1;
+  foreach (desc_script[k])
+    if (desc_script[k].tag == tag)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+function automatic int free_tag(int first, int count, ref int next);
+  for (int k = 0; k < count; k++) begin
+    int tag = first + (next + k) % count;
+    if (!tag_busy(tag)) begin
+      next = (next + k + 1) % count;
+      return tag;
+    end
+  end
+  return -1;
+endfunction
+
+// Keeps desc_valid high in every cycle. Between the real descriptors it offers
+// malformed ones (no rows), which take a slot but no mover and complete at once,
+// so desc_ready is not held low by a full queue.
+task automatic feed_descriptors();
+  while (ready_feed_on) begin
+    while (desc_script.size() < 2) begin
+      int tag = free_tag(64, 192, ready_filler_next);
+      if (tag < 0)
+        break;
+      submit(descriptor(1'($urandom_range(1)), tag, '0, 1, 0, '0, 0, 0));
+    end
+    @(posedge clk_core);
+  end
+endtask
+
+// Two descriptors each way, every one two bursts of 16 beats across a page boundary.
+// Memory to bank writes pairs 8 and 9 at the given offset, bank to memory reads
+// pairs 12 and 13.
+function automatic void submit_real(int offset, ref int tags [$]);
+  tags.delete();
+  for (int k = 0; k < 2; k++) begin
+    int tag = free_tag(0, 64, ready_real_next);
+    submit(descriptor(1'b0, tag, {28'h0030000 + 28'(2 * k), 12'hf00}, 32, 1, 24'h0, (8 + k) * 512 + offset, 0));
+    tags.push_back(tag);
+    tag = free_tag(0, 64, ready_real_next);
+    submit(descriptor(1'b1, tag, {28'h0040000 + 28'(2 * k), 12'hf00}, 32, 1, 24'h0, (12 + k) * 512 + offset, 0));
+    tags.push_back(tag);
+  end
+endfunction
+
+function automatic int read_backlog();
+  int beats = 0;
+  foreach (read_bursts[i])
+    beats += read_bursts[i].beats - read_bursts[i].done;
+  return beats;
+endfunction
+
+function automatic string edge_counts(int counts [READY_EDGES]);
+  string text = "";
+  for (int e = 0; e < READY_EDGES; e++)
+    if (counts[e] > 0)
+      text = {text, text == "" ? "" : ", ", $sformatf("%0d at edge %0d", counts[e], e)};
+  return text;
+endfunction
+
+function automatic int edge_total(int counts [READY_EDGES]);
+  int total = 0;
+  foreach (counts[e])
+    total += counts[e];
+  return total;
+endfunction
+
+// Samples the pins from the first edge that sees rst_core_n low to edge 7 after the
+// release, the first at which the readies may be high again.
+task automatic watch_ready_reset(int index, int low_cycles);
+  int edge_count = 0;
+  int after = 0;
+  int taken = 0;
+  bit early = 1'b0;
+  while (after < 7) begin
+    @(posedge clk_core);
+    if (edge_count == 0 && rst_core_n)
+      continue;
+    edge_count++;
+    if (rst_core_n || after > 0)
+      after++;
+    if (edge_count == 4 || edge_count == 5) begin
+      ready_offered[0] += $countones(acc_req_valid);
+      ready_offered[1] += int'(desc_valid);
+      ready_offered[2] += int'(axi_rvalid);
+      ready_offered[3] += int'(axi_bvalid);
+    end
+
+    // taken from edge 4 until the readies rise
+    if (edge_count >= 4 && after < 7) begin
+      int e = edge_count < READY_EDGES ? edge_count : READY_EDGES - 1;
+      for (int p = 0; p < PORTS; p++)
+        if (acc_req_valid[p] && acc_req_ready[p]) begin
+          ready_taken_port[p][e]++;
+          taken++;
+        end
+      if (desc_valid && desc_ready) begin
+        ready_taken_desc[e]++;
+        taken++;
+      end
+      if (axi_rvalid && axi_rready) begin
+        ready_taken_r[e]++;
+        taken++;
+      end
+      if (axi_bvalid && axi_bready) begin
+        ready_taken_b[e]++;
+        taken++;
+      end
+    end
+
+    // the rise, and the first offers served at it
+    if (after >= 1 && after <= 6 && !early && (acc_req_ready != '0 || desc_ready || axi_rready || axi_bready)) begin
+      fail($sformatf("core reset %0d: a ready is high at edge %0d after the release, before edge 7: acc_req_ready %h desc_ready %b axi_rready %b axi_bready %b",
+                     index, after, acc_req_ready, desc_ready, axi_rready, axi_bready));
+      early = 1'b1;
+    end
+    if (after == 7) begin
+      if (acc_req_ready != '1 || !desc_ready || !axi_rready || !axi_bready)
+        fail($sformatf("core reset %0d: the readies did not rise at edge 6 after the release: acc_req_ready %h desc_ready %b axi_rready %b axi_bready %b",
+                       index, acc_req_ready, desc_ready, axi_rready, axi_bready));
+      else if (acc_req_valid != '1 || !desc_valid)
+        fail($sformatf("bench: core reset %0d: acc_req_valid %h desc_valid %b when the readies rose", index, acc_req_valid, desc_valid));
+      else
+        ready_rises++;
+    end
+  end
+  if (taken > 0)
+    $display("core reset %0d, low for %0d cycles: %0d transfers taken from edge 4 before the readies rose", index, low_cycles, taken);
+endtask
+
+// Owners set, every port on a bank of its own in every cycle and four real
+// descriptors run to their end, so each phase shows that the core serves again.
+task automatic ready_service(int offset, ref int banks [$]);
+  int     tags [$];
+  longint accepts [PORTS];
+  longint compared = reads_compared;
+  longint start = cycle;
+
+  set_owners(0, 15, 16'hffff);
+  for (int p = 0; p < PORTS; p++) begin
+    accepts[p] = port_accepts[p];
+    port_through_reset[p] = 1'b1;
+  end
+  desc_hold_in_reset = 1'b1;
+  ready_feed_on = 1'b1;
+  fork
+    feed_descriptors();
+  join_none
+  traffic_start(16'hffff, banks, 50, 0, 1'b1);
+  submit_real(offset, tags);
+  foreach (tags[k])
+    wait_finished(tags[k], 600, "real descriptor after a core reset");
+  while (cycle < start + 64)
+    @(posedge clk_core);
+  for (int p = 0; p < PORTS; p++)
+    if (port_accepts[p] - accepts[p] < 48)
+      fail($sformatf("port %0d took %0d requests in 64 cycles of free traffic", p, port_accepts[p] - accepts[p]));
+  if (reads_compared == compared)
+    fail("no port read compared in a phase of free traffic");
+endtask
+
+task automatic ready_drain();
+  traffic_stop();
+  ready_feed_on = 1'b0;
+  for (int p = 0; p < PORTS; p++)
+    port_through_reset[p] = 1'b0;
+  desc_hold_in_reset = 1'b0;
+  axi_hold_r = 1'b0;
+  axi_hold_b = 1'b0;
+  wait_ports_idle();
+  wait_dma_idle();
+endtask
+
+task automatic test_reset_ready();
+  int banks [$];
+  int tags [$];
+  int resets = 14;
+  int old_span = traffic_span;
+  cycle_limit = cycle + 16000;
+  for (int e = 0; e < READY_EDGES; e++) begin
+    for (int p = 0; p < PORTS; p++)
+      ready_taken_port[p][e] = 0;
+    ready_taken_desc[e] = 0;
+    ready_taken_r[e] = 0;
+    ready_taken_b[e] = 0;
+  end
+  foreach (ready_offered[k])
+    ready_offered[k] = 0;
+  set_exact_model(1'b1);
+  axi_random = 1'b0;
+  axi_reset_offer_edge = 3;
+  traffic_span = 4;
+  map_range(28'h0030000, 4);
+  map_range(28'h0040000, 4);
+  for (int b = 0; b < 16; b++)
+    banks.push_back(b);
+
+  for (int i = 0; i < resets; i++) begin
+    int  low_cycles = 6 + i % 7;
+    real fall = 0.05 + 0.9 * real'((5 * i) % resets) / real'(resets - 1);
+    real rise = 0.05 + 0.9 * real'((3 * i + 4) % resets) / real'(resets - 1);
+    ready_service(64 * (i % 8), banks);
+
+    note("R and B held with bursts outstanding");
+    axi_hold_r = 1'b1;
+    axi_r_budget = 0;
+    axi_hold_b = 1'b1;
+    axi_b_budget = 0;
+    submit_real(64 * (i % 8) + 32, tags);
+    begin
+      longint start = cycle;
+      while ((read_backlog() < 2 || response_bursts.size() < 2) && cycle < start + 400)
+        @(posedge clk_core);
+      if (read_backlog() < 2 || response_bursts.size() < 2)
+        fail($sformatf("bench: %0d R beats and %0d B responses held before core reset %0d", read_backlog(), response_bursts.size(), i));
+    end
+
+    note($sformatf("core reset %0d, low for %0d cycles", i, low_cycles));
+    fork
+      watch_ready_reset(i, low_cycles);
+      begin
+        @(posedge clk_core);
+        #(period_ns * fall);
+        rst_core_n = 1'b0;
+        wait_cycles(low_cycles);
+        #(period_ns * rise);
+        rst_core_n = 1'b1;
+      end
+    join
+    while (!core_up)
+      @(posedge clk_core);
+
+    // AHB transfers are served again from 8 hclk cycles after core_ready rises.
+    wait_hclk(9);
+    ready_drain();
+  end
+
+  note("service after the last reset, and the last memory-to-bank data read back");
+  ready_service(64 * (resets % 8), banks);
+  ready_drain();
+  set_exact_model(1'b0);
+  set_owners(16, 19, 16'hffff);
+  verify_beats(8 * 512 + 64 * (resets % 8), 32);
+  verify_beats(9 * 512 + 64 * (resets % 8), 32);
+  axi_reset_offer_edge = 0;
+  traffic_span = old_span;
+
+  $display("reset_ready: %0d core resets, low for 6 to 12 cycles; offered at edges 4 and 5: %0d port requests, %0d descriptors, %0d R beats, %0d B responses; readies rose at edge 6 after the release in %0d of them",
+           resets, ready_offered[0], ready_offered[1], ready_offered[2], ready_offered[3], ready_rises);
+  if (ready_offered[0] == 0 || ready_offered[1] == 0 || ready_offered[2] == 0 || ready_offered[3] == 0)
+    fail("bench: a kind of transfer was never offered at edges 4 and 5");
+  for (int p = 0; p < PORTS; p++)
+    if (edge_total(ready_taken_port[p]) > 0)
+      fail($sformatf("port %0d took %0d requests from edge 4 of a core reset before the readies rose: %s",
+                     p, edge_total(ready_taken_port[p]), edge_counts(ready_taken_port[p])));
+  if (edge_total(ready_taken_desc) > 0)
+    fail($sformatf("desc_ready took %0d descriptors from edge 4 of a core reset before the readies rose: %s",
+                   edge_total(ready_taken_desc), edge_counts(ready_taken_desc)));
+  if (edge_total(ready_taken_r) > 0)
+    fail($sformatf("axi_rready took %0d R beats from edge 4 of a core reset before the readies rose: %s",
+                   edge_total(ready_taken_r), edge_counts(ready_taken_r)));
+  if (edge_total(ready_taken_b) > 0)
+    fail($sformatf("axi_bready took %0d B responses from edge 4 of a core reset before the readies rose: %s",
+                   edge_total(ready_taken_b), edge_counts(ready_taken_b)));
+endtask
+
 // AHB RESET ALONE
 task automatic test_ahb_reset();
   int          port_banks [$];
