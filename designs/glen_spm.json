@@ -78,7 +78,7 @@
       "+test=flush",
       "+test=deadlock",
       "+test=double_buffer",
-      "+test=core_reset",
+      "+test=core_reset,reset_ready",
       "+test=ahb_reset",
       "+test=registers",
       "+test=crossing",

@@ -835,7 +835,9 @@ shows the row. Runs in which the cycle model of the port registers is on (see
      - ``core_reset``: reset in mid-traffic of the ports and of DMA both ways; port
        writes around the reset edges; offered from inside the reset. The grant edge of
        a DMA half is not seen at the ports, so the DMA part of the edge rule is not
-       checked.
+       checked. ``reset_ready``: 14 resets falling at points spread over the cycle
+       while every port and ``desc_valid`` offer in every cycle and the memory offers
+       R beats and B responses. Nothing is taken from edge 4 until the readies rise.
    * - AHB reset during port, DMA and register traffic
      - Port and DMA traffic goes on. The ownership table, ``DENIED``, the TLB and flush
        busy keep their values (see `AHB reset alone`_).

@@ -237,29 +237,38 @@ module glen_spm_tb;
   end
 
   // TEST SELECTION
+  // Several tests joined by commas run in turn in one simulation.
   initial begin
+    string names [$];
+    int    start = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     bench_init();
     start_up();
-    case (test_name)
-      "workload":      test_workload();
-      "conflicts":     test_conflicts();
-      "ownership":     test_ownership();
-      "dma":           test_dma();
-      "flush":         test_flush();
-      "deadlock":      test_deadlock();
-      "double_buffer": test_double_buffer();
-      "core_reset":    test_core_reset();
-      "reset_ready":   test_reset_ready();
-      "ahb_reset":     test_ahb_reset();
-      "registers":     test_registers();
-      "crossing":      test_crossing();
-      "dispatch":      test_dispatch();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[n])
+      case (names[n])
+        "workload":      test_workload();
+        "conflicts":     test_conflicts();
+        "ownership":     test_ownership();
+        "dma":           test_dma();
+        "flush":         test_flush();
+        "deadlock":      test_deadlock();
+        "double_buffer": test_double_buffer();
+        "core_reset":    test_core_reset();
+        "reset_ready":   test_reset_ready();
+        "ahb_reset":     test_ahb_reset();
+        "registers":     test_registers();
+        "crossing":      test_crossing();
+        "dispatch":      test_dispatch();
+        default:         fail($sformatf("unknown test %s", names[n]));
+      endcase
     finish_checks();
     finish_bench();
   end
