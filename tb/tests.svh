@@ -1649,7 +1649,7 @@ task automatic watch_ready_reset(int index, int low_cycles);
                        index, acc_req_ready, desc_ready, axi_rready, axi_bready));
       else if (acc_req_valid != '1 || !desc_valid)
         fail($sformatf("bench: core reset %0d: acc_req_valid %h desc_valid %b when the readies rose", index, acc_req_valid, desc_valid));
-      else
+      else if (!early)
         ready_rises++;
     end
   end
