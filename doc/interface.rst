@@ -661,9 +661,11 @@ first flop), the count may start one edge later.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-From edge 5 after ``rst_core_n`` is first sampled low, ``core_ready`` is low and every
-valid and ready output of the core domain is low. ``acc_rsp_rdata`` is zero from edge 7.
-Before those edges the outputs may still change. Both hold until ``core_ready`` rises.
+From edge 3 after ``rst_core_n`` is first sampled low, ``acc_req_ready`` of every port,
+``desc_ready``, ``axi_rready`` and ``axi_bready`` are low, so nothing is taken on them at
+edge 4 or later. From edge 5, ``core_ready`` is low and every valid and ready output of
+the core domain is low. ``acc_rsp_rdata`` is zero from edge 7. Before those edges the
+outputs may still change. All of them hold until ``core_ready`` rises.
 
 The reset clears all core state: requests in flight, the ownership table (no port owns
 any bank), ``DENIED``, the TLB and pending pages, the descriptor queue, the movers and
@@ -687,6 +689,9 @@ the ``hclk`` side sees this through a synchronizer. A transfer whose address pha
 more than four ``hclk`` cycles after ``core_ready`` falls, and before it rises again,
 ends with ``ERROR``. Transfers are served normally again from 8 ``hclk`` cycles after
 ``core_ready`` rises. One whose address phase is near either change may end either way.
+
+With ``test_mode`` high the synchronizer is bypassed, and every edge count in this
+section is two edges shorter: the readies are low from edge 1 and rise again at edge 4.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~
@@ -830,8 +835,9 @@ shows the row. Runs in which the cycle model of the port registers is on (see
    * - Core reset during port and DMA traffic
      - Requests, descriptors and translations in flight are lost and the bank contents
        are kept. Without contention a port write accepted at edge 2 or earlier is
-       written and one accepted later is lost. All readies rise at one edge, and a
-       request offered then is served (see `Core reset alone`_).
+       written and one accepted later is lost. The readies fall at edge 3, so nothing is
+       taken at edge 4 or later. All readies rise at one edge, and a request offered
+       then is served (see `Core reset alone`_).
      - ``core_reset``: reset in mid-traffic of the ports and of DMA both ways; port
        writes around the reset edges; offered from inside the reset. The grant edge of
        a DMA half is not seen at the ports, so the DMA part of the edge rule is not

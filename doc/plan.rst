@@ -362,8 +362,10 @@ top logic takes one more stage as well, so the hub, the spine stages and the gro
 enter and leave reset on the same edge. A port or DMA write that is in the spine stage
 at that edge is lost, one cycle of grants more than without the stage.
 ``core_ready`` rises one edge after the reset has left every group, and it gates the
-accelerator, descriptor and AXI readies and all DMA issue. The edge counts are in
-``interface.rst``.
+accelerator, descriptor and AXI readies and all DMA issue. Those readies are also gated
+by the synchronizer's output, so they fall at edge 3, one edge before the reset of the
+logic behind them is asserted, and nothing is taken into a queue that the reset clears.
+They still rise at edge 6. The edge counts are in ``interface.rst``.
 
 The reset of each domain alone:
 
@@ -875,7 +877,10 @@ left. The change adds the 1,464 ``spine_out_`` outputs to ``spm_group``, each as
 from its input, and chains the groups in ``glen_spm`` (net ``thru_*[k]`` is the spine out
 of group k). The bench gives the same figures as before: 136.46 GB/s at the ports,
 17.06 GB/s each way for DMA and a read latency of 5 cycles. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+reason from a report, a review or a failing test, named in its commit. The readies toward
+the ports were later gated by the synchronized reset as well, because the bench's
+``reset_ready`` test found them high at edges 4 and 5 of a core reset, where what they
+took was lost.
 
 The feed-through has a cost, which we accept:
 

@@ -5,6 +5,7 @@ module glen_hub
   input  logic                                clk_core,
   input  logic                                rst_n,
   input  logic                                core_ready,
+  input  logic                                ready_enable,
   input  logic                                scan_en,
 
   // ACCELERATOR PORTS
@@ -89,7 +90,7 @@ module glen_hub
     glen_port_regs u_port (
       .clk_core      (clk_core),
       .rst_n         (rst_n),
-      .enable        (core_ready),
+      .enable        (ready_enable),
       .scan_en       (scan_en),
       .acc_req_valid (acc_req_valid[p]),
       .acc_req_ready (acc_req_ready[p]),

@@ -94,6 +94,7 @@ module glen_spm
   logic [GROUPS-1:0]                   rst_group_n;
   logic [1:0]                          rst_spine_n;     // west, east
   logic                                core_ready;
+  logic                                ready_enable;
 
   logic [PORTS-1:0]                    hub_req_valid;
   logic [PORTS-1:0]                    hub_req_write;
@@ -207,11 +208,17 @@ module glen_spm
     end
   end
 
+  // Readies toward the ports fall from the synchronized reset, two edges
+  // ahead of the reset of the logic behind them, so that nothing is taken
+  // into a queue that the reset is about to clear.
+  assign ready_enable = core_ready & rst_sync_n;
+
   // HUB
   glen_hub u_hub (
     .clk_core          (clk_core),
     .rst_n             (rst_top_n),
     .core_ready        (core_ready),
+    .ready_enable      (ready_enable),
     .scan_en           (scan_en),
     .acc_req_valid     (acc_req_valid),
     .acc_req_ready     (acc_req_ready),
@@ -260,6 +267,7 @@ module glen_spm
     .clk_core          (clk_core),
     .rst_n             (rst_top_n),
     .core_ready        (core_ready),
+    .ready_enable      (ready_enable),
     .scan_en           (scan_en),
     .flush_req         (flush_req),
     .flush_busy        (flush_busy),

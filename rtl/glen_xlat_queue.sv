@@ -3,7 +3,7 @@ module glen_xlat_queue (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         core_ready,
+  input  logic         ready_enable,
   input  logic         desc_valid,
   output logic         desc_ready,
   input  logic [127:0] desc_data,
@@ -75,7 +75,7 @@ module glen_xlat_queue (
       write_index <= write_index + {1'b0, push};
       read_index <= read_index + {1'b0, pop};
       count <= count_next;
-      desc_ready <= core_ready && count_next != 3'd4;
+      desc_ready <= ready_enable && count_next != 3'd4;
     end
   end
 

@@ -7,6 +7,7 @@ module glen_xlat_read
   input  logic                     clk_core,
   input  logic                     rst_n,
   input  logic                     core_ready,
+  input  logic                     ready_enable,
   input  logic                     scan_en,
   input  logic                     flush_req,
 
@@ -154,7 +155,7 @@ module glen_xlat_read
       buffer_count <= buffer_count_next;
       buffer_write_index <= buffer_write_index ^ buffer_write;
       buffer_read_index <= buffer_read_index ^ buffer_pop;
-      axi_rready <= core_ready && buffer_count_next != 2'd2;
+      axi_rready <= ready_enable && buffer_count_next != 2'd2;
     end
   end
 

@@ -7,6 +7,7 @@ module glen_xlat_write
   input  logic                  clk_core,
   input  logic                  rst_n,
   input  logic                  core_ready,
+  input  logic                  ready_enable,
   input  logic                  scan_en,
   input  logic                  flush_req,
 
@@ -334,7 +335,7 @@ module glen_xlat_write
       answer_id <= '0;
       answer_resp <= '0;
     end else begin
-      axi_bready <= core_ready;
+      axi_bready <= ready_enable;
       answer_valid <= axi_bvalid && axi_bready;
       if (axi_bvalid && axi_bready) begin
         answer_id <= axi_bid;
