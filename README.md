@@ -12,7 +12,10 @@ is seen at the ports and registers is specified in `doc/interface.rst`.
 
 The design is **not signed off**. Revision 2 of the plan feeds the spine through the groups
 (`spine_out_` outputs on each group's north edge), and the RTL is frozen again at commit
-3c2e848 (`doc/plan.rst`, RTL freeze). `signoff/pending` lists every open item.
+3c2e848 (`doc/plan.rst`, RTL freeze). Commit 41da946 changes the top's RTL once since: the
+readies toward the ports fall at edge 3 of a core reset, before the logic behind them is
+reset, where they used to take transfers at edges 4 and 5 and lose them (bench test
+`reset_ready`). `signoff/pending` lists every open item.
 
 The bank group is routed without violations in run Z6, the committed flow of commit 04f724c
 from the floorplan (synthesis from run Z5), and run Z7 takes that route through three
@@ -47,8 +50,7 @@ before revision 2, which showed that the first floorplan cannot route.
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
-from commit dae617a (RTL of commit 3c2e848, bench with the directed cases of requests that
-meet). The group's revision-2 figures are from run N (flow of commit c825ea8, on the old
+from commit 41da946 (RTL and bench with the test `reset_ready`). The group's revision-2 figures are from run N (flow of commit c825ea8, on the old
 floorplan), runs Y and Z (flows of commits 6e3694a and 5a9deb4) and run Z2: placement and
 global route with the flow of commit 5a9deb4, detailed route to round 40, the clean-up of
 commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off of that
@@ -71,7 +73,7 @@ so they are estimates; the macros have only a typical view.
 | DMA bank to memory, both directions running | at least 17 GB/s | 17.06 GB/s | bench `test=workload` |
 | DMA memory to bank, both directions running | at least 17 GB/s | 17.06 GB/s | bench `test=workload` |
 | read latency without contention | at most 7 cycles | 5 cycles | bench `test=workload` |
-| mutants, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved equal at the ports | `make mutants`, `make mutant-proofs` |
+| mutants, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor is proved equal at the ports | `make mutants`, `make mutant-proofs` |
 | mutants, bank group (all / control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, with the feed-through bench | `make mutants` |
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
