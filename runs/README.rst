@@ -399,6 +399,16 @@ group view.
      - 2 after the second clean-up round
      - not counted
      - ``spm_group_feed.rst``
+   * - group Z9
+     - spm_group (revision 2)
+     - committed flow of commit 41da946 from synthesis in an empty build folder, twelve threads to detailed route; routed base finished and signed off (SIGNOFF FAIL on slew, TT clock slew and record, slack open, IR 0.508% with the planned feed); ECO round 1 (43 feed buffers moved) unfinished at landing
+     - -33.1 at global route, -57.1 signed off (base)
+     - -258.7 at global route
+     - +0.3 at global route (FF), -6.3 signed off (FF, base)
+     - 0
+     - 0 after 28 rounds (2 h 9 min), each round as run Z6
+     - 21,310 at global route
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

@@ -29,13 +29,21 @@ register skew 38.3 ps against 46.9 ps), routing, DRC, LVS, grid, power, equivale
 gate-level simulation, bench, mutants and coverage pass, and `runs/signoff.csv` holds that
 run's figures (`runs/spm_group/signoff_run_z7.txt`, `runs/spm_group_feed.rst`). Its IR check
 read 0.49% against 0.75%, but it fed each rail over its whole M6 lines, so that figure does
-not show the target met. Both configurations now feed their IR runs at the points that the
-plan gives, and no run has been made with them.
+not show the target met.
 
-Both setup misses start at the south pins, where every feed buffer stands 24 to 28 um up
-under the macros' halo, so the port drives that climb. The ECO now moves the feed buffer of
-a failing port down beside its pin (commit fc9825e). Its first run (run Z8, 26 buffers) had
-not finished its detailed route's clean-up when this was landed, so it has no timing yet.
+Run Z9 is the committed flow of commit 41da946 from an empty build folder. Its global and
+detailed route repeat run Z6's to the violation count of every round. Its routed base,
+signed off before any ECO round, reads 0.508% of IR drop (VSS, 3.56 mV; VDD 0.398%) with
+each rail fed only at the V6 cuts of the top's M7 lines, as the plan gives, against 0.75%.
+That sign-off fails on the slew, clock slew and slack that the ECO rounds repair (as run Z6
+did before its ECO). Its ECO, the committed four rounds with the feed buffers of failing
+ports moved beside their pins (43 in round 1), had not finished its first round when this
+was landed, so the group has no signed ECO database of the current flow.
+
+Both setup misses of run Z7 start at the south pins, where every feed buffer stands 24 to
+28 um up under the macros' halo, so the port drives that climb. The ECO moves the feed
+buffer of a failing port down beside its pin (commit fc9825e). Neither run Z8 (26 buffers
+in a fourth round) nor run Z9 (43 in its first) has reached a routed database with it.
 
 The top has been taken through its tree and global route without overflow in runs J16 and
 J17 (on the group's views from run Z5; `runs/glen_spm_revision2.rst`), so the repair after
@@ -59,7 +67,8 @@ synthesis to global route, and its detailed route to round 19. Run Z6 is the flo
 04f724c from the floorplan on run Z5's synthesis through one routed ECO round and its whole
 sign-off. Run Z7 is run Z6's route through three ECO rounds (round 1 with commit 231be09,
 rounds 2 and 3 with commit 89c5778) and the whole sign-off of that database, which
-`runs/signoff.csv` records. The top's figures are from
+`runs/signoff.csv` records. Run Z9 is the flow of commit 41da946 from synthesis in an empty
+build folder, with the whole sign-off of its routed base before the ECO rounds. The top's figures are from
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
 43847e7 and 3c2bf0c), all with views from run X's global route, runs J12 to J17 (flows of
 commits 3965191, 13522a0, 3ea84ab, 6dbd01a, 9855f38 and dcf3d0a) with views from run Z5's global route, and from run I (RTL
@@ -78,14 +87,14 @@ so they are estimates; the macros have only a typical view.
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
-| group global route | no overflow | 0 with the east mouth capped: setup -33.1 ps, hold +0.3 ps at FF (run Z6); 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5, Z6 |
-| group detailed route | no violation | 0 after each of run Z7's three ECO routes (20, 293 and 28 nets); 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6, Z7 |
+| group global route | no overflow | 0 (run Z9, the same figures as run Z6); 0 with the east mouth capped: setup -33.1 ps, hold +0.3 ps at FF (run Z6); 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5, Z6, Z9 |
+| group detailed route | no violation | 0 after 28 rounds (run Z9, 2 h 9 min on twelve threads, each round's count as run Z6's); 0 after each of run Z7's three ECO routes (20, 293 and 28 nets); 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6, Z7, Z9 |
 | group setup and hold, routed | met | sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7 |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z9's routed base before its ECO rounds: slew on 82 pins up to 0.572 ns at SS, clock slew 64.4 ps at TT on 4 return registers, slack open (setup -57.1 ps, outputs -28.6 ps, hold -6.3 ps at FF); IR, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z9_base.txt`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
 | top global route | no overflow | 0 (run J17, the committed flow): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J17 |
 | clk_core skew through the hierarchy | 100 ps | 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J17 |
-| static IR drop per rail, group, fed at the V6 points of the top's M7 lines | 0.75% | not measured: no run with this feed. Run Z7 read 0.49% with each rail fed over its whole M6 lines, which does not count | `signoff/spm_group_feed.toml` |
+| static IR drop per rail, group, fed at the V6 points of the top's M7 lines | 0.75% | 0.508% VSS (3.56 mV), 0.398% VDD on run Z9's routed base before its ECO rounds; not measured on a signed ECO database. Run Z7 read 0.49% with each rail fed over its whole M6 lines, which does not count | `signoff/spm_group_feed.toml`, `runs/spm_group_feed.rst`, run Z9 |
 | static IR drop per rail, top, fed at the bumps | 2.25% | not measured: the revision-2 top has no final database | `signoff/glen_spm_feed.toml` |
 | static IR drop per rail, both levels summed | 3% | not summed: neither level has an IR run with its planned feed, and the sum fails on a level fed over its pins | `make ir-sum` |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
