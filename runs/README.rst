@@ -519,3 +519,13 @@ group view.
      - not run
      - 103,707 at global route
      - ``glen_spm_revision2.rst``
+   * - top J18
+     - glen_spm (revision 2)
+     - committed flow of commit 41da946 from synthesis (RTL with the port readies gated by the synchronized reset, global route that stops on overflow), group views from run Z9; hold repair after global route unfinished at landing
+     - -86.5 at global route after setup repair
+     - not read
+     - -40.3 at global route before hold repair (worst corner), -27.1 in repair at landing
+     - 0 gcells
+     - not run
+     - 99,672 after the tree
+     - ``glen_spm_revision2.rst``

@@ -52,8 +52,19 @@ leaf levels earlier and gives long input wires a repeater before global route. T
 request's ends went from -90.5 ps to -26.3 ps, and setup reads -78.9 ps at SS on the read
 unit's round trip into `dmaw_data`. The clock move cost skew: through the hierarchy it
 reads 92.3 ps against 100 ps (J16 56.2 ps), and hold at FF fell to -15.2 ps (J16 -3.9 ps).
-Detailed route has not been run on revision 2. The top's last whole sign-off is run I,
-before revision 2, which showed that the first floorplan cannot route.
+Run J18 takes the RTL of commit 41da946 through the committed flow of that commit, whose
+global route now stops on overflow and is always repaired, and whose detailed route runs to
+convergence and fails on violations left, then goes to the ECO variant that sign-off, the
+views and the layout checks read. It reached global route without overflow, with setup at
+-86.5 ps at SS after repair, and its hold repair was still running at landing (-27.1 ps).
+Detailed route has not been run on revision 2, so the new route stage and the top's ECO
+have not run. The top's last whole sign-off is run I, before revision 2, which showed that
+the first floorplan cannot route.
+
+The hand-off SDC views are written per mode and corner from the final databases with every
+port delay a plain number, and `make views` reads each in a plain `sta` session. The six of
+the group were written and read on run Z9's routed base (all pass). No final database of
+the current flow exists for the full views of either level.
 
 ## Targets and results
 
@@ -71,7 +82,8 @@ rounds 2 and 3 with commit 89c5778) and the whole sign-off of that database, whi
 build folder, with the whole sign-off of its routed base before the ECO rounds. The top's figures are from
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
 43847e7 and 3c2bf0c), all with views from run X's global route, runs J12 to J17 (flows of
-commits 3965191, 13522a0, 3ea84ab, 6dbd01a, 9855f38 and dcf3d0a) with views from run Z5's global route, and from run I (RTL
+commits 3965191, 13522a0, 3ea84ab, 6dbd01a, 9855f38 and dcf3d0a) with views from run Z5's global route,
+run J18 (flow and RTL of commit 41da946) with views from run Z9's global route, and from run I (RTL
 4a5d206, flow 1786485), the top's last whole sign-off, made before revision 2. Flow figures before
 detailed route rest on estimated parasitics, and at the top on the group's abstract views,
 so they are estimates; the macros have only a typical view.
@@ -92,7 +104,7 @@ so they are estimates; the macros have only a typical view.
 | group setup and hold, routed | met | sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7 |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z9's routed base before its ECO rounds: slew on 82 pins up to 0.572 ns at SS, clock slew 64.4 ps at TT on 4 return registers, slack open (setup -57.1 ps, outputs -28.6 ps, hold -6.3 ps at FF); IR, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z9_base.txt`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 0 (run J17, the committed flow): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J17 |
+| top global route | no overflow | 0 (run J18, flow and RTL of commit 41da946): setup -86.5 ps at SS after the stage's setup repair, hold -40.3 ps before its hold repair, which had not ended at landing; 0 (run J17): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J18 |
 | clk_core skew through the hierarchy | 100 ps | 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J17 |
 | static IR drop per rail, group, fed at the V6 points of the top's M7 lines | 0.75% | 0.508% VSS (3.56 mV), 0.398% VDD on run Z9's routed base before its ECO rounds; not measured on a signed ECO database. Run Z7 read 0.49% with each rail fed over its whole M6 lines, which does not count | `signoff/spm_group_feed.toml`, `runs/spm_group_feed.rst`, run Z9 |
 | static IR drop per rail, top, fed at the bumps | 2.25% | not measured: the revision-2 top has no final database | `signoff/glen_spm_feed.toml` |
@@ -105,6 +117,7 @@ so they are estimates; the macros have only a typical view.
 | cells at synthesis, top's own | bar 174,000 (1.5 x 116,000) | 58,289 | run I |
 | cells at synthesis, group | bar 45,000 (1.5 x 30,000) | 14,827 with the feed-through buffers | run K |
 | hand-off views and their check against flat timing | within 10 ps | built; 12 of 12 comparisons fail on run I's databases (view optimistic by 12 to 59 ps) | `make views` |
+| hand-off SDC, one per mode and corner, read by a plain SDC reader | pass | 6 of 6 of the group's read plain with port figures within 0.01 ps on run Z9's routed base; the top's not written on a final database | `make views`, run Z9 |
 
 ## Open items
 
@@ -114,23 +127,28 @@ so they are estimates; the macros have only a typical view.
   to 19.6 ps (the input pin's net runs up to the feed buffer under the macros' halo); three
   lane request inputs miss hold at FF by up to 0.9 ps with under 5 ps of setup. Both setup
   misses share one cause, the feed buffer placed 24 to 28 um above its pin. The ECO's move
-  of those buffers (run Z8) has not been routed to the end or timed.
+  of those buffers (43 in run Z9's first round, routed clean) has not been repaired on and
+  signed off: the second round of that run moved three more and so repaired nothing, and
+  its rerun with the moves kept to the first round (commit 8cd9588) was routing at landing.
 - Group, rule report: 23 wires of clock trunk nets leave M5 and M6 on run Z7, every listed
   one but one on `clknet_1_0_0_clk_core` within 2.7 um of its driver in the west mouth.
 - Group views, LEF and the top's run on routed group views have not been built from run Z7.
-- Top: run J17 at global route reads setup -78.9 ps at SS (52 ends on the read unit's round
-  trip into `dmaw_data`, which the RTL sets; the flush request at -26.3 ps with its M3 leg
-  unchanged), hold -15.2 ps at FF, and skew through the hierarchy 92.3 ps, most of it the
-  flush request register's earlier clock. A move of one leaf level was not tried. Detailed
-  route, IR drop, the rule report, flat timing and sign-off were not run on revision 2, and
-  the top has not been run on routed group views.
+- Top: run J18 at global route reads setup -86.5 ps at SS after repair (the read unit's
+  round trip into `dmaw_data`, as in J17) and hold -40.3 ps before a hold repair that had not
+  ended at landing. After its tree the worst end was `u_xlat/u_write/dmar_valid` from
+  `core_ready` (-174.9 ps), not seen in J17; whether the reset change's new loads on
+  `core_ready` moved that register was not checked. Run J17 read -78.9 ps and hold -15.2 ps
+  at FF with skew through the hierarchy 92.3 ps. Detailed route, the top's ECO, IR drop,
+  the rule report, flat timing and sign-off were not run on revision 2, and the top has not
+  been run on routed group views.
 - IR drop: the group is fed at the 3,021 VDD and 2,968 VSS points where the top's M7 lines
   cross its M6 supply lines, as placed over G3 to G5, and the top at 105 VDD and 100 VSS
   bumps 50 um apart (420 and 400 points on M9). Every point lies on a wire of its net on the
-  group's and the top's floorplan databases (`make feed-check-group`, `make feed-check-top`),
-  but no IR run of either level has been made with this feed, since neither level has a
-  final database of the current flow. The group's last IR figure (run Z7, 0.49%) was fed
-  over the whole M6 lines and is not counted.
+  group's and the top's floorplan databases (`make feed-check-group`, `make feed-check-top`).
+  The group reads 0.508% with this feed on run Z9's routed base, before its ECO rounds; no
+  signed ECO database of the group and no final top database exist, so the sum of both
+  levels is not made. The group's run Z7 figure (0.49%) was fed over the whole M6 lines and
+  is not counted.
 - The group's timing views are optimistic against flat timing (12 to 59 ps on run I): one
   clock-to-output table per output and setup figures written with ideal input drivers.
 - Everything else in `signoff/pending` stands until both levels are signed off again.
