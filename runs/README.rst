@@ -401,12 +401,12 @@ group view.
      - ``spm_group_feed.rst``
    * - group Z9
      - spm_group (revision 2)
-     - committed flow of commit 41da946 from synthesis in an empty build folder, twelve threads to detailed route; routed base finished and signed off (SIGNOFF FAIL on slew, TT clock slew and record, slack open, IR 0.508% with the planned feed); ECO round 1 (43 feed buffers moved, no repairs) routed clean, round 2 moved three more and repaired nothing and was stopped, its rerun with commit 8cd9588 (333 cells inserted, 699 nets) routing at landing
+     - committed flow of commit 41da946 from synthesis in an empty build folder, twelve threads to detailed route; routed base finished and signed off (SIGNOFF FAIL on slew, TT clock slew and record, slack open, IR 0.508% with the planned feed); ECO round 1 (43 feed buffers moved, no repairs) routed clean, round 2 moved three more and repaired nothing and was stopped, its rerun with commit 8cd9588 (333 cells inserted, 699 nets) routed clean: setup -28.6, hold -2.1, 2 slew pins on the flow's extraction
      - -33.1 at global route, -57.1 signed off (base)
      - -258.7 at global route
      - +0.3 at global route (FF), -6.3 signed off (FF, base)
      - 0
-     - 0 after 28 rounds (2 h 9 min), each round as run Z6; 0 after ECO round 1's route of 106 nets
+     - 0 after 28 rounds (2 h 9 min), each round as run Z6; 0 after the ECO's routes of 106 and 699 nets
      - 21,310 at global route
      - ``spm_group_feed.rst``
    * - top J7

@@ -36,9 +36,12 @@ detailed route repeat run Z6's to the violation count of every round. Its routed
 signed off before any ECO round, reads 0.508% of IR drop (VSS, 3.56 mV; VDD 0.398%) with
 each rail fed only at the V6 cuts of the top's M7 lines, as the plan gives, against 0.75%.
 That sign-off fails on the slew, clock slew and slack that the ECO rounds repair (as run Z6
-did before its ECO). Its ECO, the committed four rounds with the feed buffers of failing
-ports moved beside their pins (43 in round 1), had not finished its first round when this
-was landed, so the group has no signed ECO database of the current flow.
+did before its ECO). Its first ECO round moved the feed buffers of 43 failing ports beside
+their pins and routed clean. Its second round, run again with the moves kept to the first
+round (commit 8cd9588), repaired and routed clean, and reads setup -28.6 ps at SS on
+feed-through outputs whose buffers were moved, hold -2.1 ps and 2 slew pins on the flow's
+extraction. Rounds 3 and 4 and the sign-off of an ECO database were not run, so the group
+has no signed ECO database of the current flow.
 
 Both setup misses of run Z7 start at the south pins, where every feed buffer stands 24 to
 28 um up under the macros' halo, so the port drives that climb. The ECO moves the feed
@@ -127,9 +130,11 @@ so they are estimates; the macros have only a typical view.
   to 19.6 ps (the input pin's net runs up to the feed buffer under the macros' halo); three
   lane request inputs miss hold at FF by up to 0.9 ps with under 5 ps of setup. Both setup
   misses share one cause, the feed buffer placed 24 to 28 um above its pin. The ECO's move
-  of those buffers (43 in run Z9's first round, routed clean) has not been repaired on and
-  signed off: the second round of that run moved three more and so repaired nothing, and
-  its rerun with the moves kept to the first round (commit 8cd9588) was routing at landing.
+  of those buffers (43 in run Z9's first round) made the feed-through outputs worse, since
+  the buffer then drives the whole climb: after run Z9's second round the worst end is
+  `spine_out_req_bank[63]` at -28.6 ps on the flow's extraction, hold -2.1 ps, 2 slew pins.
+  That round was run again with the moves kept to the first round (commit 8cd9588), since
+  the committed rounds moved more buffers in round 2 and so repaired nothing.
 - Group, rule report: 23 wires of clock trunk nets leave M5 and M6 on run Z7, every listed
   one but one on `clknet_1_0_0_clk_core` within 2.7 um of its driver in the west mouth.
 - Group views, LEF and the top's run on routed group views have not been built from run Z7.
