@@ -38,10 +38,11 @@ each rail fed only at the V6 cuts of the top's M7 lines, as the plan gives, agai
 That sign-off fails on the slew, clock slew and slack that the ECO rounds repair (as run Z6
 did before its ECO). Its first ECO round moved the feed buffers of 43 failing ports beside
 their pins and routed clean. Its second round, run again with the moves kept to the first
-round (commit 8cd9588), repaired and routed clean, and reads setup -28.6 ps at SS on
-feed-through outputs whose buffers were moved, hold -2.1 ps and 2 slew pins on the flow's
-extraction. Rounds 3 and 4 and the sign-off of an ECO database were not run, so the group
-has no signed ECO database of the current flow.
+round (commit 8cd9588), repaired and routed clean. Its timing sign-off (slack,
+electrical and clocks only) reads output setup -28.7 ps at SS on feed-through outputs whose
+buffers were moved, setup -12.2 ps into bank 3's SRAM, hold -2.0 ps at FF and 2 slew pins
+up to 0.499 ns; clocks pass. Rounds 3 and 4 and a whole sign-off of an ECO database were
+not run, so the group has no signed ECO database of the current flow.
 
 Both setup misses of run Z7 start at the south pins, where every feed buffer stands 24 to
 28 um up under the macros' halo, so the port drives that climb. The ECO moves the feed
@@ -104,8 +105,8 @@ so they are estimates; the macros have only a typical view.
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
 | group global route | no overflow | 0 (run Z9, the same figures as run Z6); 0 with the east mouth capped: setup -33.1 ps, hold +0.3 ps at FF (run Z6); 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5, Z6, Z9 |
 | group detailed route | no violation | 0 after 28 rounds (run Z9, 2 h 9 min on twelve threads, each round's count as run Z6's); 0 after each of run Z7's three ECO routes (20, 293 and 28 nets); 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6, Z7, Z9 |
-| group setup and hold, routed | met | sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7 |
-| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z9's routed base before its ECO rounds: slew on 82 pins up to 0.572 ns at SS, clock slew 64.4 ps at TT on 4 return registers, slack open (setup -57.1 ps, outputs -28.6 ps, hold -6.3 ps at FF); IR, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z9_base.txt`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
+| group setup and hold, routed | met | timing sign-off of run Z9's second ECO round: spine outputs -28.7 ps (11 ends), setup -12.2 ps at SS (24 ends), hold -2.0 ps at FF (4 ends). Sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7, Z9 |
+| whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z9's routed base before its ECO rounds: slew on 82 pins up to 0.572 ns at SS, clock slew 64.4 ps at TT on 4 return registers, slack open (setup -57.1 ps, outputs -28.6 ps, hold -6.3 ps at FF); IR, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z9_base.txt`, `runs/spm_group/signoff_run_z9_eco2_timing.txt`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
 | top global route | no overflow | 0 (run J18, flow and RTL of commit 41da946): setup -86.5 ps at SS after the stage's setup repair, hold -40.3 ps before its hold repair, which had not ended at landing; 0 (run J17): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J18 |
 | clk_core skew through the hierarchy | 100 ps | 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J17 |
