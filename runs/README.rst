@@ -521,11 +521,11 @@ group view.
      - ``glen_spm_revision2.rst``
    * - top J18
      - glen_spm (revision 2)
-     - committed flow of commit 41da946 from synthesis (RTL with the port readies gated by the synchronized reset, global route that stops on overflow), group views from run Z9; hold repair after global route unfinished at landing
-     - -86.5 at global route after setup repair
-     - not read
-     - -40.3 at global route before hold repair (worst corner), -27.1 in repair at landing
+     - committed flow of commit 41da946 from synthesis (RTL with the port readies gated by the synchronized reset, global route that stops on overflow), group views from run Z9; global route with its repairs
+     - -147.1 at global route (stage report), -86.5 at the end of setup repair
+     - -11,816 at global route
+     - +0.4 at global route (FF)
      - 0 gcells
      - not run
-     - 99,672 after the tree
+     - 102,622 at global route
      - ``glen_spm_revision2.rst``

@@ -59,8 +59,8 @@ reads 92.3 ps against 100 ps (J16 56.2 ps), and hold at FF fell to -15.2 ps (J16
 Run J18 takes the RTL of commit 41da946 through the committed flow of that commit, whose
 global route now stops on overflow and is always repaired, and whose detailed route runs to
 convergence and fails on violations left, then goes to the ECO variant that sign-off, the
-views and the layout checks read. It reached global route without overflow, with setup at
--86.5 ps at SS after repair, and its hold repair was still running at landing (-27.1 ps).
+views and the layout checks read. It reached global route without overflow, and the stage
+report reads setup -147.1 ps at SS (TNS -11,816 ps) and hold +0.4 ps at FF.
 Detailed route has not been run on revision 2, so the new route stage and the top's ECO
 have not run. The top's last whole sign-off is run I, before revision 2, which showed that
 the first floorplan cannot route.
@@ -108,7 +108,7 @@ so they are estimates; the macros have only a typical view.
 | group setup and hold, routed | met | timing sign-off of run Z9's second ECO round: spine outputs -28.7 ps (11 ends), setup -12.2 ps at SS (24 ends), hold -2.0 ps at FF (4 ends). Sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7, Z9 |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF FAIL on run Z9's routed base before its ECO rounds: slew on 82 pins up to 0.572 ns at SS, clock slew 64.4 ps at TT on 4 return registers, slack open (setup -57.1 ps, outputs -28.6 ps, hold -6.3 ps at FF); IR, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z9_base.txt`, `runs/spm_group/signoff_run_z9_eco2_timing.txt`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 0 (run J18, flow and RTL of commit 41da946): setup -86.5 ps at SS after the stage's setup repair, hold -40.3 ps before its hold repair, which had not ended at landing; 0 (run J17): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J18 |
+| top global route | no overflow | 0 (run J18, flow and RTL of commit 41da946): setup -147.1 ps at SS and hold +0.4 ps at FF in the stage report; 0 (run J17): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J18 |
 | clk_core skew through the hierarchy | 100 ps | 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J17 |
 | static IR drop per rail, group, fed at the V6 points of the top's M7 lines | 0.75% | 0.508% VSS (3.56 mV), 0.398% VDD on run Z9's routed base before its ECO rounds; not measured on a signed ECO database. Run Z7 read 0.49% with each rail fed over its whole M6 lines, which does not count | `signoff/spm_group_feed.toml`, `runs/spm_group_feed.rst`, run Z9 |
 | static IR drop per rail, top, fed at the bumps | 2.25% | not measured: the revision-2 top has no final database | `signoff/glen_spm_feed.toml` |
@@ -139,9 +139,9 @@ so they are estimates; the macros have only a typical view.
 - Group, rule report: 23 wires of clock trunk nets leave M5 and M6 on run Z7, every listed
   one but one on `clknet_1_0_0_clk_core` within 2.7 um of its driver in the west mouth.
 - Group views, LEF and the top's run on routed group views have not been built from run Z7.
-- Top: run J18 at global route reads setup -86.5 ps at SS after repair (the read unit's
-  round trip into `dmaw_data`, as in J17) and hold -40.3 ps before a hold repair that had not
-  ended at landing. After its tree the worst end was `u_xlat/u_write/dmar_valid` from
+- Top: run J18 at global route reads setup -147.1 ps at SS in the stage report (-86.5 ps at
+  the end of setup repair, on the read unit's round trip into `dmaw_data`, as in J17) and
+  hold +0.4 ps at FF. After its tree the worst end was `u_xlat/u_write/dmar_valid` from
   `core_ready` (-174.9 ps), not seen in J17; whether the reset change's new loads on
   `core_ready` moved that register was not checked. Run J17 read -78.9 ps and hold -15.2 ps
   at FF with skew through the hierarchy 92.3 ps. Detailed route, the top's ECO, IR drop,
