@@ -105,11 +105,16 @@ $(GROUP_STAMPS)/eco.sha: group-stamps
 	@scripts/stamp $@ $(GROUP_ECO_INPUTS)
 
 # Each round reads the last one's routes, with parasitics extracted in a session of their own. A round
-# that repaired nothing, or left nothing to repair, is the last. The ECO stops after round 2: in run Z9,
-# rounds 3 and 4 repaired 13 and 3 cells, and the rerouted path to scan_out[3] went from -16.0 ps after
-# round 2 to -200.3 ps after round 3 and -70.3 ps after round 4 (flow extraction), while the other misses
-# stayed within a few ps.
-GROUP_ECO_ROUNDS ?= 2
+# that repaired nothing, or left nothing to repair, is the last. A round that repaired, and leaves worst
+# setup or hold slack more than GROUP_ECO_WORSE_PS lower than it found them, or more slew and capacitance
+# misses, is dropped, its input kept, and the ECO stops: in run Z9, round 3 rerouted the path to
+# scan_out[3] from -16.0 ps to -200.3 ps (flow extraction), while the other misses stayed within a few ps.
+# Both figures of a round come from its own session, whose port budgets keep the arrivals measured before
+# its edits, and a session of its own reads port paths about 2 ps apart from that. The round that makes
+# the edits is not judged so, since it routes them without repairs and leaves the hold that its SRAM
+# clock stages cost to the next round (run Z7: hold -6.6 ps before, -23.8 ps after round 1).
+GROUP_ECO_ROUNDS ?= 3
+GROUP_ECO_WORSE_PS ?= 3
 
 # An ECO route that is down to a violation or two spends the rest of the router's 64 iterations on it, a
 # minute or two each (run Z8's fourth round). The clean-up rounds take over sooner.
@@ -129,6 +134,17 @@ $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/e
 	    DETAILED_ROUTE_END_ITERATION=$(GROUP_ECO_DRT_ITERATIONS) GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS); \
 	  test -s $@ && test -s $(GROUP_ECO_RESULTS)/5_4_eco.txt || exit 1; \
 	  echo "ECO round $$round: $$(cat $(GROUP_ECO_RESULTS)/5_4_eco.txt)"; \
+	  awk -v worse=$(GROUP_ECO_WORSE_PS) '$$1 == "edits" { edits = $$2; counted = 1 } \
+	    $$1 == "setup" { found = 1; bad = !($$3 >= $$2 - worse && $$6 >= $$5 - worse && $$9 <= $$8) } \
+	    END { if (!found || !counted) exit 2; exit (edits == 0 && bad) }' \
+	    $(GROUP_ECO_RESULTS)/5_4_eco.txt; judged=$$?; \
+	  if [ $$judged -eq 2 ]; then echo "ECO round $$round: no before and after figures"; exit 1; fi; \
+	  if [ $$judged -ne 0 ]; then \
+	    echo "ECO round $$round made timing or slew worse: dropped, round $$((round - 1)) kept"; \
+	    mv $(GROUP_ECO_RESULTS)/5_route_before_eco.odb $@ || exit 1; \
+	    rm -f $(GROUP_ECO_RESULTS)/5_route.spef; \
+	    break; \
+	  fi; \
 	  grep -q "repaired 1 left 1" $(GROUP_ECO_RESULTS)/5_4_eco.txt || break; \
 	done
 

@@ -14,9 +14,3 @@ export ECO_SKEW_SPREAD_PS = 40
 export ECO_SKEW_STAGE_PS = 35
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 2
-
-# FEED BUFFERS
-# A feed buffer further than this above its input pin, on a port with a path under ECO_FEED_SLACK_PS, moves
-# down beside the pin (flow/spm_group/eco_edits.tcl). Run Z7's stood 24 to 28 um above theirs.
-export ECO_FEED_DISTANCE_UM = 10
-export ECO_FEED_SLACK_PS = 0

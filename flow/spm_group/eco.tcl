@@ -34,6 +34,8 @@ proc report_eco {title} {
 }
 
 report_eco "Before the ECO"
+set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 
 # FLAVOUR SWAPS
 # LVT and SLVT cells share one layout, so these swaps keep every wire. They are made before incremental
@@ -198,7 +200,6 @@ if {$repair} {
   # Unchanged cells are locked, so detailed placement moves only what the repair added or resized.
   set inserted 0
   set resized 0
-  set moved 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -206,14 +207,12 @@ if {$repair} {
       incr inserted
     } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
       incr resized
-    } elseif {[$inst getName] in $::eco_moved} {
-      incr moved
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "Repair: $inserted cells inserted, $resized resized, $moved moved"
+  puts "Repair: $inserted cells inserted, $resized resized"
 
   source $::env(GROUP_ROOT)/flow/spm_group/padding.tcl
   detailed_placement
@@ -291,7 +290,15 @@ report_eco "After the ECO"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 set left [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
   || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+# The round's edits, and its worst setup and hold slack and its count of slew and capacitance misses,
+# before and after, both read here on this session's extractions, for the make loop to judge the round
+# (flow/spm_group.mk).
+set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 set file [open $::env(RESULTS_DIR)/5_4_eco.txt w]
 puts $file "repaired $repair left $left"
+puts $file "edits [expr {[info exists edits] ? $edits : 0}]"
+puts $file [format "setup %.1f %.1f hold %.1f %.1f electrical %d %d" [lindex $before 0] [lindex $after 0] \
+  [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2]]
 close $file
 puts "ECO took [expr {([clock seconds] - $start) / 60}] minutes"
