@@ -51,7 +51,7 @@ early-top:
 early: early-group early-top
 
 # CHECKS
-check: group-check group-check-cases
+check: group-check group-check-cases eco-judge-cases
 
 # CI
 # The function checks and the flow run side by side, each with its own share of the cores.

@@ -134,10 +134,7 @@ $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/e
 	    DETAILED_ROUTE_END_ITERATION=$(GROUP_ECO_DRT_ITERATIONS) GROUP_CLEAN_ROUNDS=$(GROUP_CLEAN_ROUNDS) GROUP_CLEAN_ITERATIONS=$(GROUP_CLEAN_ITERATIONS); \
 	  test -s $@ && test -s $(GROUP_ECO_RESULTS)/5_4_eco.txt || exit 1; \
 	  echo "ECO round $$round: $$(cat $(GROUP_ECO_RESULTS)/5_4_eco.txt)"; \
-	  awk -v worse=$(GROUP_ECO_WORSE_PS) '$$1 == "edits" { edits = $$2; counted = 1 } \
-	    $$1 == "setup" { found = 1; bad = !($$3 >= $$2 - worse && $$6 >= $$5 - worse && $$9 <= $$8) } \
-	    END { if (!found || !counted) exit 2; exit (edits == 0 && bad) }' \
-	    $(GROUP_ECO_RESULTS)/5_4_eco.txt; judged=$$?; \
+	  scripts/eco_round_judge $(GROUP_ECO_RESULTS)/5_4_eco.txt $(GROUP_ECO_WORSE_PS); judged=$$?; \
 	  if [ $$judged -eq 2 ]; then echo "ECO round $$round: no before and after figures"; exit 1; fi; \
 	  if [ $$judged -ne 0 ]; then \
 	    echo "ECO round $$round made timing or slew worse: dropped, round $$((round - 1)) kept"; \
@@ -213,6 +210,18 @@ group-check: $(GROUP_RESULTS)/$(GROUP_CHECK_STAGE).odb
 
 # The same database against settings with one macro turned, or with the north pins planned for other
 # ports, must fail, and for that reason.
+# The ECO's round judgement on hand-written round figures: drop_* must be dropped, keep_* kept, and
+# unread_* (a missing or short line) must stop the loop.
+.PHONY: eco-judge-cases
+eco-judge-cases:
+	@for case in tests/cases/eco_round/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  case $$name in drop_*) want=1 ;; keep_*) want=0 ;; unread_*) want=2 ;; *) echo "$$case: no expected result"; exit 1 ;; esac; \
+	  scripts/eco_round_judge $$case $(GROUP_ECO_WORSE_PS) 2>/dev/null; got=$$?; \
+	  if [ $$got -ne $$want ]; then echo "FAIL $$name: judged $$got, expected $$want"; exit 1; fi; \
+	  echo "pass $$name: judged $$got"; \
+	done
+
 group-check-cases: $(GROUP_RESULTS)/$(GROUP_CHECK_STAGE).odb
 	CHECK_DB=$< CHECK_SETTINGS="$(GROUP_SETTINGS) tests/cases/spm_group_macro_turned.mk" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(GROUP_WORK)/check_macro_turned.log 2>&1; \
