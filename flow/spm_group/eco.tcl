@@ -239,7 +239,24 @@ if {$repair} {
   set border_nets [reroute_border_nets]
   puts "Rerouting $changed changed or new nets and $border_nets at window borders"
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # The incremental route may leave gcells over capacity, and the detailed route below then has to clear
+  # them: a round whose detailed route and clean-up leave a violation stops the ECO. Run Z10's second
+  # round (116 hold buffers, 500 nets) stopped here with GRT-0116 without the flag. The gcells over capacity
+  # on the routed layers are counted for the log.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set grid [$block getGCellGrid]
+  set over 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 6} continue
+    for {set i 0} {$i < [llength [$grid getGridX]]} {incr i} {
+      for {set j 0} {$j < [llength [$grid getGridY]]} {incr j} {
+        if {[$grid getUsage $layer $i $j] > [$grid getCapacity $layer $i $j]} {
+          incr over
+        }
+      }
+    }
+  }
+  puts "Incremental global route: $over gcells over capacity on M2 to M6"
 
   set unrouted 0
   foreach net [$block getNets] {
