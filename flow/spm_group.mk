@@ -113,7 +113,9 @@ $(GROUP_STAMPS)/eco.sha: group-stamps
 # its edits, and a session of its own reads port paths about 2 ps apart from that. The round that makes
 # the edits is not judged so, since it routes them without repairs and leaves the hold that its SRAM
 # clock stages cost to the next round (run Z7: hold -6.6 ps before, -23.8 ps after round 1).
-GROUP_ECO_ROUNDS ?= 3
+# Run Z7's third round bought 10 ps of total slack and lost 1.5 ps on the worst end, so the ECO ends after
+# round 2, the first round that repairs.
+GROUP_ECO_ROUNDS ?= 2
 GROUP_ECO_WORSE_PS ?= 3
 
 # An ECO route that is down to a violation or two spends the rest of the router's 64 iterations on it, a
