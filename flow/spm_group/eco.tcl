@@ -24,6 +24,16 @@ set ::clock_tree_built 1
 read_sdc $::env(GROUP_SDC)
 read_routed_parasitics
 
+# The edits of eco_edits.tcl leave cells of these names, and are made only in a round that finds none.
+proc eco_edits_made {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sram_clkdly_* [$inst getName]] || [string match request_clkbuf_eco_* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc report_eco {title} {
   puts $title
   report_worst_slack -max -digits 1
@@ -169,12 +179,17 @@ if {$repair} {
   # above without losing wires.
   remove_fillers
   source $::env(FASTROUTE_TCL)
-  # The routed wires already take their tracks, so the capacity that layers.tcl holds back on M2 to M4 for
-  # the first detailed route is not held back again from the changed nets. With it, run Z10's second round
-  # rerouted the net from u_return/_3380_ to output2111 (pins 53 um apart) on 196 um of wire, against 85 um
-  # before the round, and read rsp_rdata[537] at -87.9 ps with 10 slew pins; without it the same round
-  # routed that net on 89 um and read -18.0 ps, hold -1.8 ps and no slew pin.
-  set_global_routing_layer_adjustment M2-M6 0
+  # In a repairing round the routed wires already take their tracks, so the capacity that layers.tcl holds
+  # back on M2 to M4 for the first detailed route is not held back again from the changed nets. With it,
+  # run Z10's second round rerouted the net from u_return/_3380_ to output2111 (pins 53 um apart) on 196 um
+  # of wire, against 85 um before the round, and read rsp_rdata[537] at -87.9 ps with 10 slew pins; without
+  # it the same round routed that net on 89 um and read -18.0 ps, hold -1.8 ps and no slew pin. The round
+  # that makes the edits (20 nets) keeps the adjustment, with which run Z10's signed database was routed;
+  # without it that round's detailed route started from 1,403 violations instead of 2,323, so it gives
+  # another database.
+  if {[eco_edits_made]} {
+    set_global_routing_layer_adjustment M2-M6 0
+  }
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(GROUP_ROOT)/flow/spm_group/eco_edits.tcl

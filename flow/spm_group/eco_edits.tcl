@@ -7,13 +7,7 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set edits 0
-set earlier_round 0
-foreach inst [$block getInsts] {
-  if {[string match sram_clkdly_* [$inst getName]] || [string match request_clkbuf_eco_* [$inst getName]]} {
-    set earlier_round 1
-    break
-  }
-}
+set earlier_round [eco_edits_made]
 
 proc worst_slack {paths} {
   set slack 1e9
