@@ -584,11 +584,11 @@ overflow.
        budgets.
      - placed (run J): 1,464 repeaters stand in the strip, and the spine to G7 through
        the hop has +283.6 ps; the group's budgets (feed-through 90 ps) are in its SDC.
-       The group's sign-off of run Z7 passes slew at its spine outputs but misses the
-       feed-through budget on 16 of 1,464 bits by up to 19.6 ps, because the placer put
-       every feed buffer 24 to 28 um above its input pin. The ECO's move of the failing
-       bits' buffers to their pins (run Z8) was not routed to the end, and flat timing of
-       the hop is not yet run
+       The group's sign-off of run Z10 passes slew at its spine outputs but misses the
+       feed-through budget on 16 of 1,464 bits by up to 13.0 ps (run Z7: 19.6 ps), where
+       the feed buffers stand 24 to 28 um above their input pins and their climbs to the
+       north pins detour. Moving the failing bits' buffers to their pins (run Z9) made the
+       misses larger (28.7 ps) and is out of the flow. Flat timing of the hop is not yet run
    * - V2-2
      - moderate
      - The wire from a stage register to G0 or G3 now also feeds every group above. A
@@ -630,11 +630,11 @@ overflow.
      - Kept. Sign-off buffers every switching port, and the eight groups are one hardened
        block. The plan gives the buffers, the faults and the power.
      - Group power and IR at sign-off, with the workload switching the feed-through.
-     - pass for power and IR (run Z9 after two routed ECO rounds, ``runs/spm_group_feed.rst``):
+     - pass for power and IR (run Z10 after two routed ECO rounds, ``runs/spm_group_feed.rst``):
        the group's sign-off reads 61.4 mW with the workload switching the feed-through, and
        its IR check passes at 0.51% against 0.75% with each rail fed only at the V6 points of
-       the top's M7 lines (run Z7: 61.4 mW and 0.49%, but fed over the whole M6 lines). The
-       group as a whole is not signed off: two slew pins fail and slack is open
+       the top's M7 lines (run Z9: 61.4 mW and 0.51%; run Z7: 0.49%, but fed over the whole
+       M6 lines). The group as a whole is not signed off: slack is open
    * - V2-5
      - minor
      - At 96 um the south strip has no M4 or M6 left for the stage flop and merge OR rows

@@ -314,20 +314,19 @@ add at a group's cells:
        (``runs/glen_spm_route.rst``).
    * - Group, M6 supply pins to its cells
      - 0.75% (5.25 mV)
-     - Not measured with that feed yet. Earlier runs fed each rail over its whole M6
-       lines (run Z7 read 0.49%), which does not count.
+     - 0.51% (3.56 mV on VSS; VDD 0.41%, 2.85 mV), fed at the V6 cuts of the top's M7
+       lines, on the group's signed database (run Z10, ``runs/spm_group_feed.rst``).
    * - Sum of both levels
      - 3%
-     - Not measured yet (``make ir-sum``).
+     - Not summed, since the top has no figure (``make ir-sum``).
 
 Each group draws at its M6 supply pins the power of its own sign-off run, with the macros
-at 2.5 mW each (20 mW a group). On run N's routed database, before the ECO, that run
-gives 60.7 mW for a group (``runs/spm_group/signoff_run_n_routed.txt``), and the group's
-second layout gave 57.2 mW (``runs/signoff.csv``). Run I recorded 553.2 mW for the whole
-block, on a layout that did not route and before revision 2 (``runs/signoff.csv``).
-Signed-off power is not measured yet for either level. In G7 and G5 the feed-through
-buffers drive open outputs and spend about 2.7 mW each at full write traffic (estimate,
-``plan.rst``).
+at 2.5 mW each (20 mW a group). The group's signed database (run Z10) reads 61.4 mW, 3.4 mW
+of it in the clock tree (``runs/spm_group/signoff_run_z10.txt``). The top has no signed
+database on revision 2, so neither its power nor its IR drop is measured; run I recorded
+553.2 mW for the whole block, on a layout that did not route and before revision 2. In G7
+and G5 the feed-through buffers drive open outputs and spend about 2.7 mW each at full write
+traffic (estimate, ``plan.rst``).
 
 Scan
 ----

@@ -409,6 +409,16 @@ group view.
      - 0 after 28 rounds (2 h 9 min), each round as run Z6; 0 after the ECO's routes of 106 and 699 nets
      - 21,310 at global route, 21,649 final
      - ``spm_group_feed.rst``
+   * - group Z10
+     - spm_group (revision 2)
+     - run Z9's routed base through two ECO rounds on eight threads (round 1 with commit 130f69e: edits, no feed move, 20 nets; round 2 with commit 9407d7e: repairs routed without the first route's capacity adjustment, 505 nets), finished and signed off whole: SIGNOFF OPEN, slack only; the committed loop's round 2 with the adjustment read -87.9 and 10 slew pins and was dropped by the round judgement
+     - -17.7 signed off (13 ends; spine outputs -13.0)
+     - -145.2 signed off (setup), -90.1 (spine outputs)
+     - -1.6 signed off (FF, 4 ends)
+     - 1 gcell before the ECO's detailed route of round 2
+     - 0 after the ECO's routes of 20 and 505 nets
+     - 21,547 final
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)
@@ -538,4 +548,14 @@ group view.
      - 0 gcells
      - not run
      - 102,652 at global route
+     - ``glen_spm_revision2.rst``
+   * - top J20
+     - glen_spm (revision 2)
+     - committed flow of commit b098383 (the top's stages to global route as in J18) from synthesis, six threads, group views from run Z9's database after two ECO rounds (then the signed one); global route with its repairs (94 min); detailed route not started
+     - -78.3 at global route (stage report), -76.3 at the end of setup repair
+     - -1,933 at global route
+     - -4.8 at global route (FF)
+     - 0 gcells
+     - not run
+     - 101,960 at global route
      - ``glen_spm_revision2.rst``

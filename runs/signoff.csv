@@ -20,15 +20,15 @@ spm_group,bench_dma_read_gbps,17.06
 spm_group,bench_dma_write_gbps,17.06
 spm_group,bench_port_gbps,136.46
 spm_group,bench_read_latency_cycles,5
-spm_group,cell_area_um2,3152.1
-spm_group,core_area_um2,16723
-spm_group,die_area_um2,16976
+spm_group,cell_area_um2,3161.29
+spm_group,core_area_um2,16723.5
+spm_group,die_area_um2,16976.3
 spm_group,excepted_endpoints,0
 spm_group,exceptions,2
-spm_group,hold_slack_ns,-0.000856
+spm_group,hold_slack_ns,-0.001579
 spm_group,period_ns,0.938
-spm_group,power_mw,61.295
-spm_group,setup_slack_ns,-0.019624
+spm_group,power_mw,61.3864
+spm_group,setup_slack_ns,-0.017671
 spm_group,synth_cells,14819
 spm_group,timed_endpoints,17304
-spm_group,wire_length_um,511480
+spm_group,wire_length_um,512132
