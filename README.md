@@ -18,8 +18,9 @@ reset, where they used to take transfers at edges 4 and 5 and lose them (bench t
 `reset_ready`). `signoff/pending` lists every open item.
 
 The bank group's signed database is run Z10: run Z9's routed base (the committed flow of
-commit 41da946 from an empty build folder, routed without violations) taken through two
-routed ECO rounds with the scripts of commit 9407d7e. The first round makes the clock edits
+commit 41da946 from an empty build folder, routed without violations) taken through the two
+routed ECO rounds that the flow of commit a89958b runs (round 1 ran with the scripts of
+commit 130f69e, round 2 with those of commit 9407d7e). The first round makes the clock edits
 (far clock sinks moved, SRAM clock stages, return select drivers resized) and the second
 repairs. Its whole sign-off reads **SIGNOFF OPEN with only slack open**: setup -17.7 ps at
 SS (13 ends), spine outputs -13.0 ps at SS (16 feed-through bits) and hold -1.6 ps at FF (4
