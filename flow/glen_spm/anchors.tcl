@@ -38,9 +38,71 @@ proc anchor_dma_lanes {x_low x_high y_low y_high} {
     puts "Anchored [llength $flops] DMA lane flops in ($x_low $y_low) ($x_high $y_high)"
 }
 
+# The read unit's lane registers load on beat_take, and synthesis folds that enable into each data bit's mux
+# gate: the gate that drives the register's D through an AND-OR takes both the buffered data, whose registers
+# stand north by the AXI read pins, and beat_take, which comes from the write lane's in_ready in the south strip.
+# Left free, the gate follows its three northern inputs, and in_ready's path runs north to it and back (about
+# 900 um of wire in one cycle, -78.3 ps at SS in run J20). The gate that drives D, and each gate of a single load
+# that feeds it, are held on their register during global placement, so the enable stays in the south strip and
+# only the data crosses, once.
+proc dma_lane_gates {} {
+    set gates {}
+    foreach flop [dma_lane_flops] {
+        if {![string match u_xlat/u_read/dmaw_* [$flop getName]]} continue
+        set driver [single_load_driver [$flop findITerm D]]
+        if {$driver eq "NULL"} continue
+        lappend gates [list $driver $flop]
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set source [single_load_driver $iterm]
+            if {$source ne "NULL"} {
+                lappend gates [list $source $flop]
+            }
+        }
+    }
+    return $gates
+}
+
+# The combinational cell of the read unit that drives this input pin and nothing else, or NULL.
+proc single_load_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return NULL
+    }
+    set loads 0
+    set driver NULL
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            incr loads
+        } elseif {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    if {$loads != 1 || $driver eq "NULL" || ![string match u_xlat/u_read/* [$driver getName]] ||
+        [regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    return $driver
+}
+
+proc anchor_dma_lane_gates {} {
+    set count 0
+    foreach pair [dma_lane_gates] {
+        lassign $pair gate flop
+        lassign [$flop getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus FIRM
+        incr count
+    }
+    puts "Anchored $count read unit lane gates on their registers"
+}
+
 proc release_dma_lanes {} {
     foreach inst [dma_lane_flops] {
         $inst setPlacementStatus PLACED
+    }
+    foreach pair [dma_lane_gates] {
+        [lindex $pair 0] setPlacementStatus PLACED
     }
 }
 

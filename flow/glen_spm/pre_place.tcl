@@ -14,6 +14,7 @@ anchor_spine_stage u_spine_east u_group3
 # The two blocks keep the height they had in the 64 um strip, since the replica loop runs through them.
 set block_top [expr {min($south_strip - 8.0, 56.0)}]
 anchor_dma_lanes 150.012 240.0 1.08 $block_top
+anchor_dma_lane_gates
 anchor_queue_control 100.008 148.0 1.08 $block_top
 anchor_bus_registers 20.016 75.0 [expr {$die_height - 13.8}] [expr {$die_height - 1.8}]
 anchor_notch_inputs [dict get $plan notch_x]
