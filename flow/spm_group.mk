@@ -99,7 +99,7 @@ $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb $(GROUP_STAMPS)/route
 # their own, so that the base run's routed database stays as detailed route left it.
 GROUP_ECO_RESULTS = $(GROUP_WORK)/results/asap7/spm_group/eco
 include flow/spm_group/eco.mk
-GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl eco_edits.tcl reroute.tcl layers.tcl padding.tcl) flow/common/rules.tcl
+GROUP_ECO_INPUTS = $(addprefix flow/spm_group/,eco.mk extract.tcl eco.tcl eco_edits.tcl eco_hold_swap.tcl reroute.tcl layers.tcl padding.tcl) flow/common/rules.tcl
 
 $(GROUP_STAMPS)/eco.sha: group-stamps
 	@scripts/stamp $@ $(GROUP_ECO_INPUTS)
@@ -118,6 +118,9 @@ $(GROUP_STAMPS)/eco.sha: group-stamps
 GROUP_ECO_ROUNDS ?= 2
 GROUP_ECO_WORSE_PS ?= 3
 
+# After the rounds, gates on the shortest paths of ends that still miss hold go back from SLVT to LVT where
+# setup allows (flow/spm_group/eco_hold_swap.tcl). The flavours share one layout, so nothing is routed again.
+#
 # An ECO route that is down to a violation or two spends the rest of the router's 64 iterations on it, a
 # minute or two each (run Z8's fourth round). The clean-up rounds take over sooner.
 GROUP_ECO_DRT_ITERATIONS ?= 30
@@ -146,6 +149,15 @@ $(GROUP_ECO_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_route.odb $(GROUP_STAMPS)/e
 	  fi; \
 	  grep -q "repaired 1 left 1" $(GROUP_ECO_RESULTS)/5_4_eco.txt || break; \
 	done
+	mv $@ $(GROUP_ECO_RESULTS)/5_route_before_swap.odb
+	cp $(GROUP_ECO_RESULTS)/5_route.sdc $(GROUP_ECO_RESULTS)/5_route_before_swap.sdc
+	rm -f $(GROUP_ECO_RESULTS)/5_route.spef $(GROUP_ECO_RESULTS)/5_route_before_swap.spef $(GROUP_ECO_RESULTS)/5_5_hold_swap.txt
+	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/extract.tcl) RUN_LOG_NAME_STEM=5_5_extract \
+	  EXTRACT_STEM=5_route_before_swap
+	test -s $(GROUP_ECO_RESULTS)/5_route_before_swap.spef
+	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spm_group/eco_hold_swap.tcl) RUN_LOG_NAME_STEM=5_5_hold_swap
+	test -s $@ && test -s $(GROUP_ECO_RESULTS)/5_5_hold_swap.txt
+	echo "Hold swaps: $$(cat $(GROUP_ECO_RESULTS)/5_5_hold_swap.txt)"
 
 $(GROUP_ECO_RESULTS)/6_final.gds: $(GROUP_ECO_RESULTS)/5_route.odb
 	$(GROUP_ORFS) FLOW_VARIANT=eco do-finish do-gds
