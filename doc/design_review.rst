@@ -584,7 +584,7 @@ overflow.
        budgets.
      - placed (run J): 1,464 repeaters stand in the strip, and the spine to G7 through
        the hop has +283.6 ps; the group's budgets (feed-through 90 ps) are in its SDC.
-       The group's sign-off of run Z10 passes slew at its spine outputs but misses the
+       The group's sign-off of run Z11 passes slew at its spine outputs but misses the
        feed-through budget on 16 of 1,464 bits by up to 13.0 ps (run Z7: 19.6 ps), where
        the feed buffers stand 24 to 28 um above their input pins and their climbs to the
        north pins detour. Moving the failing bits' buffers to their pins (run Z9) made the
@@ -630,7 +630,7 @@ overflow.
      - Kept. Sign-off buffers every switching port, and the eight groups are one hardened
        block. The plan gives the buffers, the faults and the power.
      - Group power and IR at sign-off, with the workload switching the feed-through.
-     - pass for power and IR (run Z10 after two routed ECO rounds, ``runs/spm_group_feed.rst``):
+     - pass for power and IR (run Z11, the signed database, ``runs/spm_group_feed.rst``):
        the group's sign-off reads 61.4 mW with the workload switching the feed-through, and
        its IR check passes at 0.51% against 0.75% with each rail fed only at the V6 points of
        the top's M7 lines (run Z9: 61.4 mW and 0.51%; run Z7: 0.49%, but fed over the whole

@@ -315,14 +315,14 @@ add at a group's cells:
    * - Group, M6 supply pins to its cells
      - 0.75% (5.25 mV)
      - 0.51% (3.56 mV on VSS; VDD 0.41%, 2.85 mV), fed at the V6 cuts of the top's M7
-       lines, on the group's signed database (run Z10, ``runs/spm_group_feed.rst``).
+       lines, on the group's signed database (run Z11, ``runs/spm_group_feed.rst``).
    * - Sum of both levels
      - 3%
      - Not summed, since the top has no figure (``make ir-sum``).
 
 Each group draws at its M6 supply pins the power of its own sign-off run, with the macros
-at 2.5 mW each (20 mW a group). The group's signed database (run Z10) reads 61.4 mW, 3.4 mW
-of it in the clock tree (``runs/spm_group/signoff_run_z10.txt``). The top has no signed
+at 2.5 mW each (20 mW a group). The group's signed database (run Z11) reads 61.4 mW, 3.4 mW
+of it in the clock tree (``runs/spm_group/signoff_run_z11.txt``). The top has no signed
 database on revision 2, so neither its power nor its IR drop is measured; run I recorded
 553.2 mW for the whole block, on a layout that did not route and before revision 2. In G7
 and G5 the feed-through buffers drive open outputs and spend about 2.7 mW each at full write

@@ -419,6 +419,16 @@ group view.
      - 0 after the ECO's routes of 20 and 505 nets
      - 21,547 final
      - ``spm_group_feed.rst``
+   * - group Z11
+     - spm_group (revision 2)
+     - run Z10's ECO database through the hold flavour swaps of commit f35c0bc (3 cells SLVT to LVT, no wire changed), finished on four threads and signed off whole: SIGNOFF OPEN, slack only
+     - -17.7 signed off (13 ends; spine outputs -13.0)
+     - -145.2 signed off (setup), -90.1 (spine outputs)
+     - -0.16 signed off (FF, 1 end)
+     - as run Z10
+     - 0, as run Z10
+     - 21,547 final
+     - ``spm_group_feed.rst``
    * - top J7
      - glen_spm (revision 2)
      - global route (committed flow: crossing rows, DMA return registers in them)

@@ -25,9 +25,9 @@ spm_group,core_area_um2,16723.5
 spm_group,die_area_um2,16976.3
 spm_group,excepted_endpoints,0
 spm_group,exceptions,2
-spm_group,hold_slack_ns,-0.001579
+spm_group,hold_slack_ns,-0.000158
 spm_group,period_ns,0.938
-spm_group,power_mw,61.3864
+spm_group,power_mw,61.3862
 spm_group,setup_slack_ns,-0.017671
 spm_group,synth_cells,14819
 spm_group,timed_endpoints,17304
