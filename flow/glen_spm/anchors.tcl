@@ -63,8 +63,9 @@ proc dma_lane_gates {} {
     return $gates
 }
 
-# The combinational cell of the read unit that drives this input pin and nothing else, or NULL.
-proc single_load_driver {iterm} {
+# The combinational cell, named under the pattern (the read unit by default), that drives this input pin and
+# nothing else, or NULL.
+proc single_load_driver {iterm {pattern u_xlat/u_read/*}} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
         return NULL
@@ -78,11 +79,169 @@ proc single_load_driver {iterm} {
             set driver [$pin getInst]
         }
     }
-    if {$loads != 1 || $driver eq "NULL" || ![string match u_xlat/u_read/* [$driver getName]] ||
+    if {$loads != 1 || $driver eq "NULL" || ![string match $pattern [$driver getName]] ||
         [regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]} {
         return NULL
     }
     return $driver
+}
+
+# ENABLES OF THE TRANSLATION UNIT'S LANE REGISTERS
+# The lane registers of the read unit (dmaw_*) and of the write unit (dmar_*) load on one enable each (beat_take,
+# read_issue), and synthesis gives that enable one gate, which also drives the unit's own tracking registers by
+# the AXI buffers to the north. The lane registers stand in the south strip, so the gate sits between both and
+# a path through it runs to the north and back: in run J22's placement, core_ready ran south to the write lane,
+# north to read_issue's gate and south again to dmar_valid (-42.6 ps with ideal clocks). Each such gate gets a
+# clone before global placement that drives only the lane side, and the original keeps the rest. A gate is
+# cloned when it is combinational, drives at least two lane gates (the gates that drive a lane register's D,
+# and the single-load gates behind them) and at least one other load.
+proc lane_registers {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^u_xlat/u_(read/dmaw|write/dmar)_} [$inst getName]] &&
+            [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc lane_side_gates {} {
+    set gates [dict create]
+    foreach flop [lane_registers] {
+        set driver [single_load_driver [$flop findITerm D] u_xlat/*]
+        if {$driver eq "NULL"} continue
+        dict set gates $driver 1
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set source [single_load_driver $iterm u_xlat/*]
+            if {$source ne "NULL"} {
+                dict set gates $source 1
+            }
+        }
+    }
+    return [dict keys $gates]
+}
+
+# Synthesis splits a net of many loads into trees of BUFx2, so a lane gate's input is followed up through
+# buffers to the gate that makes it (its root), and the clone of the root drives the lane gates directly; the
+# repair after placement buffers the clone's net again. Buffers of the tree that are left without loads go.
+proc is_tree_buffer {inst} {
+    expr {[regexp {^BUFx} [[$inst getMaster] getName]] && [string match u_xlat/* [$inst getName]]}
+}
+
+proc tree_root {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {![is_tree_buffer $inst]} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+    }
+    return NULL
+}
+
+# The input pins at the leaves of the buffer tree under a net.
+proc tree_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+            set below [[$inst findITerm Y] getNet]
+            if {$below ne "NULL"} {
+                lappend leaves {*}[tree_leaves $below]
+            }
+        } else {
+            lappend leaves $iterm
+        }
+    }
+    return $leaves
+}
+
+proc clone_lane_enables {} {
+    set block [ord::get_db_block]
+    set lane_set [dict create]
+    foreach gate [lane_side_gates] {
+        dict set lane_set $gate 1
+    }
+    # Every root that feeds a lane gate, with the lane gates' pins under it.
+    set roots [dict create]
+    dict for {gate -} $lane_set {
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set root [tree_root [$iterm getNet]]
+            if {$root ne "NULL"} {
+                dict lappend roots $root $iterm
+            }
+        }
+    }
+    set clones 0
+    set removed 0
+    dict for {driver lane_pins} $roots {
+        set gate [$driver getInst]
+        set master [$gate getMaster]
+        if {[llength $lane_pins] < 2 || ![string match u_xlat/* [$gate getName]] ||
+            [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} continue
+        set others [expr {[llength [tree_leaves [$driver getNet]]] - [llength $lane_pins]}]
+        if {$others < 1} continue
+        set name "[$gate getName]_lane"
+        set clone [odb::dbInst_create $block $master $name]
+        set clone_net [odb::dbNet_create $block $name]
+        foreach iterm [$gate getITerms] {
+            set pin [$clone findITerm [[$iterm getMTerm] getName]]
+            if {$iterm eq $driver} {
+                $pin connect $clone_net
+            } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                $pin connect [$iterm getNet]
+            }
+        }
+        set buffers {}
+        foreach iterm $lane_pins {
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $clone_net
+            lappend buffers [$old getName]
+        }
+        # Tree buffers left without loads go, from the leaves up.
+        while {[llength $buffers]} {
+            set net [$block findNet [lindex $buffers 0]]
+            set buffers [lrange $buffers 1 end]
+            if {$net eq "NULL"} continue
+            set loads 0
+            set source NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                } elseif {[$iterm isOutputSignal]} {
+                    set source [$iterm getInst]
+                }
+            }
+            if {$loads || $source eq "NULL" || ![is_tree_buffer $source]} continue
+            set above [[$source findITerm A] getNet]
+            odb::dbInst_destroy $source
+            odb::dbNet_destroy $net
+            incr removed
+            if {$above ne "NULL"} {
+                lappend buffers [$above getName]
+            }
+        }
+        puts "Cloned [$gate getName] ([$master getName]) for [llength $lane_pins] lane gates, $others other loads kept"
+        incr clones
+    }
+    puts "Cloned $clones lane enable gates, removed $removed tree buffers left without loads"
 }
 
 proc anchor_dma_lane_gates {} {
