@@ -244,6 +244,45 @@ proc clone_lane_enables {} {
     puts "Cloned $clones lane enable gates, removed $removed tree buffers left without loads"
 }
 
+# Synthesis folds beat_take into each dmaw_data bit's data mux as one OA211, (A1 | A2) & B & C, with the mux in
+# A1, A2 and C and the enable in B. Held on its register, that gate pulls both entries of the AXI read buffer
+# south, two wires a bit, and run J23's global route overflowed on 568 gcells in the channel they take. Each
+# such gate whose AND input comes from a cloned lane enable is split into an OA21 of the mux inputs, left free
+# to stand by the buffer, and an AND2 with the enable, which takes the gate's place in the lane: one wire a bit
+# crosses, and the enable stays in the south strip.
+proc split_lane_muxes {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set splits 0
+    foreach gate [lane_side_gates] {
+        set master [[$gate getMaster] getName]
+        if {![regexp {^OA211x2_ASAP7_75t_(L|SL)$} $master - flavour]} continue
+        set enable ""
+        foreach pin {B C} {
+            set net [[$gate findITerm $pin] getNet]
+            if {$net ne "NULL" && [string match *_lane [$net getName]]} {
+                set enable $pin
+            }
+        }
+        if {$enable eq ""} continue
+        set keep [expr {$enable eq "B" ? "C" : "B"}]
+        set name [$gate getName]
+        set mux [odb::dbInst_create $block [$db findMaster OA21x2_ASAP7_75t_$flavour] "${name}_mux"]
+        set and [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_$flavour] "${name}_enable"]
+        set mux_net [odb::dbNet_create $block "${name}_mux"]
+        [$mux findITerm A1] connect [[$gate findITerm A1] getNet]
+        [$mux findITerm A2] connect [[$gate findITerm A2] getNet]
+        [$mux findITerm B] connect [[$gate findITerm $keep] getNet]
+        [$mux findITerm Y] connect $mux_net
+        [$and findITerm A] connect $mux_net
+        [$and findITerm B] connect [[$gate findITerm $enable] getNet]
+        [$and findITerm Y] connect [[$gate findITerm Y] getNet]
+        odb::dbInst_destroy $gate
+        incr splits
+    }
+    puts "Split $splits lane data muxes into a free OA21 and an AND2 with the enable"
+}
+
 proc anchor_dma_lane_gates {} {
     set count 0
     foreach pair [dma_lane_gates] {

@@ -10,6 +10,7 @@ set plan [outline_plan $::env(GROUP_LEF)]
 set south_strip [lindex [dict get $plan rows] 0]
 set die_height [dict get $plan die_height]
 clone_lane_enables
+split_lane_muxes
 anchor_spine_stage u_spine_west u_group0
 anchor_spine_stage u_spine_east u_group3
 # The two blocks keep the height they had in the 64 um strip, since the replica loop runs through them.
