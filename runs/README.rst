@@ -569,3 +569,43 @@ group view.
      - not run
      - 101,960 at global route
      - ``glen_spm_revision2.rst``
+   * - top J21
+     - glen_spm (revision 2)
+     - J20's global route through the committed route stage on ten threads: detailed route to round 40 (3 h 45 min), 5 violations left; the first clean-up round stopped at 10%; fill and final stage run on the database with 5 violations, outside the stage's rule, and a subset of sign-off read on it
+     - -150.3 in the final stage's report (read unit's round trip, no repair after the route)
+     - -13,543 in the final stage's report
+     - -12.7 in the final stage's report (FF)
+     - 0 gcells (J20)
+     - 5 after round 40 (31,648 after round 0)
+     - 101,960 final
+     - ``glen_spm_revision2.rst``
+   * - top J22
+     - glen_spm (revision 2)
+     - committed flow of commit de72a2a (read unit's lane gates held on their registers during global placement) from synthesis, six threads, group views from run Z10; stopped in the tree stage's hold repair
+     - -36.8 at placement (ideal clocks), -103.4 after the tree's setup repair
+     - -322.3 after the tree's setup repair (end points)
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``glen_spm_revision2.rst``
+   * - top J23
+     - glen_spm (revision 2)
+     - J22's floorplan through the placement, tree and global route of commit 4b68fee (lane enables cloned), four and six threads; global route overflowed and stopped the stage
+     - +0.3 at placement (ideal clocks), -26.8 after the tree's setup repair
+     - -154.0 after the tree's setup repair (end points)
+     - +10.0 after the tree's hold repair (12,935 hold buffers)
+     - 568 gcells (M6 402, M2 90, M4 69, M7 7), in the west column's east channel
+     - not run
+     - not read
+     - ``glen_spm_revision2.rst``
+   * - top J24
+     - glen_spm (revision 2)
+     - J22's floorplan through the placement of commit 67bbe55 (lane data muxes split), four threads; the placed database globally routed in a query session; tree and global route started
+     - -3.7 at placement (ideal clocks, 1 end)
+     - -3.7 at placement (end points)
+     - not read
+     - 0 gcells on the placed database (J23's placed database: 527)
+     - not run
+     - not read
+     - ``glen_spm_revision2.rst``

@@ -46,23 +46,31 @@ without it read -18.0 ps and none. The ECO now routes without the adjustment, ju
 repairing round against the figures it started from and drops one that made them worse
 (`scripts/eco_round_judge`), and ends after round 2.
 
-The top (revision 2) has been taken through global route only. Run J20 is the committed flow
-of commit b098383 (the top's stages as in J18, commit 41da946) from synthesis, on the group's
-views from run Z9's database after two ECO rounds. Its global route has no overflow, and the stage report
-reads setup -78.3 ps at SS (TNS -1,933 ps), hold -4.8 ps at FF (TNS -337 ps) and skew
-through the hierarchy 70.9 ps against 100 ps (`runs/glen_spm_revision2.rst`). Every listed
-setup miss is the read unit's round trip, from `u_hub/u_dma_write/in_ready` at the hub into
-`u_xlat/u_read/dmaw_data`, a wire across the die on buffers of up to 180 ps a stage. Run
-J18, the same flow on the group's global-route views, had read -147.1 ps behind hold
-buffers that hold no longer needed. The top's ECO removes such buffers before it repairs
-(`flow/glen_spm/hold_trim.tcl`); inside the global-route stage that removal is not used,
-since with it a trunk net was rerouted on M4 (run J19) or, inside the incremental router,
-the joined nets' estimates read -2,110 ps. Detailed route, the top's ECO, IR at the bumps,
-the rule report, flat timing and sign-off have not run on revision 2: detailed route was
-started once (J18) and stopped in its first round. The group's views are now written from
-run Z10's database (SS insertion 178.6 ps, against 178.7 ps from run Z9's, which J20 read),
-and the top has not run on them. The top's last whole
-sign-off is run I, before revision 2, which showed that the first floorplan cannot route.
+The top (revision 2) has been detailed-routed once and is not signed off. Run J21 took run
+J20's global route (the committed flow of commit b098383 from synthesis, on the group's views
+of run Z9; no overflow, setup -78.3 ps at SS in the stage report) through the committed route
+stage: detailed route ran its 40 rounds in 3 h 45 min on ten threads and left 5 violations
+(31,648 after its first round), three at notch pins and one M6 short of a return chain net;
+the clean-up rounds were stopped, since each reroutes the whole die for about an hour. That
+database was taken through the final stage outside the stage's rule, so that the checks that
+do not hinge on those violations could read it (figures below, `runs/glen_spm_revision2.rst`).
+Its final report reads setup -150.3 ps at SS and hold -12.7 ps at FF: every listed miss is the
+read unit's round trip from `u_hub/u_dma_write/in_ready` north to the read unit's gates and
+back south into `u_xlat/u_read/dmaw_data`, some 900 um of wire in one cycle.
+
+Three placements judged at placement and global route take that round trip out (runs J22 to
+J24, on the group's views of run Z10). The gates that drive the lane registers are held on
+them during global placement (commit de72a2a), the gates that make the lane enables get a
+clone that drives only the lane side (commit 4b68fee), and the OA211 in which synthesis folded
+each data bit's mux and enable is split, so that the mux stays by the AXI read buffer and only
+the enable's AND stands in the lane (commit 67bbe55). Setup at placement went from -97.6 ps
+(J20) to -36.8 ps (J22), +0.3 ps (J23) and -3.7 ps (J24), and after the tree from -191.3 ps
+(J20) to -26.8 ps (J23). J23's global route overflowed on 568 gcells in the channel by the
+west column, where the unsplit gates drew both buffer entries south; J24's placed database
+routes globally without overflow, and J24's tree and global route had not finished when these
+figures were written. The top's ECO, IR at the bumps on a finished route, flat timing, views
+and sign-off have not run on a revision-2 database that the committed flow finished. The
+top's last whole sign-off is run I, before revision 2.
 
 The hand-off SDC views are written per mode and corner from the final databases with every
 port delay a plain number, and `make views` reads each in a plain `sta` session. The six of
@@ -87,7 +95,7 @@ its database after two ECO rounds (ECO scripts of commit 8cd9588, two rounds as
 runs J8 and J9 (flows of commits 0ba0ec7 and 49a8a9e) and J10 and J11 (flows of commits
 43847e7 and 3c2bf0c), all with views from run X's global route, runs J12 to J17 (flows of
 commits 3965191, 13522a0, 3ea84ab, 6dbd01a, 9855f38 and dcf3d0a) with views from run Z5's global route,
-run J18 (flow and RTL of commit 41da946) and J19 (J18's tree, global route with commit e88489a) with views from run Z9's global route, run J20 (flow of commit b098383, from synthesis) with views from run Z9's database after two ECO rounds, and from run I (RTL
+run J18 (flow and RTL of commit 41da946) and J19 (J18's tree, global route with commit e88489a) with views from run Z9's global route, run J20 (flow of commit b098383, from synthesis) with views from run Z9's database after two ECO rounds, run J21 (J20's global route through the route stage of the same flow, and the final stage on its 5 violations), runs J22 (flow of commit de72a2a from synthesis), J23 and J24 (J22's floorplan through the placement of commits 4b68fee and 67bbe55) with views from run Z10, and from run I (RTL
 4a5d206, flow 1786485), the top's last whole sign-off, made before revision 2. Flow figures before
 detailed route rest on estimated parasitics, and at the top on the group's abstract views,
 so they are estimates; the macros have only a typical view.
@@ -107,8 +115,9 @@ so they are estimates; the macros have only a typical view.
 | group detailed route | no violation | 0 after each of run Z10's two ECO routes (20 and 505 nets, on run Z9's base); 0 after 28 rounds (run Z9, 2 h 9 min on twelve threads, each round's count as run Z6's); 0 after each of run Z7's three ECO routes (20, 293 and 28 nets); 0 after 28 rounds (61 min on twelve threads) and 0 after the ECO's route of 293 nets (run Z6); 0 on the fixed floorplan: 4 after 41 rounds (2 h 22 min on twelve threads), then one clean-up round with the four via stacks at their pads taken out (17 min), and 0 after the ECO's route of 259 nets (run Z2); 0 after 41 rounds on the old floorplan (run N) | `runs/spm_group_feed.rst`, runs N, Z2, Z6, Z7, Z9, Z10 |
 | group setup and hold, routed | met | whole sign-off of run Z11, the signed database: setup -17.7 ps at SS (13 ends), spine outputs -13.0 ps at SS (16 ends), hold -0.16 ps at FF (1 end). Run Z10's second ECO round, before the hold swaps: the same setup figures, hold -1.6 ps at FF (4 ends). Run Z9's second ECO round: spine outputs -28.7 ps (11 ends; -9.9 ps at TT), setup -12.2 ps at SS (24 ends), hold -2.0 ps at FF (4 ends); rounds 3 and 4 took `scan_out[3]` to -200.3 ps and -70.3 ps on the flow's extraction. Sign-off after three routed ECO rounds: setup -18.1 ps at SS (12 ends), spine outputs -19.6 ps (16 ends), hold -0.9 ps at FF (3 ends) (run Z7). After one round: setup -52.9 ps at SS (137 ends), spine outputs -13.0 ps (19 ends), hold -2.4 ps at FF (10 ends); before the ECO -57.1 ps and -6.6 ps on the flow's extraction (run Z6). Run Z2: setup -36.9 ps at SS (65 ends), spine outputs -16.8 ps (16 ends), hold -4.1 ps at FF (4 ends); before the ECO -104.9 ps and -20.0 ps on the flow's extraction (run Z2) | `runs/spm_group_feed.rst`, runs Z2, Z6, Z7, Z9, Z10, Z11 |
 | whole sign-off, bank group | SIGNOFF PASS | SIGNOFF OPEN on run Z11 (the signed database), slack open only (figures above); every other check passes, as on run Z10. SIGNOFF OPEN on run Z10 after two ECO rounds, slack open only; electrical, clocks (port register skew 35.1 ps, clock slew 48.1 ps), IR at the planned feed, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants, coverage and record pass. SIGNOFF FAIL on run Z9 after two ECO rounds: slew on 2 pins up to 0.499 ns at SS, slack open (figures above); clocks (port register skew 34.7 ps, clock slew 50.4 ps), IR at the planned feed, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants, coverage and record pass. SIGNOFF FAIL on run Z9's routed base before its ECO rounds: slew on 82 pins up to 0.572 ns at SS, clock slew 64.4 ps at TT on 4 return registers, slack open (setup -57.1 ps, outputs -28.6 ps, hold -6.3 ps at FF); IR, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. SIGNOFF OPEN on run Z7 (slack only, figures above); every other check passes, electrical and clocks among them, IR only on a feed over the whole M6 lines (see the IR rows). SIGNOFF FAIL on run Z6 after one routed ECO round (flow of commit 04f724c): data slew 0.333 ns against 0.32 ns on four return select pins, clock slew 61.2 ps against 60 ps at TT on four return registers; slack open; port register skew, routing, DRC, LVS, grid, power, equivalence, gate-level simulation, bench, mutants and coverage pass. Run Z2 failed on port register skew (56.2 ps against 46.9 ps) | `runs/spm_group_feed.rst`, `runs/spm_group/signoff_run_z11.txt`, `runs/spm_group/signoff_run_z10.txt`, `runs/spm_group/signoff_run_z9_final.txt`, `runs/spm_group/signoff_run_z9_base.txt`, `runs/spm_group/signoff_run_z9_eco2_timing.txt`, `runs/spm_group/signoff_run_z7.txt`, `runs/spm_group/signoff_run_z6_eco1.txt`, `runs/signoff.csv` |
+| top detailed route | no violation | 5 after 40 rounds (run J21, 3 h 45 min on ten threads; 31,648 after round 0, 15 from round 20), 3 at notch pins and one M6 short; the clean-up rounds were stopped | `runs/glen_spm_revision2.rst`, run J21 |
 | whole sign-off, top | SIGNOFF PASS | not run on the revision-2 RTL; run I read SIGNOFF FAIL (11 checks) | `runs/glen_spm_route.rst`, `runs/signoff.csv` |
-| top global route | no overflow | 0 (run J20, the committed flow from synthesis on the group's signed views of run Z9): setup -78.3 ps at SS, hold -4.8 ps at FF in the stage report; 0 (run J19, J18's tree with the hold trim of commit e88489a): setup -127.6 ps at SS, hold -34.9 ps at FF, a trunk net on M4; 0 (run J18, flow and RTL of commit 41da946): setup -147.1 ps at SS and hold +0.4 ps at FF in the stage report, -88.8 ps with the hold buffers trimmed; 0 (run J17): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J20 |
+| top global route | no overflow | 568 gcells, all in the channel by the west column (run J23, lane enables cloned, the data muxes held south whole); 0 on J24's placed database routed as placed, where J23's read 527 (run J24, tree and global route not finished); 0 (run J20, the committed flow from synthesis on the group's signed views of run Z9): setup -78.3 ps at SS, hold -4.8 ps at FF in the stage report; 0 (run J19, J18's tree with the hold trim of commit e88489a): setup -127.6 ps at SS, hold -34.9 ps at FF, a trunk net on M4; 0 (run J18, flow and RTL of commit 41da946): setup -147.1 ps at SS and hold +0.4 ps at FF in the stage report, -88.8 ps with the hold buffers trimmed; 0 (run J17): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J24 |
 | clk_core skew through the hierarchy | 100 ps | 70.9 ps at SS and 59.1 ps at FF on global-route parasitics (run J20); 149.4 ps at SS (run J19, a trunk net on M4), 83.7 ps (run J18), 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J20 |
 | static IR drop per rail, group, fed at the V6 points of the top's M7 lines | 0.75% | 0.51% (3.565 mV) on run Z11's signed database; 0.51% VSS (3.56 mV), 0.41% VDD on run Z10's; 0.51% (3.57 mV) on run Z9's database after two ECO rounds; 0.508% VSS (3.56 mV), 0.398% VDD on its routed base before the ECO. Run Z7 read 0.49% with each rail fed over its whole M6 lines, which does not count | `signoff/spm_group_feed.toml`, `runs/spm_group_feed.rst`, runs Z9, Z10, Z11 |
 | static IR drop per rail, top, fed at the bumps | 2.25% | not measured: the revision-2 top has no final database | `signoff/glen_spm_feed.toml` |
@@ -142,14 +151,14 @@ so they are estimates; the macros have only a typical view.
   ten of them on `clknet_3_6_0_clk_core` and seven on `clknet_1_0_0_clk_core` beside its
   driver in the west mouth. This is
   worse than run Z7, and no change to the route was tried.
-- Top: run J20 at global route reads setup -78.3 ps at SS, all on the read unit's round trip
-  from `u_hub/u_dma_write/in_ready` into `u_xlat/u_read/dmaw_data`, a wire across the die
-  that no routed ECO shortens, and hold -4.8 ps at FF. After the tree, 12,790 hold buffers
-  go in on placement estimates; J18 showed that many of them are not needed at global route
-  and cost setup there, and removing them inside global route failed twice (J19, and the
-  incremental router's estimates of the joined nets). Detailed route, the top's ECO, IR at
-  the bumps, the rule report, flat timing and sign-off have not run on revision 2, and the
-  top has not run on the views of run Z10.
+- Top: the committed route stage has not finished on the top. Run J21's detailed route left
+  5 violations after its 40 rounds (3 h 45 min), and the clean-up rounds, which route the
+  whole die again each time (about an hour a round), were stopped. Its final report reads
+  setup -150.3 ps at SS on J20's round trip through the read unit. Runs J22 to J24 take that
+  path out at placement (-3.7 ps with ideal clocks on J24, -26.8 ps after the tree on J23),
+  but J24's tree and global route have not finished, and J23's global route overflowed. The
+  top's ECO, IR at the bumps on a finished database, the rule report, flat timing, its views
+  and its sign-off have not run on revision 2.
 - IR drop: the group is fed at the 3,021 VDD and 2,968 VSS points where the top's M7 lines
   cross its M6 supply lines, as placed over G3 to G5, and the top at 105 VDD and 100 VSS
   bumps 50 um apart (420 and 400 points on M9). Every point lies on a wire of its net on the
