@@ -601,9 +601,9 @@ group view.
      - ``glen_spm_revision2.rst``
    * - top J24
      - glen_spm (revision 2)
-     - J22's floorplan through the placement of commit 67bbe55 (lane data muxes split), four threads; the placed database globally routed in a query session; tree and global route started
-     - -3.7 at placement (ideal clocks, 1 end)
-     - -3.7 at placement (end points)
+     - J22's floorplan through the placement of commit 67bbe55 (lane data muxes split), four threads; the placed database globally routed in a query session; the tree stage on six threads, its hold repair and global route not finished
+     - -3.7 at placement (ideal clocks, 1 end), -9.2 after the tree's setup repair (1 end)
+     - -9.2 after the tree's setup repair (end points)
      - not read
      - 0 gcells on the placed database (J23's placed database: 527)
      - not run

@@ -65,10 +65,10 @@ clone that drives only the lane side (commit 4b68fee), and the OA211 in which sy
 each data bit's mux and enable is split, so that the mux stays by the AXI read buffer and only
 the enable's AND stands in the lane (commit 67bbe55). Setup at placement went from -97.6 ps
 (J20) to -36.8 ps (J22), +0.3 ps (J23) and -3.7 ps (J24), and after the tree from -191.3 ps
-(J20) to -26.8 ps (J23). J23's global route overflowed on 568 gcells in the channel by the
+(J20) to -26.8 ps (J23) and -9.2 ps on one end (J24). J23's global route overflowed on 568 gcells in the channel by the
 west column, where the unsplit gates drew both buffer entries south; J24's placed database
-routes globally without overflow, and J24's tree and global route had not finished when these
-figures were written. The top's ECO, IR at the bumps on a finished route, flat timing, views
+routes globally without overflow, and J24's hold repair after the tree and its global route
+had not finished when these figures were written. The top's ECO, IR at the bumps on a finished route, flat timing, views
 and sign-off have not run on a revision-2 database that the committed flow finished. The
 top's last whole sign-off is run I, before revision 2.
 
@@ -155,8 +155,8 @@ so they are estimates; the macros have only a typical view.
   5 violations after its 40 rounds (3 h 45 min), and the clean-up rounds, which route the
   whole die again each time (about an hour a round), were stopped. Its final report reads
   setup -150.3 ps at SS on J20's round trip through the read unit. Runs J22 to J24 take that
-  path out at placement (-3.7 ps with ideal clocks on J24, -26.8 ps after the tree on J23),
-  but J24's tree and global route have not finished, and J23's global route overflowed. The
+  path out at placement (-3.7 ps with ideal clocks on J24, -9.2 ps after the tree's setup
+  repair), but J24's global route has not finished, and J23's overflowed. The
   top's ECO, IR at the bumps on a finished database, the rule report, flat timing, its views
   and its sign-off have not run on revision 2.
 - IR drop: the group is fed at the 3,021 VDD and 2,968 VSS points where the top's M7 lines
