@@ -309,9 +309,10 @@ add at a group's cells:
      - Measured
    * - Top, bumps to the groups' M6 supply pins
      - 2.25% (15.75 mV)
-     - Not measured yet. Run I's IR check could not count the trunk buffers, whose supply
-       pins were on no net, and the revision-2 top has not been routed
-       (``runs/glen_spm_route.rst``).
+     - Not measured on a finished top. Run J21, a revision-2 route with 5 router violations
+       left and no ECO, read 8.48% (59.3 mV) on VDD, lowest at each group's single VDD node;
+       whether that measures the grid or how the group's current is attached was not read
+       (``runs/glen_spm_revision2.rst``).
    * - Group, M6 supply pins to its cells
      - 0.75% (5.25 mV)
      - 0.51% (3.56 mV on VSS; VDD 0.41%, 2.85 mV), fed at the V6 cuts of the top's M7

@@ -120,7 +120,7 @@ so they are estimates; the macros have only a typical view.
 | top global route | no overflow | 568 gcells, all in the channel by the west column (run J23, lane enables cloned, the data muxes held south whole); 0 on J24's placed database routed as placed, where J23's read 527 (run J24, tree and global route not finished); 0 (run J20, the committed flow from synthesis on the group's signed views of run Z9): setup -78.3 ps at SS, hold -4.8 ps at FF in the stage report; 0 (run J19, J18's tree with the hold trim of commit e88489a): setup -127.6 ps at SS, hold -34.9 ps at FF, a trunk net on M4; 0 (run J18, flow and RTL of commit 41da946): setup -147.1 ps at SS and hold +0.4 ps at FF in the stage report, -88.8 ps with the hold buffers trimmed; 0 (run J17): setup -78.9 ps at SS, hold -15.2 ps at FF after the stage's repair; 0 (run J16): setup -90.5 ps, hold -3.9 ps; 10 gcells, 6 in the south strip's crossing into the east column (run J15); 133 gcells, 129 of them one M5 climb over G1 (run J14), 133 (run J13), 155 (run J12, views from run Z5), 35 (run J11), 161 (run J10), 70 (run J9), 327 (run J8); 399,695 in run I; M7 over the groups 41 to 77% in every gcell row (J11), the south strip 73.6% of M4 and 72.9% of M6 over the crossing (run J16), its worst cut 89.2% of M4 and 79.5% of M6 (run J15), 93.7% and 79.9% (run J14), 93.8% and 79.0% (run J11) | `runs/glen_spm_revision2.rst`, runs J9 to J24 |
 | clk_core skew through the hierarchy | 100 ps | 70.9 ps at SS and 59.1 ps at FF on global-route parasitics (run J20); 149.4 ps at SS (run J19, a trunk net on M4), 83.7 ps (run J18), 92.3 ps at SS on global-route parasitics (run J17, the flush request register clocked earlier), 56.2 ps (run J16), 121.7 ps (run J15), 107.0 ps (run J14), 109.1 ps (run J13), 111.5 ps (run J12); 143.6 ps at SS and 83.1 ps at FF (run J11); 121.0 and 60.1 ps (run J9) | `runs/glen_spm_revision2.rst`, runs J9, J11 to J20 |
 | static IR drop per rail, group, fed at the V6 points of the top's M7 lines | 0.75% | 0.51% (3.565 mV) on run Z11's signed database; 0.51% VSS (3.56 mV), 0.41% VDD on run Z10's; 0.51% (3.57 mV) on run Z9's database after two ECO rounds; 0.508% VSS (3.56 mV), 0.398% VDD on its routed base before the ECO. Run Z7 read 0.49% with each rail fed over its whole M6 lines, which does not count | `signoff/spm_group_feed.toml`, `runs/spm_group_feed.rst`, runs Z9, Z10, Z11 |
-| static IR drop per rail, top, fed at the bumps | 2.25% | not measured: the revision-2 top has no final database | `signoff/glen_spm_feed.toml` |
+| static IR drop per rail, top, fed at the bumps | 2.25% | not measured on a finished top; 8.48% VDD (59.3 mV) on run J21's database (route with 5 violations left, final stage outside the stage's rule), lowest at each group's single VDD node; VSS not finished | `signoff/glen_spm_feed.toml`, `runs/glen_spm_revision2.rst`, run J21 |
 | static IR drop per rail, both levels summed | 3% | not summed: the top has no IR run with its planned feed, and the sum fails on a level without one | `make ir-sum` |
 | group scan shift and four-state reset, final netlist | pass | pass on run Z11's signed database (4 chains, 2,720 flops, longest 680), as on runs Z9 and Z10 | `make gatesim-group`, runs Z9, Z10, Z11 |
 | top scan shift and four-state reset, final netlist | pass | pass on run I (37 chains, 36,275 flops) | `make gatesim-top`, run I |
@@ -158,7 +158,9 @@ so they are estimates; the macros have only a typical view.
   path out at placement (-3.7 ps with ideal clocks on J24, -9.2 ps after the tree's setup
   repair), but J24's global route has not finished, and J23's overflowed. The
   top's ECO, IR at the bumps on a finished database, the rule report, flat timing, its views
-  and its sign-off have not run on revision 2.
+  and its sign-off have not run on revision 2. On J21's database, fed at the bumps, VDD
+  drops 8.48% (59.3 mV) against the top's 2.25%, lowest at each group's single VDD node;
+  whether that measures the top's grid or how the group's current is attached was not read.
 - IR drop: the group is fed at the 3,021 VDD and 2,968 VSS points where the top's M7 lines
   cross its M6 supply lines, as placed over G3 to G5, and the top at 105 VDD and 100 VSS
   bumps 50 um apart (420 and 400 points on M9). Every point lies on a wire of its net on the
