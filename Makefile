@@ -9,10 +9,10 @@ include flow/checks.mk
 include flow/layout_checks.mk
 include flow/views.mk
 
-.PHONY: help test ci bench mutants coverage model model-test mutant-proofs early early-group early-top check function-checks layout-checks signoff views
+.PHONY: help test ci bench mutants bench-faults coverage model model-test mutant-proofs early early-group early-top check function-checks layout-checks signoff views
 
 help:
-	@echo "make test       what CI runs: bench and mutants at both levels, mutant proofs, model test, group flow to placement, early sign-off, floorplan check"
+	@echo "make test       what CI runs: bench and mutants at both levels, bench fault replays, mutant proofs, model test, group flow to placement, early sign-off, floorplan check"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off (hours)"
 
@@ -24,6 +24,11 @@ bench:
 mutants:
 	signoff run signoff/glen_spm.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/glen_spm.mutants
 	signoff run signoff/spm_group.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/spm_group.mutants
+
+# One-line RTL faults that the bench must fail on (tests/bench_faults), and the RTL as it is,
+# which it must pass, each built with Verilator outside signoff.
+bench-faults:
+	python3 scripts/bench_faults.py --out build/bench_faults --jobs 3 --threads 2
 
 model-test:
 	python3 model/test_model.py
@@ -55,7 +60,7 @@ check: group-check group-check-cases eco-judge-cases
 
 # CI
 # The function checks and the flow run side by side, each with its own share of the cores.
-function-checks: mutants model-test mutant-proofs
+function-checks: mutants bench-faults model-test mutant-proofs
 
 layout-checks: group-place check early
 

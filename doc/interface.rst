@@ -829,9 +829,13 @@ shows the row. Runs in which the cycle model of the port registers is on (see
        flush and not yet used is dropped, and the page is requested again (see
        `TLB flush`_).
      - ``flush``: flush busy holds while a write burst waits for its response, and while
-       a translated read burst waits for its address; a translation requested before the
-       flush is asked again. ``dispatch``: a flush between the MMU answer and the next
-       burst of its waiter
+       a translated read burst waits for its address; flush busy reads 0 with no flush
+       while a translated piece waits to issue, and a flush then marks that piece, whose
+       burst holds flush busy after the bursts in flight at the flush have ended; a
+       translation requested before the flush is asked again. ``dispatch``: a flush
+       between the MMU answer and the next burst of its waiter. In every run, a
+       ``STATUS`` read that finds flush busy 1 fails unless a ``FLUSH`` write began after
+       the start of the last read that found it 0
    * - Core reset during port and DMA traffic
      - Requests, descriptors and translations in flight are lost and the bank contents
        are kept. Without contention a port write accepted at edge 2 or earlier is

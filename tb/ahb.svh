@@ -35,6 +35,11 @@ int          ahb_wait_states = 0;
 int          ahb_reset_edges = 0;
 longint      ahb_transfers = 0;
 
+// Flush busy rises only at a flush edge, so once a STATUS read that began after the last
+// FLUSH write has read it 0, no later read may find it 1 until another FLUSH write begins.
+realtime     flush_write_time = -1.0;        // address phase of the last write to FLUSH
+realtime     busy_zero_time = 0.0;           // start of the last such read that found flush busy 0
+
 // Another slave of the fabric may hold HREADY low while our address phase waits.
 bit          ahb_foreign_hold = 1'b0;
 int          ahb_foreign_left = 0;
@@ -77,6 +82,8 @@ function automatic void ahb_address_hooks(ref ahb_item_t item);
   item.start_cycle = cycle;
   item.start_time = $realtime;
   item.denied_at_start = denied_sure;
+  if (item.write && item.addr[11:2] == REG_FLUSH[11:2])
+    flush_write_time = item.start_time;
   if (is_word_write(item) && item.addr[11:2] < 32)
     owner_begin(int'(item.addr[6:2]), item.wdata[15:0]);
 endfunction
@@ -125,6 +132,10 @@ function automatic void ahb_complete(ahb_item_t item, ahb_status_t status, logic
     end else if (word == 34) begin
       if (!rdata[0] || rdata[10:8] != 3'(glen_pkg::GROUP_BANKS) || (rdata & ~32'h0000_0703) != '0)
         fail($sformatf("STATUS reads %h", rdata));
+      if (rdata[1] && flush_write_time < busy_zero_time)
+        fail("STATUS reads flush busy with no FLUSH write since it last read 0");
+      if (!rdata[1] && item.start_time > flush_write_time)
+        busy_zero_time = item.start_time;
     end else if (rdata != '0) begin
       fail($sformatf("register at %h reads %h, expected zero", item.addr, rdata));
     end

@@ -1180,6 +1180,46 @@ task automatic test_flush();
   wait_dma_idle();
   verify_beats(2 * 512 + 200, 32);
 
+  note("flush busy stays 0 while a translated piece waits to issue, and a flush marks that piece");
+  map_page(28'h0047000, 28'h0065000);
+  axi_hold_ar = 1'b1;
+  axi_hold_r = 1'b1;
+  begin
+    longint taken = axi_read_bursts;
+    submit(descriptor(1'b0, 12, {28'h0047000, 12'h000}, 32, 3, 24'h400, 5 * 512, 32));
+    while (!axi_arvalid)
+      @(posedge clk_core);
+    // The first two rows' bursts fill the address skid and the mover's two places in
+    // flight, so the third row's piece, a TLB hit, waits to issue.
+    wait_cycles(40);
+    for (int i = 0; i < 3; i++) begin
+      read_status(status);
+      if (status[1])
+        fail("flush busy reads 1 with no flush, while a translated piece waits to issue");
+    end
+    if (axi_read_bursts != taken || !axi_arvalid)
+      fail("bench: a row's address was taken before the flush");
+    flush_tlb();
+    axi_hold_ar = 1'b0;
+    while (axi_read_bursts < taken + 2)
+      @(posedge clk_core);
+    // The first burst ends, and the third row's piece issues after the flush.
+    axi_r_budget = 1;
+    while (axi_read_bursts < taken + 3)
+      @(posedge clk_core);
+    axi_r_budget = 1;
+    while (read_bursts.size() > 1)
+      @(posedge clk_core);
+    wait_cycles(12);
+    read_status(status);
+    if (!status[1])
+      fail("flush busy reads 0 while the burst of a piece that waited to issue at the flush is open");
+  end
+  axi_hold_r = 1'b0;
+  wait_flush_idle(6);
+  wait_dma_idle();
+  verify_beats(5 * 512, 96);
+
   note("a second flush while busy also waits for bursts translated after the first");
   map_range(28'h0044000, 2);
   axi_hold_r = 1'b1;

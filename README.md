@@ -109,6 +109,7 @@ so they are estimates; the macros have only a typical view.
 | mutants, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor is proved equal at the ports | `make mutants`, `make mutant-proofs` |
 | mutants, bank group (all / control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, with the feed-through bench | `make mutants` |
 | line and branch coverage, top | 90% | 99.53%, 98.78% | `make mutants` |
+| one-line RTL faults replayed against the top's bench (`tests/bench_faults`) | each fails the bench | 2 of 2 fail `test=flush` with seeds 1 and 2; the RTL as it is passes | `make bench-faults` |
 | every `spine_out_` bit equal to its input, each cycle, in reset and shift | pass | pass, and fails on four hand-built faults | `tb/spm_group_feed_tb.sv` under `make mutants` |
 | group die | at most 17,000 um2 | 16,976 um2 (230.256 x 73.728 um) | run N |
 | group global route | no overflow | 0 (run Z9, the same figures as run Z6); 0 with the east mouth capped: setup -33.1 ps, hold +0.3 ps at FF (run Z6); 0 with the bounded useful skew: setup -24.0 ps, hold +0.9 ps at FF (run Z5); 0 (run N); 0 on the fixed floorplan: setup -26.2 ps, hold -3.9 ps at FF (run Y); with the west mouth capped, setup -88.3 ps, hold -14.8 ps at FF (run Z2); 25 and 55 gcells with a lower density or both mouths capped (runs Z, Z3) | `runs/spm_group_feed.rst`, runs N, Y, Z, Z2, Z3, Z5, Z6, Z9 |
@@ -177,7 +178,7 @@ so they are estimates; the macros have only a typical view.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): the testbench and the mutants at both levels through `signoff`, the proofs of the top's two surviving mutants, the reference model's own test, the bank group through synthesis, floorplan and placement, the floorplan and scan check, and the early sign-off of both levels |
+| `make test` | what CI runs (`.ci/run`): the testbench and the mutants at both levels through `signoff`, the replay of one-line RTL faults against the top's bench, the proofs of the top's two surviving mutants, the reference model's own test, the bank group through synthesis, floorplan and placement, the floorplan and scan check, and the early sign-off of both levels |
 | `make model` | the two Murphi protocol models under rumur (outside CI, about four minutes) |
 | `make group-place`, `make group-grt`, `make group-final` | the bank group's flow by stage; each stage reruns when the content of its inputs changed |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco` | the top's flow by stage to GDS, with the group's abstract from `make group-abstract`; `top-eco` repairs the routed top and writes the signed layout |
@@ -211,3 +212,4 @@ KLayout, Icarus Verilog for the gate-level checks, SymbiYosys with Yices for the
 | `runs/` | the table of runs, run records, layout pictures and report excerpts |
 | `scripts/` | the project's own checks and small utilities |
 | `tests/cases/` | inputs the project writes for its own tests |
+| `tests/bench_faults/` | one-line RTL faults that the top's bench must fail on, replayed by `make bench-faults` |
