@@ -80,7 +80,8 @@ database exists, so the full views of both levels are not built.
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutant and coverage figures are
-from commit 41da946 (RTL and bench with the test `reset_ready`). The group's revision-2 figures are from run N (flow of commit c825ea8, on the old
+from commit 41da946 (RTL and bench with the test `reset_ready`); `make mutants`, which runs the bench
+first, reads the same figures on the bench of commit 006c7da, which gives the fault replay's figure. The group's revision-2 figures are from run N (flow of commit c825ea8, on the old
 floorplan), runs Y and Z (flows of commits 6e3694a and 5a9deb4) and run Z2: placement and
 global route with the flow of commit 5a9deb4, detailed route to round 40, the clean-up of
 commit 441897d, one routed ECO round of commit 37f059d, and the whole sign-off of that
